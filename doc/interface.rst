@@ -1,0 +1,483 @@
+Betio-POU interfaces
+====================
+
+Betio-POU sits between the queue engine, which abuts its north edge, and the
+fabric pipeline on its south edge. The queue engine hands it stores and persist
+barriers on eight descriptor ports, one for each slice. The unit sends stores,
+flushes and commits on two credit-based fabric request channels, takes one
+fabric response per cycle, and has a register port for software. The slice
+(``pou_slice``) is hardened once and placed eight times, so its pins are
+specified here as well as the top's.
+
+Every port of the top and of the slice goes straight into or out of a flop.
+
+Conventions
+-----------
+
+- A cycle is one period of ``clk_core`` (847 ps) unless the text says
+  ``clk_reg``. Cycle *n* + 1 follows cycle *n*.
+- On a valid/ready port a transfer happens at a rising edge at which both
+  signals are 1.
+- ``valid`` on the release, acknowledgment, fabric request and configuration
+  buses marks one transfer in that cycle. These buses have no ready. Their
+  flow control is by credit or by the rules stated with each bus.
+- Reserved and ignored fields are driven 0 by the unit and ignored when the
+  unit receives them.
+
+Ports of the top
+----------------
+
+``k`` is the slice number (0 to 7) and ``c`` the fabric channel (0 or 1).
+Clock domain "none" marks pins that are asynchronous or static.
+
+=========================  =====  =====  =========  ==========================================
+port                       width  dir    clock      meaning
+=========================  =====  =====  =========  ==========================================
+``clk_core``               1      in     (clock)    core clock, 847 ps in func, 10 ns in shift
+``rst_core_n``             1      in     none       core reset, active low
+``clk_reg``                1      in     (clock)    register clock, 5 ns in func, 10 ns in shift
+``rst_reg_n``              1      in     none       register reset, active low
+``desck_valid``            1      in     clk_core   descriptor k offered
+``desck_ready``            1      out    clk_core   slice k can take a descriptor
+``desck_data``             128    in     clk_core   descriptor k
+``fab_reqc_valid``         1      out    clk_core   fabric request on channel c
+``fab_reqc_data``          128    out    clk_core   fabric request c
+``fab_reqc_credit``        1      in     clk_core   one credit returned on channel c
+``fab_rsp_valid``          1      in     clk_core   fabric response offered
+``fab_rsp_ready``          1      out    clk_core   unit takes a response (1 out of reset)
+``fab_rsp_data``           64     in     clk_core   fabric response
+``reg_req``                1      in     clk_reg    register request (four-phase)
+``reg_ack``                1      out    clk_reg    register acknowledgment
+``reg_write``              1      in     clk_reg    1 for a write, 0 for a read
+``reg_addr``               16     in     clk_reg    register number
+``reg_wdata``              32     in     clk_reg    write data
+``reg_rdata``              32     out    clk_reg    read data, valid while ``reg_ack`` = 1
+``scan_en``                1      in     none       scan shift enable, 0 in func
+``test_mode``              1      in     none       1 in scan: reset pins bypass the synchronizers
+``scan_in``                72     in     see text   scan chain inputs
+``scan_out``               72     out    see text   scan chain outputs
+=========================  =====  =====  =========  ==========================================
+
+Scan bits 8k to 8k + 7 are slice k's eight chains, which run on ``clk_core``.
+Bits 64 to 71 are the top's own chains: bit 64 runs on ``clk_reg`` and bits 65
+to 71 on ``clk_core``. In func mode ``scan_en`` and ``test_mode`` are 0 and the
+``scan_in`` pins are ignored. Pin edges and the timing budgets of these ports
+are in the integration notes.
+
+Ports of the slice
+------------------
+
+The slice has one clock, ``clk_core``. Its reset pin ``rst_core_n`` is driven
+by the top's reset distribution, already synchronized to ``clk_core``.
+
+===================  =====  =====  ============================================
+port                 width  dir    meaning
+===================  =====  =====  ============================================
+``clk_core``         1      in     core clock
+``rst_core_n``       1      in     synchronized core reset, active low
+``desc_valid``       1      in     descriptor offered (the top's ``desck_valid``)
+``desc_ready``       1      out    slice can take a descriptor
+``desc_data``        128    in     descriptor
+``rel_valid``        1      out    release entry valid
+``rel_data``         71     out    release entry (kind, target, record)
+``rel_credit``       2      in     one credit returned for parity p on bit p
+``ack_valid``        1      in     acknowledgment valid
+``ack_kind``         1      in     0 flush, 1 commit
+``ack_target``       5      in     acknowledged target
+``ack_status``       2      in     00 OK, 01 ERROR, 10 RETRY
+``cfg_valid``        1      in     configuration access for this slice
+``cfg_write``        1      in     1 for a write
+``cfg_addr``         8      in     slice register number
+``cfg_wdata``        32     in     write data
+``cfg_rvalid``       1      out    answer to the access
+``cfg_rdata``        32     out    read data, 0 whenever ``cfg_rvalid`` = 0
+``scan_en``          1      in     scan shift enable
+``scan_in``          8      in     chain inputs
+``scan_out``         8      out    chain outputs
+===================  =====  =====  ============================================
+
+Descriptor
+----------
+
+``desck_data`` at the top and ``desc_data`` at the slice carry the same
+128-bit descriptor.
+
+=========  =================================================================
+bits       field
+=========  =================================================================
+127:126    opcode: 01 STORE, 10 BARRIER, 00 and 11 reserved
+125:110    stream number; the slice indexes its stream table with bits 115:110
+           (stream[5:0])
+109:69     reserved, ignored
+68:64      target (stores only)
+63:0       record (stores only): line address, buffer tag and length, opaque
+           to the unit and passed unchanged to the fabric
+=========  =================================================================
+
+A barrier uses only its opcode and stream. A descriptor with a reserved
+opcode is accepted (the handshake completes), counted in ``DESC_COUNT``,
+dropped, and sets the slice's sticky ``BAD_DESC`` bit. It changes no stream's
+state.
+
+The queue engine sends every descriptor of a stream to the same slice. Streams
+whose numbers agree in bits 5:0 share one stream-table entry and are ordered
+as one stream: a barrier of either holds later stores of both. This costs
+waiting, never order, and the reference model includes it.
+
+Release bus (slice to top)
+--------------------------
+
+``rel_data`` = {kind[1:0] (70:69), target[4:0] (68:64), record[63:0] (63:0)}.
+Kind is 00 STORE, 01 FLUSH, 10 COMMIT; 11 is never sent. Flush and commit
+entries are markers and carry record = 0. The entry goes into the slice's
+centre queue for parity target[0].
+
+Each slice holds one credit counter per parity, reset to 4 (the depth of each
+centre queue). Sending an entry of parity p takes one credit. The top pulses
+``rel_credit[p]`` for one cycle each time it pops an entry from that slice's
+parity-p queue, and both bits may pulse in one cycle. The slice sends at most
+one entry per cycle and only for a parity whose credit count is above 0. A
+returned credit may be used in the cycle after it arrives at the pin register.
+
+Acknowledgment (top to slice)
+-----------------------------
+
+``ack_valid``, ``ack_kind``, ``ack_target`` and ``ack_status`` carry at most
+one acknowledgment per cycle to a slice. They are registered once at the
+centre, in one register set for each slice, and again at the slice pin. The
+slice takes an acknowledgment in every cycle, back to back, and never loses
+one. A slice receives an acknowledgment only for a (kind, target) on which it
+has a marker in flight; the status values are described under Statuses.
+
+Fabric request
+--------------
+
+``fab_reqc_data`` = {kind[1:0] (127:126), target[4:0] (125:121), 57'b0
+(120:64), record[63:0] (63:0)}. Kind is 00 STORE, 01 FLUSH or 10 COMMIT. Flush
+and commit requests carry record = 0. A request to target t always goes on
+channel t[0] (t mod 2).
+
+``fab_reqc_valid`` is 1 for exactly one cycle per request, at most one request
+per channel per cycle. The unit sends a request only while it holds a credit
+for that channel. Its credit counter for each channel is 6 bits wide, is 0
+after a core reset, and counts one up for each cycle in which
+``fab_reqc_credit`` = 1 and one down for each request sent. A credit and a
+request in the same cycle leave it unchanged. The fabric returns at most 32
+credits per channel beyond the requests that it has received (its receive
+buffer), so the counter never passes 32.
+
+Stores are posted: the fabric returns no response for a store. Every flush
+and every commit gets exactly one response.
+
+Fabric response
+---------------
+
+``fab_rsp_data`` = {kind[1:0] (63:62), target[4:0] (61:57), status[1:0]
+(56:55), 55 bits ignored (54:0)}. Kind is 01 for a flush and 10 for a commit.
+
+``fab_rsp_ready`` comes from a flop and is 1 in every cycle in which the core
+domain is out of reset, so the unit accepts one response per cycle. The
+fabric may hold ``fab_rsp_valid`` at 1 for back-to-back responses.
+
+A response matches the request in flight for its (kind, target); at most one
+exists, because the sequencer keeps at most one flush and one commit in
+flight per target. The unit drops a response whose (kind, target) has no
+request in flight, and a response with kind 00 or 11, and sets the top's
+sticky ``UNEXPECTED`` bit. Every accepted response, dropped or not, counts in
+``RSP_COUNT``.
+
+Statuses
+--------
+
+====  ========  =================================================================
+code  name      effect (base revision)
+====  ========  =================================================================
+00    OK        The target is done for this kind in every barrier that had it
+                issued.
+01    ERROR     As OK for the issued cells, and every barrier that had one of them
+                issued is marked failed. A failed barrier issues no further
+                flushes or commits, never completes, and holds its stores and every
+                later store of its stream until a core reset. The slice's sticky
+                ``FLUSH_ERR`` or ``COMMIT_ERR`` bit is set.
+10    RETRY     Acts as OK.
+11    reserved  Treated exactly as ERROR; the top forwards it to the slices as 01.
+====  ========  =================================================================
+
+The response's status goes, unchanged except for 11, to every slice of the
+merged request and to no other slice. The first late change gives RETRY on a
+commit its own meaning: the slices leave their commit cells for that target
+issued and pending, and the sequencer sends the same commit again for the
+same set of slices. RETRY on a flush stays as OK.
+
+Register port
+-------------
+
+The register port runs on ``clk_reg`` with a four-phase handshake:
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable. They stay stable until ``reg_ack`` rises.
+#. The unit carries out the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the data from that edge until ``reg_ack`` falls. For a
+   write it holds 0.
+#. The master lowers ``reg_req``.
+#. The unit lowers ``reg_ack``. Only then may the master raise ``reg_req``
+   again.
+
+``reg_ack`` and ``reg_rdata`` come from flops. ``reg_rdata`` has no reset and
+is valid only while ``reg_ack`` = 1. With neither domain in reset, ``reg_ack``
+rises within 16 ``clk_reg`` cycles of ``reg_req`` and falls within 8
+``clk_reg`` cycles of ``reg_req`` falling; a testbench may treat a longer wait
+as an error.
+
+``reg_addr`` is a register number (one 32-bit register each), not a byte
+address.
+
+===============  ==============  ================================================
+reg_addr[15:12]  reg_addr[11:8]  target of the access
+===============  ==============  ================================================
+0                0 to 7          slice k = reg_addr[11:8], register reg_addr[7:0]
+0                8               top register reg_addr[7:0]
+0                9 to 15         unmapped
+1 to 15          any             unmapped
+===============  ==============  ================================================
+
+An unmapped access, and an access to an unmapped register of a slice or of
+the top, reads 0, ignores its write data, and is acknowledged like any other.
+
+Configuration bus (slice pins)
+------------------------------
+
+The top carries register accesses to the slices on a registered chain in the
+corridor, with one tap for each slice and one for the centre. The tap of slice
+k gives the slice ``cfg_valid`` for one cycle only for an access whose unit
+number is k, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in the
+same cycle. At most one access is in flight on the whole bus.
+
+If ``cfg_valid`` is 1 at the slice pins in cycle n, the slice drives
+``cfg_rvalid`` = 1 in cycle n + 2 and at no other time. ``cfg_rdata`` then
+holds the read data, or 0 for a write or an unmapped register, and it is 0 in
+every cycle in which ``cfg_rvalid`` = 0, so the chain can OR the answers. A
+write takes effect at the edge that ends cycle n + 1, the edge at which
+``cfg_rvalid`` is registered.
+
+Slice registers
+---------------
+
+Each slice has the same map, reached at reg_addr = 0xk00 + cfg_addr.
+
+=======  ==========  ======  ==========  ==================================================
+cfg      name        access  reset       meaning
+=======  ==========  ======  ==========  ==================================================
+0x00     CTRL        RW      0x00000001  bit 0 ENABLE: while 0 the slice holds
+                                         ``desc_ready`` at 0. Other bits read 0.
+0x01     STATUS      W1C     0x00000000  sticky bits: 0 FLUSH_ERR, 1 COMMIT_ERR,
+                                         2 BAD_DESC. Writing 1 clears a bit.
+0x02     OPEN_COUNT  RO      0x00000000  barrier-table rows in use (0 to OPEN_BARRIERS)
+0x03     HELD_COUNT  RO      0x00000000  held stores, in the SRAMs or the append queue
+                                         (0 to 256)
+0x04     DESC_COUNT  RO      0x00000000  descriptors accepted, all opcodes, wraps at 2^32
+0x05     reserved    RO      0x00000000  reads 0, writes ignored (WATERMARK in the second
+                                         late change)
+0x06     PARAMS      RO      see text    [7:0] OPEN_BARRIERS, [15:8] 64 (stream entries),
+                                         [31:16] 0
+others   unmapped    RO      0           reads 0, writes ignored
+=======  ==========  ======  ==========  ==================================================
+
+PARAMS reads 0x00004030 with the planned 48 barrier rows. Its bits 23:16 would
+hold the slice number, which the slice does not know, so they read 0.
+
+The second late change makes register 0x05 WATERMARK: RW, bits 5:0, reset to
+OPEN_BARRIERS, other bits 0. While OPEN_COUNT is at or above WATERMARK, a
+barrier that needs a row is refused as if the table were full (it waits at
+the head of the intake, and ``desc_ready`` falls). Rows already open are not
+affected.
+
+Top registers
+-------------
+
+Reached at reg_addr = 0x0800 + register.
+
+=======  ==========  ======  ==========  ==================================================
+reg      name        access  reset       meaning
+=======  ==========  ======  ==========  ==================================================
+0x00     STATUS      W1C     0x00000000  bit 0 UNEXPECTED: a response was dropped
+0x01     CREDIT0     RO      0x00000000  [5:0] fabric credits held on channel 0
+0x02     CREDIT1     RO      0x00000000  [5:0] fabric credits held on channel 1
+0x03     RSP_COUNT   RO      0x00000000  responses accepted, wraps at 2^32
+others   unmapped    RO      0           reads 0, writes ignored
+=======  ==========  ======  ==========  ==================================================
+
+All registers of the top and the slices are in the core domain and take their
+reset values from ``rst_core_n``. A register-domain reset changes none of
+them.
+
+Ordering seen at the ports
+--------------------------
+
+The testbench and the reference model check these rules. They follow from the
+ordering rules in the specification.
+
+- A store of a stream with no open barrier passes to the fabric without
+  waiting for any response.
+- A store that arrives while its stream has an open barrier is held. It
+  leaves only after every barrier of its stream that arrived before it has
+  completed, that is, after each target in each such barrier's mask has had
+  its flush and then its commit answered with OK (or RETRY in the base
+  revision). A barrier's mask is the set of targets of every store of its
+  stream since the previous barrier, held stores included. Streams that
+  share a stream-table entry count as one stream here.
+- A barrier whose mask is empty has no effect.
+- The flush of target t for a barrier leaves on channel t[0] after every
+  store to t that the barrier covers. Its commit leaves only after the
+  flush's response.
+- Stores of one stream to one target leave the fabric in arrival order.
+  Other stores are in no fixed order.
+- After a barrier completes, its held stores leave one per cycle at most, in
+  arrival order.
+- With no contention (credits held, empty queues, no walk in progress), the
+  first held store of a completed barrier is valid at ``fab_reqc`` at most 12
+  cycles after the freeing commit response was accepted (planned 8). The
+  count is the number of rising edges from the edge that accepts the
+  response to the first edge at which the store is valid.
+- The unit sends at most one flush and one commit in flight per target. It
+  sends a flush or commit request for a target only if some open barrier
+  needs it.
+
+Flow control and rates
+----------------------
+
+=====================  =====================================================================
+port                   flow control
+=====================  =====================================================================
+descriptor k           ``desck_ready`` from a flop. Falls when the slice cannot take a
+                       further descriptor of any opcode: a barrier with a non-empty mask
+                       waits for a free row, a held store for an SRAM entry or append-
+                       queue slot, a passed store for the release port, or ENABLE = 0.
+                       Descriptors are handled strictly in arrival order per slice, so a
+                       waiting descriptor holds back the ones behind it. One per cycle
+                       in bursts; 0.5 per cycle sustained when every store is held.
+release bus            credits, 4 per parity per slice, returned on ``rel_credit``
+acknowledgment         none; the slice takes one per cycle
+fabric request c       credits from ``fab_reqc_credit``, 0 after reset, at most 32
+fabric response        ``fab_rsp_ready`` = 1 whenever the core domain is out of reset
+register port          four-phase handshake
+configuration bus      one access in flight; answer two cycles after ``cfg_valid``
+=====================  =====================================================================
+
+The two channels together carry up to two requests per cycle. Because a
+target is tied to one channel, two per cycle needs traffic to both even and
+odd targets. A single hot target, or even targets only, gives at most one per
+cycle. Each slice holds at most 256 held stores, those in the append queue
+included, because a held store takes its SRAM entry when it is accepted.
+
+Where requests meet
+-------------------
+
+=====================================  ==============================================================
+case                                   outcome
+=====================================  ==============================================================
+Two slices' markers for one (kind,     Both join the sequencer's waiting set and are merged into one
+target) in one cycle                   fabric request. Its response goes to both slices.
+A marker arrives while a request for   It waits. The next request for that (kind, target), sent after
+its (kind, target) is in flight        the response, includes it.
+A marker arrives while a merged        It joins that request: the set of slices is taken at the
+request waits for its channel grant    grant. A marker arriving after the grant waits for the next.
+A marker of a slice that is already    Cannot happen: a slice has at most one flush and one commit in
+waiting or in flight on that (kind,    flight per target.
+target)
+Markers for several barriers of one    The slice sends one marker. Every pending cell of that column
+slice on one target                    whose row may issue becomes issued, and one acknowledgment
+                                       clears them all.
+An acknowledgment for (kind, t) in     The acknowledgment clears the issued cells first. No cell of
+the cycle in which the slice would     that column issues in that cycle. Cells left pending issue
+issue on (kind, t)                     together at the earliest in the next cycle.
+An acknowledgment for (kind, t) and    Only issued cells are cleared. Pending cells that are not
+pending cells that were not issued     issued are untouched and issue after it.
+Back-to-back acknowledgments to one    Each is applied in its own cycle. None is lost.
+target
+A flush acknowledgment and the         The commit cell of a row issues at the earliest in the cycle
+commit of the same row and target      after its flush cell cleared.
+A store arrives for a barrier whose    It is appended behind the list's tail and released by the same
+list is being walked                   walk in arrival order. The barrier closes only when its list is
+                                       empty and the append queue holds none of its stores.
+Walk and append want the SRAMs in one  The walk has priority. The append waits in the append queue.
+cycle
+An SRAM entry freed by the walk        It may be taken by a later held store. Its write reaches the
+                                       SRAM after the walk's read of that entry.
+A store arrives in the cycle in which  The order is free: the slice may pass it or hold it. Either
+its stream's last open barrier         way it leaves after every earlier store of its stream, and the
+closes                                 barrier does not close while it holds one of its stores.
+A barrier arrives in the cycle in      Its row starts with its "older open" bit clear. It never waits
+which its stream's newest open         for the closing barrier.
+barrier closes
+A barrier-table row freed by a close   It may be taken by a new barrier from the next cycle on.
+A response with no request in flight   Dropped, sets UNEXPECTED, counts in RSP_COUNT.
+for its (kind, target)
+A response and the grant of a new      The response matches only a request already sent. A request
+request for the same (kind, target)    becomes in flight at its grant, and no new one is granted
+                                       while one is in flight.
+A fabric credit and a request on one   Counter unchanged.
+channel in one cycle
+Both ``rel_credit`` bits in one cycle  Both are counted.
+A sticky bit set by an event in the    The bit stays set.
+cycle of a write that clears it
+A counter incremented in the cycle in  The read may return the value before or after. The order is
+which it is read                       free.
+A descriptor in the cycle in which     A descriptor is accepted exactly when ``desc_valid`` and
+ENABLE falls                           ``desc_ready`` are 1 at one edge, and every accepted descriptor
+                                       is handled in full. ``desc_ready`` is 0 from cycle n + 3 for a
+                                       write of ENABLE = 0 with ``cfg_valid`` in cycle n, so it is 0
+                                       before the register port acknowledges the write.
+A register access and a core reset     See Resets. The access completes at the register port.
+=====================================  ==============================================================
+
+Resets
+------
+
+``rst_core_n`` resets the core domain: every slice, the sequencer, the
+arbiter, the centre queues, the response unit, the configuration chain, and
+the core side of the register-port crossing. ``rst_reg_n`` resets only the
+register side of that crossing. Both are asserted asynchronously and released
+synchronously. ``rst_core_n`` must stay low for at least 32 ``clk_core``
+cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles, with both clocks
+running. The specification derives both figures.
+
+While the core domain is in reset, ``desck_ready`` and ``fab_rsp_ready`` are
+0, ``fab_reqc_valid`` is 0, and no transfer is accepted. They fall together
+with the logic behind them, at the third rising edge after ``rst_core_n``
+falls, and transfers accepted before that edge are lost with the rest of the
+core state. After the release, every ``desck_ready`` and ``fab_rsp_ready``
+rise together at the fifth or sixth rising edge after ``rst_core_n`` rises
+(the synchronizer may take one edge more). A core reset clears all held stores, barriers and
+queued entries, sets every fabric credit counter to 0 and every slice's
+release credits to 4, and resets every register of the maps above. The SRAM
+contents are not cleared and are never read before being written again.
+
+A core reset in the middle of a register access:
+
+- An access whose request reaches the core side while it is in reset is
+  carried out after the core domain leaves reset.
+- An access that the core had started or finished when the reset came is
+  carried out again after the reset if ``reg_req`` is still high then, or it
+  completes with its pre-reset result. A write is thus carried out at least
+  once, and it may be lost to the reset only if the register port
+  acknowledged it before the core domain left reset. A read returns either
+  the value before the reset or the value after it.
+- The handshake at the register port always completes.
+
+A register-domain reset alone:
+
+- ``reg_ack`` falls, or stays low, and the register port accepts nothing
+  while it lasts. The access in progress is abandoned at the port. The core
+  side finishes any access it had started, so a write may or may not have
+  taken effect.
+- After the reset, the unit starts no new access toward the core domain until
+  the core side's acknowledgment of the abandoned access has fallen. An access
+  whose ``reg_req`` is high when the reset ends is then carried out normally.
+- Nothing else changes: traffic, registers and credits are untouched.
+
+The fabric link is reset with ``rst_core_n``. The integration notes give the
+fabric's part: no credit until every response from before the reset has been
+received and discarded or can no longer arrive, and no credit before the
+fabric has seen ``fab_rsp_ready`` high. A response from before the reset that
+reaches the unit after it is dropped as unexpected and sets UNEXPECTED.
