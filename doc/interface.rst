@@ -373,63 +373,84 @@ included, because a held store takes its SRAM entry when it is accepted.
 Where requests meet
 -------------------
 
-=====================================  ==============================================================
-case                                   outcome
-=====================================  ==============================================================
-Two slices' markers for one (kind,     Both join the sequencer's waiting set and are merged into one
-target) in one cycle                   fabric request. Its response goes to both slices.
-A marker arrives while a request for   It waits. The next request for that (kind, target), sent after
-its (kind, target) is in flight        the response, includes it.
-A marker arrives while a merged        It joins that request: the set of slices is taken at the
-request waits for its channel grant    grant. A marker arriving after the grant waits for the next.
-A marker of a slice that is already    Cannot happen: a slice has at most one flush and one commit in
-waiting or in flight on that (kind,    flight per target.
-target)
-Markers for several barriers of one    The slice sends one marker. Every pending cell of that column
-slice on one target                    whose row may issue becomes issued, and one acknowledgment
-                                       clears them all.
-An acknowledgment for (kind, t) in     The acknowledgment clears the issued cells first. No cell of
-the cycle in which the slice would     that column issues in that cycle. Cells left pending issue
-issue on (kind, t)                     together at the earliest in the next cycle.
-An acknowledgment for (kind, t) and    Only issued cells are cleared. Pending cells that are not
-pending cells that were not issued     issued are untouched and issue after it.
-Back-to-back acknowledgments to one    Each is applied in its own cycle. None is lost.
-target
-A flush acknowledgment and the         The commit cell of a row issues at the earliest in the cycle
-commit of the same row and target      after its flush cell cleared.
-A store arrives for a barrier whose    It is appended behind the list's tail and released by the same
-list is being walked                   walk in arrival order. The barrier closes only when its list is
-                                       empty and the append queue holds none of its stores.
-Walk and append want the SRAMs in one  The walk has priority. The append waits in the append queue.
-cycle
-An SRAM entry freed by the walk        It may be taken by a later held store. Its write reaches the
-                                       SRAM after the walk's read of that entry.
-A store arrives in the cycle in which  The order is free: the slice may pass it or hold it. Either
-its stream's last open barrier         way it leaves after every earlier store of its stream, and the
-closes                                 barrier does not close while it holds one of its stores.
-A barrier arrives in the cycle in      Its row starts with its "older open" bit clear. It never waits
-which its stream's newest open         for the closing barrier.
-barrier closes
-A barrier-table row freed by a close   It may be taken by a new barrier from the next cycle on.
-A response with no request in flight   Dropped, sets UNEXPECTED, counts in RSP_COUNT.
-for its (kind, target)
-A response and the grant of a new      The response matches only a request already sent. A request
-request for the same (kind, target)    becomes in flight at its grant, and no new one is granted
-                                       while one is in flight.
-A fabric credit and a request on one   Counter unchanged.
-channel in one cycle
-Both ``rel_credit`` bits in one cycle  Both are counted.
-A sticky bit set by an event in the    The bit stays set.
-cycle of a write that clears it
-A counter incremented in the cycle in  The read may return the value before or after. The order is
-which it is read                       free.
-A descriptor in the cycle in which     A descriptor is accepted exactly when ``desc_valid`` and
-ENABLE falls                           ``desc_ready`` are 1 at one edge, and every accepted descriptor
-                                       is handled in full. ``desc_ready`` is 0 from cycle n + 3 for a
-                                       write of ENABLE = 0 with ``cfg_valid`` in cycle n, so it is 0
-                                       before the register port acknowledges the write.
-A register access and a core reset     See Resets. The access completes at the register port.
-=====================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Two slices' markers for one (kind, target) in one cycle
+     - Both join the sequencer's waiting set and are merged into one fabric
+       request. Its response goes to both slices.
+   * - A marker arrives while a request for its (kind, target) is in flight
+     - It waits. The next request for that (kind, target), sent after the
+       response, includes it.
+   * - A marker arrives while a merged request waits for its channel grant
+     - It joins that request, because the set of slices is taken at the grant. A
+       marker that joins in the grant cycle or later waits for the next request.
+   * - A marker of a slice that is already waiting or in flight on that (kind,
+       target)
+     - Cannot happen, because a slice has at most one flush and one commit in
+       flight per target.
+   * - Markers for several barriers of one slice on one target
+     - The slice sends one marker. Every pending cell of that column whose row
+       may issue becomes issued, and one acknowledgment clears them all.
+   * - An acknowledgment for (kind, t) in the cycle in which the slice would
+       issue on (kind, t)
+     - The acknowledgment clears the issued cells first. No cell of that column
+       issues in that cycle. Cells left pending issue together at the earliest
+       in the next cycle.
+   * - An acknowledgment for (kind, t) while some cells of that column are
+       pending but not issued
+     - Only issued cells are cleared. The others are untouched and issue after
+       it.
+   * - Back-to-back acknowledgments to one target
+     - Each is applied in its own cycle. None is lost.
+   * - A flush acknowledgment and the commit of the same row and target
+     - The commit cell issues at the earliest in the cycle after its flush cell
+       cleared.
+   * - A store arrives for a barrier whose list is being walked
+     - It is appended behind the list's tail and released by the same walk in
+       arrival order. The barrier closes only when its list is empty and the
+       append queue holds none of its stores.
+   * - Walk and append want the SRAMs in one cycle
+     - The walk has priority. The append waits in the append queue.
+   * - An SRAM entry freed by the walk
+     - It may be taken by a later held store. Its write reaches the SRAM after
+       the walk's read of that entry.
+   * - A store arrives in the cycle in which its stream's last open barrier
+       closes
+     - The order is free: the slice may pass it or hold it. Either way it leaves
+       after every earlier store of its stream, and the barrier does not close
+       while it holds one of its stores.
+   * - A barrier arrives in the cycle in which its stream's newest open barrier
+       closes
+     - Its row starts with its older-open bit clear and never waits for the
+       closing barrier.
+   * - A barrier-table row freed by a close
+     - It may be taken by a new barrier from the next cycle on.
+   * - A response with no request in flight for its (kind, target)
+     - Dropped. It sets UNEXPECTED and counts in RSP_COUNT.
+   * - A response and the grant of a new request for the same (kind, target)
+     - The response matches only a request already granted. A request is in
+       flight from its grant, and no new one is granted while one is in flight.
+   * - A fabric credit and a request on one channel in one cycle
+     - The counter is unchanged.
+   * - Both ``rel_credit`` bits in one cycle
+     - Both are counted.
+   * - A sticky bit set by an event in the cycle of a write that clears it
+     - The bit stays set.
+   * - A counter incremented in the cycle in which it is read
+     - The read may return the value before or after. The order is free.
+   * - A descriptor in the cycle in which ENABLE falls
+     - A descriptor is accepted exactly when ``desc_valid`` and ``desc_ready``
+       are 1 at one edge, and every accepted descriptor is handled in full. For
+       a write of ENABLE = 0 with ``cfg_valid`` in cycle n, ``desc_ready`` is 0
+       from cycle n + 3, so it is 0 before the register port acknowledges the
+       write.
+   * - A register access and a reset of either domain
+     - See Resets. The handshake at the register port always completes or is
+       abandoned by a register-domain reset.
 
 Resets
 ------
@@ -443,12 +464,13 @@ cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles, with both clocks
 running. The specification derives both figures.
 
 While the core domain is in reset, ``desck_ready`` and ``fab_rsp_ready`` are
-0, ``fab_reqc_valid`` is 0, and no transfer is accepted. They fall together
-with the logic behind them, at the third rising edge after ``rst_core_n``
-falls, and transfers accepted before that edge are lost with the rest of the
-core state. After the release, every ``desck_ready`` and ``fab_rsp_ready``
-rise together at the fifth or sixth rising edge after ``rst_core_n`` rises
-(the synchronizer may take one edge more). A core reset clears all held stores, barriers and
+0, ``fab_reqc_valid`` is 0, and no transfer is accepted. Each ready flop falls
+with the logic behind it: ``fab_rsp_ready`` at the second rising edge after
+``rst_core_n`` falls and every ``desck_ready`` at the third. A transfer
+accepted before that is lost with the rest of the core state. After the
+release, ``fab_rsp_ready`` rises at the fourth rising edge after ``rst_core_n``
+rises and every ``desck_ready`` at the fifth, or one edge later each when the
+synchronizer takes one more. A core reset clears all held stores, barriers and
 queued entries, sets every fabric credit counter to 0 and every slice's
 release credits to 4, and resets every register of the maps above. The SRAM
 contents are not cleared and are never read before being written again.

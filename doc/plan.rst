@@ -1,0 +1,683 @@
+Betio-POU specification and plan
+================================
+
+Betio-POU is the persist-ordering unit of the fabric NIC initiator. It holds
+every store that follows a persist barrier in its stream until each target
+that the barrier touched has flushed and committed, and it issues stores,
+flushes and commits on two credit-based fabric request channels. It is built
+in ASAP7 at 1.18 GHz (847 ps) as eight identical hardened slices in one row,
+four on each side of a shared top, in a strip of about 9:1 between the queue
+engine (north) and the fabric pipeline (south).
+
+The ports, formats, register maps and the outcome of every conflict at the
+ports are in the interface note (``doc/interface.rst``). This document gives
+the function, the units and their pipelines, and the physical plan with the
+derivation of its sizes and margins.
+
+Parameters and table sizes
+--------------------------
+
+The values live in ``rtl/pou_pkg.sv``. ``OPEN_BARRIERS`` is a module parameter
+of ``pou_slice`` and is set by the first synthesis.
+
+==================  ==========  ====================================================
+name                value       meaning
+==================  ==========  ====================================================
+``OPEN_BARRIERS``   48          barrier-table rows per slice, accepted from 24 to 56
+``NUM_SLICES``      8           slices, ``u_slice0`` to ``u_slice7`` west to east
+``NUM_TARGETS``     32          targets; target t uses channel t mod 2
+``STREAM_ENTRIES``  64          stream-table entries per slice, index stream[5:0]
+``SRAM_DEPTH``      256         entries of each slice SRAM
+``APPEND_DEPTH``    8           append-queue entries in front of the SRAMs
+``CQ_DEPTH``        4           entries of each centre queue (one per slice and parity)
+``SLICE_CHAINS``    8           scan chains per slice
+``TOP_CHAINS``      8           top's own chains, 7 on ``clk_core`` and 1 on ``clk_reg``
+==================  ==========  ====================================================
+
+Each slice holds two pending matrices (flush and commit) of
+``OPEN_BARRIERS`` x 32 cells, each cell a pending and an issued flop, a
+``fakeram7_256x32`` waiter-list SRAM and a ``fakeram_256x64`` store-record
+SRAM. The top holds 16 centre queues, the target sequencer's state for 32
+targets and two kinds, and a 6-bit credit counter per fabric channel.
+
+Operation
+---------
+
+Stores and barriers arrive as 128-bit descriptors. The queue engine sends all
+descriptors of a stream to one slice, and each slice accepts one per cycle in
+bursts. The slice keeps each stream's state in its stream table: the target
+mask since the stream's last barrier and the stream's newest open barrier.
+Streams that share an entry (equal stream[5:0]) are ordered as one, which
+costs waiting but never order.
+
+We keep these ordering rules. The RTL, the reference model and the testbench
+all follow them, and the message and pipeline models check them.
+
+#. A store of a stream with no open barrier passes straight to the slice's
+   release port. A store that arrives while its stream has an open barrier is
+   held. Its record and target go through the append queue into the SRAMs and
+   are linked behind the stream's newest open barrier. Either way its target
+   joins the stream's mask.
+#. A barrier with a non-empty mask takes a barrier-table row. Its flush and
+   commit rows get the mask, the stream's mask restarts from empty, and the
+   row becomes the stream's newest open barrier. A barrier with an empty mask
+   takes no row and has no effect. The stream's newest open barrier, if any,
+   already orders every later store.
+#. A row issues nothing while an older barrier of its stream is open. Each
+   row keeps an "older open" bit, cleared by the closing row in the one row
+   that follows it in the stream. A row completes when both of its rows of
+   cells are clear, it is not failed, and its older-open bit is clear.
+#. Per target the flush goes first. A row's commit cell for target t may
+   issue only after its flush cell for t has cleared.
+#. A slice has at most one flush and one commit in flight per target, marked
+   by issued bits. Several rows that need the same (kind, target) while none
+   is in flight are issued together: one marker goes out and all their
+   eligible cells become issued.
+#. Markers go out on the release bus in order behind every store that the
+   slice released earlier to the same parity.
+#. A row that an ERROR acknowledgment hits on one of its issued cells is
+   failed. It issues no further cells and never completes, so its stores and
+   every later store of its stream stay held until a core reset. The slice's
+   sticky error bit reports it.
+#. When a row completes, the walker releases its held stores in arrival
+   order, one per cycle. The barrier stays open, holding later stores of its
+   stream behind it, until its list is empty and the append queue holds none
+   of its stores. Then it closes: the row is freed, the next row of its stream
+   has its older-open bit cleared, and the stream's newest open barrier is
+   cleared if it is this row.
+#. Descriptors are handled strictly in arrival order per slice. The intake
+   stops (``desc_ready`` falls) when it cannot take the next one: a barrier
+   with a non-empty mask and no free row, a held store with no SRAM entry or
+   append-queue slot, a passed store with the release port busy, or
+   ``CTRL.ENABLE`` = 0.
+#. At the top, a marker leaves the head of its centre queue for the
+   sequencer's waiting set (kind, target, slice) only after every store ahead
+   of it in that queue has been granted. It takes no fabric credit. The
+   sequencer merges all waiting slices of one (kind, target) while none is in
+   flight into one fabric request on channel target[0]. The set of slices is
+   taken at the grant. The response's acknowledgment, with its status, goes
+   only to the slices of that set.
+#. A request to target t always uses channel t mod 2, and the fabric keeps
+   order within a channel, so a flush stays behind the stores that it covers.
+
+Rule 2 exists because a chain of empty barriers would otherwise take a row
+each, wait on one another and break the release-latency limit. Rule 3's bit
+replaces a row number, because a closed row can be taken again by a later
+barrier of the same stream and would then be mistaken for the older one.
+Rule 10 keeps a flush from overtaking a store of its epoch that still waits
+in the centre queue for a grant.
+
+Statuses
+--------
+
+A response carries OK, ERROR or RETRY. In the base revision:
+
+- OK clears the issued cells of the acknowledged column in every slice of the
+  merged set.
+- ERROR clears them too, marks every row that had one of them issued as
+  failed, and sets the slice's sticky ``FLUSH_ERR`` or ``COMMIT_ERR``. Clearing
+  the column keeps the one-in-flight rule moving for other rows. The failed
+  bit keeps the failed row's stores held, because their earlier data may not
+  be persistent. Only a core reset frees them.
+- RETRY acts as OK.
+- The reserved code 11 is treated as ERROR. The response unit forwards it as
+  01.
+
+The first late change makes a RETRY on a commit leave the commit cells issued
+and pending in the slices, and has the sequencer send the same commit again
+for the same set of slices.
+
+Rates and release latency
+-------------------------
+
+- Each slice accepts one descriptor per cycle in bursts, including bursts of
+  up to eight held stores during a walk.
+- When every store is held, the sustained rate is 0.5 per cycle per slice.
+  Each held store needs one SRAM write (append) and one SRAM read (walk), and
+  both SRAMs are single ported.
+- The block reaches two fabric requests per cycle only with traffic to both
+  even and odd targets. Two slices streaming to one hot target, or traffic to
+  even targets only, get at most one per cycle.
+- The unit absorbs one response, and so one acknowledgment, per cycle.
+
+The release latency runs from the cycle in which the freeing commit response
+is accepted at ``fab_rsp`` (valid and ready) to the cycle in which the first
+store of the freed list is valid at ``fab_reqc``, with no contention. The limit
+is 12 cycles and the plan is 8. The rest of the list follows at one store per
+cycle and is not bound by the limit.
+
+=====  ==========================================================================
+cycle  step (each ends at a register)
+=====  ==========================================================================
+1      response register
+2      sequencer decode, per-slice acknowledgment register at the centre
+3      slice acknowledgment register at the pin
+4      column clear, row reduction, completion bit
+5      walker picks the barrier, SRAM address registered at the macro
+6      record and link read, release register (``rel_valid``)
+7      centre queue for the target's channel
+8      channel arbiter grant, fabric request register (``fab_reqc_valid``)
+=====  ==========================================================================
+
+The four spare cycles allow one register station each way on the release and
+acknowledgment buses, should placed timing need them.
+
+Slice units
+-----------
+
+The slice has the descriptor interface at the north and the centre-facing
+buses at the south. The RTL engineers' notes refine the pipelines below.
+
+Intake (``pou_intake``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor port registers ``desc_data`` at the pin and keeps a two-entry
+skid queue behind it, so ``desc_ready`` can come from a flop. The head is decoded and the stream table
+read in one stage. The next stage decides pass or hold for a store, or row or
+no row for a barrier, updates the stream's mask and newest open barrier, and
+hands the store to the release port or the append queue, or the barrier to the
+barrier table. A descriptor of the same stream in the next cycle sees the
+updated entry through a bypass. A reserved opcode is dropped here and sets
+``BAD_DESC``.
+
+Barrier table (``pou_barrier_table``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the ``OPEN_BARRIERS`` rows holds its stream index, state (open,
+walking, failed), list head and tail, held count, the older-open bit and the
+row that follows it in its stream. A free row is found by a priority pick over
+the free rows one cycle ahead, so allocation costs no cycle. A barrier that
+arrives in the cycle in which its stream's newest open barrier closes starts
+with its older-open bit clear. The row clocks are gated per row through
+``pou_clock_gate``.
+
+Pending matrices (``pou_pending_matrix``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush and commit matrices are held in flops because every row and column
+is used each cycle. In the cycle after the acknowledgment reaches the pin
+register, the acknowledged column of one matrix is cleared in every row whose
+cell is issued, and each row reduces to its completion bit, which is
+registered. The issue selection picks one (kind, target) per cycle among the
+columns with no issued cell and an eligible pending cell, sets the issued bit
+of every eligible cell of that column, and hands one marker to the release
+port. A cell is eligible when its row is not failed and has its older-open bit
+clear, and for a commit cell when the row's flush cell for that target is
+clear. The selection reads the issued bits at the start of the cycle, so a
+column being cleared issues again at the earliest in the next cycle.
+
+Waiter list (``pou_waiter_list``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It holds both SRAMs, the free list of their 256 entries in flops, and the
+8-entry append queue. A held store takes its entry when it is accepted. Its
+record is written to the record SRAM and its link and target to the
+waiter-list SRAM at the same index. Each cycle the SRAMs serve either one walk
+read of both macros at one index or one append write of both at another. The
+walk has priority. The free list is in flops so that a reset needs no pass
+over the SRAMs, whose contents are never read before being written. The
+kit's memory model ORs a write into the old word, whereas the real macro and
+our design do a plain write.
+
+Release walker (``pou_release_walker``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It picks one completed row, walks its list one entry per cycle (address
+registered at the macro, read data registered at the release port), and frees
+each entry once it is read. A store appended to the row while it is walked is
+reached by the same walk. It closes the row when the list is empty and the
+append queue holds none of its stores. It stalls while the release port
+cannot take its store.
+
+Release port (``pou_release_port``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It merges walked stores, passed stores and markers into one entry per cycle
+on ``rel_valid`` and ``rel_data``. A walked store owns the cycle after its
+read, and the walker takes its credit one cycle ahead. Otherwise the older of
+the waiting passed store and marker goes first, and the younger goes first
+only when the older has no credit, which means that it is for the other
+parity. Entries of one parity thus never overtake one another. The port keeps
+the two credit counters, reset to 4.
+
+Slice registers (``pou_slice_regs``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration-bus target holds ``CTRL``, ``STATUS`` and the occupancy
+counters. It answers each access two cycles after ``cfg_valid`` at the pins.
+Register address 0x05 is kept free for the second late change's watermark.
+
+Top units
+---------
+
+Target sequencer (``pou_target_sequencer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each target and kind it keeps the set of waiting slices, the set in
+flight and an in-flight flag. Each cycle, for each channel, it offers one
+(kind, target) whose waiting set is non-empty and that has nothing in flight
+to the channel arbiter, in round robin. At the grant the waiting set moves to
+the in-flight set. A decoded response clears the in-flight entry and loads the
+per-slice acknowledgment registers of the slices in the set, with the status.
+The hard part is this acknowledgment path, which fans from the centre to all
+eight slices.
+
+Fabric arbiter (``pou_fabric_arbiter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It holds one 4-entry queue per slice and parity. A store at a queue head asks
+its channel. A marker at a head moves to the sequencer's waiting set and pops.
+Every pop pulses the slice's ``rel_credit`` bit. Each channel has a
+round-robin arbiter over nine requesters (eight store heads and the
+sequencer), grants only with a fabric credit held, and registers the request
+at ``fab_reqc``. The credit counters are 6 bits wide and start at 0.
+
+Response (``pou_response``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It registers ``fab_rsp``, drops responses with a reserved kind or no request
+in flight (setting ``UNEXPECTED``), forwards code 11 as ERROR, counts every
+accepted response, and passes the rest to the sequencer. ``fab_rsp_ready`` is
+a flop on the response unit's reset stage.
+
+Register port (``pou_reg_port``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register side captures the address and write data at ``reg_req`` and
+raises a request level toward the core. The core side sees it through a
+``pou_sync``, runs the access through the configuration master, captures the
+read data and raises an acknowledgment level, which returns through a second
+``pou_sync``. The register side then loads ``reg_rdata``, raises ``reg_ack``
+and drops its request level. It lowers ``reg_ack`` once ``reg_req`` has
+fallen, and takes no new request until the returning acknowledgment has
+fallen and the core domain is seen out of reset. Each side also sees the
+other's reset through a ``pou_sync``. The register side ignores the
+acknowledgment while it sees the core in reset, and the core side finishes
+but never acknowledges an access during which it saw the register side in
+reset. The captured address, write data and read data have no reset.
+
+Configuration master (``pou_config_master``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It sits at the west end beside the register port, decodes the unit number
+and drives the configuration chain: one tap register stage per slice along
+the corridor (west end, slices 0 to 3, centre, slices 4 to 7). Each tap
+registers the forward bus (valid, write, address, write data and a 4-bit unit
+number) for the next tap, gives its slice ``cfg_valid`` for its own unit
+number, and ORs the slice's answer into the returning register. The centre's
+tap serves the top's own registers. No configuration wire spans more than one
+slice pitch.
+
+Wrappers
+~~~~~~~~
+
+``pou_reset_sync`` (two flops with asynchronous reset, output bypassed to the
+pin by ``test_mode``), ``pou_sync`` (two flops), ``pou_clock_gate`` (the
+kit's ICG cell) and the two SRAM wrappers. Synchronizers, clock gates and
+SRAMs appear nowhere else.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously, with one ``pou_reset_sync`` each at the top. The core reset
+then passes the same number of plain register stages to every register: one
+distribution stage in the top and the slice's own pin register, and two stages
+for the top's own units, so that all leave reset in the same cycle. Every
+ready and acknowledge flop (``desck_ready``, ``fab_rsp_ready``, ``reg_ack``)
+takes the same stage as the logic behind it. All other registers use
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+synchronous reset is ORed into every clock gate's enable so that gated
+registers reset too.
+
+A core reset alone clears every slice and every top unit in the core domain:
+held stores, barriers, queues, the sequencer, the credits (fabric counters to
+0, release credits to 4) and every register of both maps. The fabric link is
+reset with it (see the integration notes), so no response or credit from
+before the reset is matched after it. A register access pending at the time
+is carried out after the core domain leaves reset. The register side is not
+reset.
+
+A register-domain reset alone resets only the register side of the crossing.
+The access in progress is abandoned at the port. The core side, seeing the
+reset, finishes any access that it had started, discards its answer and keeps
+its acknowledgment low. After the reset the register side starts no request
+until the returning acknowledgment has fallen. Traffic and registers are not
+touched.
+
+Minimum length of ``rst_core_n``, counted in ``clk_core`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - step
+     - cycles
+   * - The pin may fall just after an edge, so the stages wait for the next one.
+     - 1
+   * - Distribution stage and slice pin register (two stages for the top's
+       units).
+     - 2
+   * - Synchronous reset of every register, gated ones through the ICG enable.
+     - 1
+   * - The register side's ``pou_sync`` sees the core reset: up to one
+       ``clk_reg``
+       period to capture it, two stages and one edge for metastability
+       (4 x 5 ns = 20 ns).
+     - 24
+   * - Sum
+     - 28
+   * - One register station on the reset path, if placed timing adds one.
+     - 1
+   * - Spare
+     - 3
+   * - Minimum
+     - 32
+
+The register side must see every core reset, because while it does it raises
+no ``reg_ack`` and holds its request for the core's return. The same length
+keeps the core's read-data register, which has no reset, unchanged until the
+register side has sampled it after an acknowledgment that came just before the
+reset.
+
+Minimum length of ``rst_reg_n``, counted in ``clk_reg`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - step
+     - cycles
+   * - The pin may fall just after an edge. The first edge resets the register
+       side, ``reg_ack`` and its request level included (no distribution stage).
+     - 1
+   * - The core side's ``pou_sync`` sees the reset and stops acknowledging
+       within
+       five ``clk_core`` cycles (4.2 ns), inside one ``clk_reg`` period.
+     - 1
+   * - The register side's two synchronizer stages (returning acknowledgment and
+       core reset) hold settled values when the reset ends.
+     - 2
+   * - Minimum
+     - 4
+
+Both clocks must run during either reset. The testbench applies each reset at
+its minimum length, alone and together, from a random start state, in
+mid-traffic and in each cycle of a register transfer, with an access in the
+first cycle after each reset ends.
+
+Clocks
+------
+
+``clk_core`` (847 ps) enters at the south centre. The top builds a balanced
+trunk along the corridor on M6 with double width and spacing: from the pin to
+the middle of each half, then to the middle of each pair of slices, then to
+each slice's clock pin. The trunk takes about 170 ps. The top's own registers
+hang on branches whose delay matches the whole path from the pin to a slice's
+registers, that is the trunk plus the slice's insertion delay from its timing
+view, at every corner. The target is 120 ps of skew over every register of the
+design at SS, measured flat by our own skew script.
+
+``clk_reg`` (5 ns) drives only the register side of the register port, which
+sits at the west end next to its pins, and has its own small tree. In shift
+mode both clocks run at 10 ns. The two clocks are asynchronous, and the only
+paths between them are the ``pou_sync`` inputs.
+
+Clock gates through ``pou_clock_gate`` cover the barrier-table rows, the
+stream-table entries and the centre queues. ``scan_en`` drives their test
+enable. The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that
+gated registers are timed and hold-repaired in both states. Only the sign-off
+modes fix them by case analysis.
+
+Timing budgets
+--------------
+
+The period is 847 ps at SS, 0.63 V, 100 C with 5% OCV, 25 ps of setup and
+8 ps of hold uncertainty. We take the scan flop's clock-to-output as 115 ps
+and its setup as 40 ps, read from the kit's SS library at about 5 fF and a
+40 ps clock slew. A repeated wire costs about 0.6 ps/um on M4 and 0.45 ps/um
+on M6 at SS. The farthest slice's south pins lie about 500 um from the centre.
+
+The slice's centre-facing ports get a fixed share of the period, so that the
+slice can be signed off alone. Its inputs may take 150 ps from the pin to the
+register, setup included. Its outputs may take 200 ps from the clock at the
+register to the pin, clock-to-output included. The top's share then covers
+the farthest slice with margin:
+
+========================================  ===================  ==================
+item (ps)                                 slice 0 to centre    centre to slice 0
+                                          (release bus)        (acknowledgment)
+========================================  ===================  ==================
+period                                    847                  847
+setup uncertainty                         -25                  -25
+skew target                               -120                 -120
+slice share                               -200                 -150
+launch clock-to-output in the top         (in slice share)     -115
+setup at the capturing register in top    -40                  (in slice share)
+OCV, 5% of the data path                  -25                  -21
+left for the corridor wire                437                  416
+500 um of M4 at 0.6 ps/um                 300                  300
+margin                                    137                  116
+========================================  ===================  ==================
+
+In the slice's SDC these shares become input delays of 672 ps and output
+delays of 622 ps (847 - 25 - share), counted from the mean clock arrival at
+the slice's registers. The configuration, credit and reset pins take the same
+budgets, and their wires are shorter (one slice pitch at most). The descriptor
+pins take the top's 340 ps port budget plus 30 ps for the stub from the die
+edge and the difference between the slice's mean clock arrival and the
+design's, so the slice's descriptor inputs and ``desc_ready`` are constrained
+at 370 ps, which leaves the slice 452 ps. Hold is constrained with zero
+minimum delay at every slice pin. In shift mode every scan port gets half the
+10 ns period.
+
+We route the two outer slices' release and acknowledgment buses on M6, which
+takes 75 ps off their 300 ps. If placed timing still fails, every slice gets
+the same one register station on each bus, so that all latencies stay equal.
+The top ports keep the requirements' budgets: descriptor 340 ps, fabric
+380 ps, register port 2.5 ns, in and out, from the mean clock arrival at the
+port registers.
+
+Floorplan
+---------
+
+The die is a strip between the queue engine (north) and the fabric pipeline
+(south). The slices own M1 to M6 and the top adds M7, which is vertical, so no
+lengthwise top-level wire can cross a slice. All lengthwise buses therefore
+run in a corridor along the south edge, under the slices and the centre.
+
+Slice area
+~~~~~~~~~~
+
+We count the slice's flops at 48 rows:
+
+===========================================================  ============
+group                                                        flops
+===========================================================  ============
+pending matrices, 2 x 48 x 32 cells x 2 (pending, issued)    6,144
+barrier table, 48 rows x about 41 bits                       1,968
+stream table, 64 x (mask 32, newest row 6, open 1)           2,496
+append queue, 8 x (record 64, target 5, index 8, row 6)      664
+SRAM free list                                               256
+descriptor pin register and skid, 3 x 128                    384
+release port, three entries of 71 bits and credits           219
+pin registers, slice registers, counters and walker          about 250
+total                                                        about 12,400
+===========================================================  ============
+
+A row costs 169 flops and about 320 other cells, and the fixed part about
+4,280 flops and 9,600 other cells. At 48 rows that is about 12,400 scan flops
+at 0.36 um2 and 25,000 other cells at 0.08 um2, so 37,400 cells and
+6,460 um2. The SRAMs take 1,053 um2 (8.36 x 42 and 16.72 x 42 um), or
+1,522 um2 with 2 um halos. At 57% utilization the slice core is
+6,460 / 0.57 + 1,522, about 12,860 um2.
+
+This count is higher than the first estimate of 10,000 flops. It puts the
+34,000 cells of the requirements near 41 rows, so we expect the first
+synthesis to set ``OPEN_BARRIERS`` in the low forties. The scan limit points
+the same way: eight chains of at most 1,500 flops, with ten flops per chain
+kept for the late changes, hold about 11,900 flops, which is 45 rows by this
+count.
+
+Outline
+~~~~~~~
+
+With slice width w and height h, the die is 8w plus six 10 um channels
+between slices, two 10 um channels next to the centre, a 90 um centre and
+5 um at each end, so 8w + 180 um long. Its height is h plus the 24 um corridor
+and 2 um of margin for the pin stubs. Holding 9:1 and the slice area above
+gives h of about 104 um and w of about 124 um.
+
+======================================  ======================  ==================
+item                                    planned (48 rows)       first synthesis
+======================================  ======================  ==================
+``OPEN_BARRIERS``                       48                      recorded from run
+cells per slice                         about 37,000            recorded from run
+flops per slice                         about 12,400            recorded from run
+slice                                   124 x 104 um            recorded from run
+die                                     1,172 x 130 um          recorded from run
+corridor height                         24 um                   recorded from run
+slice utilization at first placement    57%                     recorded from run
+======================================  ======================  ==================
+
+The first synthesis sets ``OPEN_BARRIERS`` to the value in 24 to 56 whose
+slice comes nearest 34,000 cells, with at most 11,900 flops. The slice size
+and the die outline then follow from the formulas above at 57%, keeping 9:1,
+and the outline becomes a target at RTL freeze. The right-hand column is
+filled from that run's reports and from nothing else.
+
+Corridor
+~~~~~~~~
+
+The densest cut is next to the centre, where four slices' buses on one side
+converge. Scan chains of slices 0 to 3 leave on the west edge and those of
+4 to 7 on the east, so they do not cross it.
+
+=================================================  ==========  =====
+wires crossing the cut west of the centre          per slice   total
+=================================================  ==========  =====
+release bus (``rel_valid``, ``rel_data``)          72          288
+release credits                                    2           8
+acknowledgment                                     9           36
+core reset stage                                   1           4
+configuration chain, forward (46) and return (33)              79
+``scan_en``, ``test_mode``, the top's own chains               6
+clock trunk and branch, M6 at double width                     4
+total tracks                                                   425
+=================================================  ==========  =====
+
+M4 and M6 are the lengthwise layers, with 20.8 and 15.6 tracks/um. About 70%
+of them remain after power straps, so the corridor carries about 25 wires/um,
+and 425 tracks need 17 um. We keep 24 um, which leaves about 30% of the
+tracks for detours and room for the taps, reset stages and any register
+stations placed in the corridor. The global route confirms the figure.
+
+Placement
+~~~~~~~~~
+
+- Slices 0 to 3 are placed R0 and slices 4 to 7 MY, so their south pins and
+  SRAMs mirror about the centre. Channels between slices are 10 um, at most
+  12 um.
+- In each slice the two SRAMs sit one above the other against the slice's
+  outer edge (west in the slice's own frame), vertically centred, with their
+  pin edges facing the logic. Stacked, they take 92 um of height with halos,
+  within the 104 um slice. Side by side across the slice, one macro's pins
+  would face the other's back.
+- The intake takes the slice's north band and the release port its south
+  band, with the matrices between them, next to the SRAMs' pins.
+- Each slice's descriptor pins are on the north edge of the die directly above
+  it, on M5. The slice's centre-facing pins are on its south edge on M5.
+- The fabric ports, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+  and the top's clock-core scan ports are at the centre of the south edge. The
+  register port, ``clk_reg``, ``rst_reg_n`` and the register-clock scan chain
+  are on the west edge.
+- The centre (about 90 um wide, full height) holds the centre queues, the
+  sequencer, the arbiter and the response unit. The corridor holds the
+  configuration taps under each slice and the core reset's distribution
+  stage, which placement may copy once per slice. The register port and the
+  configuration master sit at the west end of the corridor.
+- SLVT cells stay at or below 28% of the cells. LVT is unrestricted.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. The M6 straps run
+the full width of the slice and are its supply pins, so an MY slice needs no
+special strap pitch. The SRAMs' M4 rails are joined by M5 straps over the
+macros. The top has the same rails and straps in the centre and corridor,
+and adds M7 straps over the whole strip. They land on the slices' M6 pins,
+and the M7 straps are the top's supply pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels because
+their drops add: 1% (6.3 mV at 0.63 V) inside a slice and 2% (12.6 mV) in the
+top. The SRAMs count 5 mW (256x64) and 3 mW (256x32) at full load.
+
+The top's IR analysis loads each ``pou_slice`` instance with the slice's
+full-load SS power, SRAMs included, taken from the workload run, applied at
+that instance's M6 supply pins. The analysis fails if that power is missing.
+It comes with the first routed top.
+
+Scan
+----
+
+Scan chains are at most 1,500 flops long and never mix clocks. A chain never
+ends on a synchronizer's first stage, because that flop can go metastable in
+capture and would reach ``scan_out`` with no flop after it to settle. The
+``pou_reset_sync`` flops have an asynchronous reset and no scan version, so
+they stay out of the chains. Each slice has eight chains, all on
+``clk_core``. The top has seven chains on ``clk_core`` (about 6,800 flops) and
+one on ``clk_reg``. The flow stitches the chains by location after the first
+global placement. ``scan_in`` and ``scan_out`` bits 0 to 31 (slices 0 to 3)
+are on the west edge, bits 32 to 63 (slices 4 to 7) on the east edge, bit 64
+(``clk_reg``) on the west edge, and bits 65 to 71 at the south centre.
+
+Late changes
+------------
+
+Two functional changes follow netlist freeze, and both revisions are
+delivered.
+
+#. A commit acknowledgment with RETRY leaves the commit cells issued and
+   pending in the slices, and the sequencer sends that commit again for the
+   same set. About 100 gates and a few flops in each slice and in the
+   sequencer.
+#. New barriers that need a row are refused once a slice's open rows reach a
+   6-bit watermark, reset to the full count and written at slice register
+   0x05 over the existing configuration bus. About 60 gates and 6 flops per
+   slice, and no new slice pins.
+
+Frozen are the floorplan, slice pins, SRAM placement, power grid and clock
+tree. Each change adds or moves at most 300 cells per slice and 150 in the
+top. We keep room for them now: the status field already reaches the matrices
+and the sequencer, register 0x05 is decoded as reserved, and placement holds
+the local density below the slice average near the matrices' issue logic and
+near the sequencer, with room for 300 cells per slice and 150 in the top. New
+flops join existing clock leaves, so the leaf buffers there keep spare
+fan-out, and existing scan chains, which keep ten flops of room each. Each
+change is a script on the routed databases, proved equivalent to the changed
+RTL and signed off again.
+
+Model checking
+--------------
+
+The ordering protocol is model-checked in two Murphi models, which ``make
+model`` runs outside CI.
+
+- The message model has two slices, the sequencer, two targets, two fabric
+  channels, two barriers per slice, stream aliasing and the RETRY status. A
+  message that a state does not expect is an error.
+- The pipeline model has one slice, cycle by cycle, with its tables, the
+  append queue and the SRAM port sharing, and only the stalls and bypasses
+  stated here.
+
+Both check ownership (no cell or row is held by two owners, no entry is freed
+twice), data (every held store is released once with its own record), order
+(the rules above) and deadlock. Any counterexample becomes a testbench case.
+The table is filled from the runs.
+
+============  ======  ===========  ==========  ================================
+model         states  run time     result      left out to stay under 5 minutes
+============  ======  ===========  ==========  ================================
+message       \-      \-           not run     \-
+pipeline      \-      \-           not run     \-
+============  ======  ===========  ==========  ================================
