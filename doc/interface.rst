@@ -59,8 +59,8 @@ port                       width  dir    clock      meaning
 =========================  =====  =====  =========  ==========================================
 
 Scan bits 8k to 8k + 7 are slice k's eight chains, which run on ``clk_core``.
-Bits 64 to 71 are the top's own chains: bit 64 runs on ``clk_reg`` and bits 65
-to 71 on ``clk_core``. In func mode ``scan_en`` and ``test_mode`` are 0 and the
+Bits 64 to 71 are the top's own chains: bits 64 to 70 run on ``clk_core`` and
+bit 71 on ``clk_reg``. In func mode ``scan_en`` and ``test_mode`` are 0 and the
 ``scan_in`` pins are ignored. Pin edges and the timing budgets of these ports
 are in the integration notes.
 

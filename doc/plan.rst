@@ -523,10 +523,9 @@ Outline
 ~~~~~~~
 
 With slice width w and height h, the die is 8w plus six 10 um channels
-between slices, two 10 um channels next to the centre, a 90 um centre and
-5 um at each end, so 8w + 180 um long. Its height is h plus the 24 um corridor
-and 2 um of margin for the pin stubs. Holding 9:1 and the slice area above
-gives h of about 104 um and w of about 124 um.
+between slices, a 90 um centre and 10 um at each end, so 8w + 170 um long. Its
+height is h plus the 24 um corridor and about 2 um of core margin. Holding 9:1
+and the slice area above gives h of about 104 um and w of about 124 um.
 
 ======================================  ======================  ==================
 item                                    planned (48 rows)       first synthesis
@@ -535,7 +534,7 @@ item                                    planned (48 rows)       first synthesis
 cells per slice                         about 37,000            recorded from run
 flops per slice                         about 12,400            recorded from run
 slice                                   124 x 104 um            recorded from run
-die                                     1,172 x 130 um          recorded from run
+die                                     1,162 x 130 um          recorded from run
 corridor height                         24 um                   recorded from run
 slice utilization at first placement    57%                     recorded from run
 ======================================  ======================  ==================
@@ -561,14 +560,14 @@ release credits                                    2           8
 acknowledgment                                     9           36
 core reset stage                                   1           4
 configuration chain, forward (46) and return (33)              79
-``scan_en``, ``test_mode``, the top's own chains               6
+scan enable, test mode, the top's core chains        16
 clock trunk and branch, M6 at double width                     4
-total tracks                                                   425
+total tracks                                                   435
 =================================================  ==========  =====
 
 M4 and M6 are the lengthwise layers, with 20.8 and 15.6 tracks/um. About 70%
 of them remain after power straps, so the corridor carries about 25 wires/um,
-and 425 tracks need 17 um. We keep 24 um, which leaves about 30% of the
+and 435 tracks need 17.4 um. We keep 24 um, which leaves about 30% of the
 tracks for detours and room for the taps, reset stages and any register
 stations placed in the corridor. The global route confirms the figure.
 
@@ -587,10 +586,9 @@ Placement
   band, with the matrices between them, next to the SRAMs' pins.
 - Each slice's descriptor pins are on the north edge of the die directly above
   it, on M5. The slice's centre-facing pins are on its south edge on M5.
-- The fabric ports, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
-  and the top's clock-core scan ports are at the centre of the south edge. The
-  register port, ``clk_reg``, ``rst_reg_n`` and the register-clock scan chain
-  are on the west edge.
+- The fabric ports, ``clk_core`` and ``rst_core_n`` are at the centre of the
+  south edge. The register port, ``clk_reg``, ``rst_reg_n``, ``scan_en``,
+  ``test_mode`` and the top's own scan ports are on the west edge.
 - The centre (about 90 um wide, full height) holds the centre queues, the
   sequencer, the arbiter and the response unit. The corridor holds the
   configuration taps under each slice and the core reset's distribution
@@ -628,8 +626,8 @@ they stay out of the chains. Each slice has eight chains, all on
 ``clk_core``. The top has seven chains on ``clk_core`` (about 6,800 flops) and
 one on ``clk_reg``. The flow stitches the chains by location after the first
 global placement. ``scan_in`` and ``scan_out`` bits 0 to 31 (slices 0 to 3)
-are on the west edge, bits 32 to 63 (slices 4 to 7) on the east edge, bit 64
-(``clk_reg``) on the west edge, and bits 65 to 71 at the south centre.
+and 64 to 71 (the top's own) are on the west edge, and bits 32 to 63 (slices 4
+to 7) on the east edge.
 
 Late changes
 ------------
