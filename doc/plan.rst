@@ -468,8 +468,8 @@ pins take the top's 340 ps port budget plus 30 ps for the stub from the die
 edge and the difference between the slice's mean clock arrival and the
 design's, so the slice's descriptor inputs and ``desc_ready`` are constrained
 at 370 ps, which leaves the slice 452 ps. Hold is constrained with zero
-minimum delay at every slice pin. In shift mode every scan port gets half the
-10 ns period.
+minimum delay at every slice pin. Scan ports get 30% of the period in each
+mode.
 
 We route the two outer slices' release and acknowledgment buses on M6, which
 takes 75 ps off their 300 ps. If placed timing still fails, every slice gets

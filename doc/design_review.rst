@@ -1,0 +1,190 @@
+Betio-POU design review
+=======================
+
+The plan of Betio-POU was reviewed before design work by working concrete
+cases through it: ordering, limits and mode changes, and the budgets. Rows R1
+to R17 come from the first review and S1 to S5 from the second. Each fault is
+fixed in the specification, and the last column names the testbench run, flow
+run or check that covers it. Testbench runs are workload, latency, burst,
+ordering, status, limits, resets and registers. Counterexamples found by the
+message and pipeline models become ordering cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - A flush to target 6 reaches the sequencer while a store to 6 that it
+       covers still waits in the centre queue (eight slices on channel 0, or
+       no credit). The flush is granted first and the barrier completes
+       without the store.
+     - Flushes and commits travel as markers through the slice's centre queue
+       for their parity and join the sequencer only from the queue head.
+     - ordering run (all slices on even targets, credits withheld); message
+       model
+   * - R2
+     - serious
+     - Store to 3, barrier B0 {3}, barrier B1 with an empty mask, then a
+       store held behind B1. B1 clears at once and releases the store before
+       B0 is acknowledged. Stream aliasing gives the same case, and held
+       stores missing from the mask give another.
+     - A barrier completes only with no older barrier of its stream open.
+       Held stores' targets join the mask. An empty barrier has no effect
+       (S4).
+     - ordering run (back-to-back barriers, aliased streams, epochs of held
+       stores only); pipeline model
+   * - R3
+     - serious
+     - Row 3's flush to 4 is in flight and row 7 also needs 4. One flop per
+       cell cannot tell them apart, so the acknowledgment clears row 7 too
+       early or not at all.
+     - An issued bit beside each pending bit. An acknowledgment clears only
+       issued cells. The flops are counted in the slice area.
+     - ordering run (two streams on one target, back-to-back
+       acknowledgments); pipeline model
+   * - R4
+     - serious
+     - A barrier names row 0 as its older barrier. Row 0 closes and is taken
+       by a later barrier of the same stream, which then waits for the first.
+       The stream deadlocks.
+     - An older-open bit per row, cleared by the closing row, replaces the
+       row number.
+     - ordering run (row reuse within one stream); pipeline model
+   * - R5
+     - serious
+     - A flush acknowledgment held by the fabric across a core reset matches
+       a new flush to the same target. Credits returned during the reset are
+       lost or counted twice.
+     - The fabric link is reset with ``rst_core_n``. Credits start at zero and
+       are returned after the reset.
+     - resets run
+   * - R6
+     - serious
+     - About 10,000 scan flops per slice do not fit the first 4,100 um2 slice
+       area, which would start near 67% utilization.
+     - Slice area derived from the flop count. ``OPEN_BARRIERS`` and the
+       outline are set by the first synthesis.
+     - first synthesis count
+   * - R7
+     - moderate
+     - A walk of 120 held stores holds the SRAMs for 120 cycles, and the
+       intake stalls every stream behind a one-entry skid.
+     - An 8-entry append queue in front of the SRAMs. Passed stores and
+       barriers never wait for them. 0.5 held stores per cycle is the stated
+       rate when every store is held.
+     - burst run
+   * - R8
+     - moderate
+     - Ready flops reset two or three cycles after the logic behind them, so
+       ports accept transfers that the reset then wipes.
+     - Every ready and acknowledge flop takes the same reset stage as its
+       logic. Minimum reset lengths are given in cycles.
+     - resets run (minimum lengths, alone and together, access in the first
+       cycle after)
+   * - R9
+     - moderate
+     - A core reset while the register side waits: acknowledgment and read
+       data change on the same edge, and the register side can sample a
+       changing value.
+     - Four-phase crossing, each side sees the other's reset, captured data
+       have no reset, and the outcome of each case is specified.
+     - resets run (each cycle of a register transfer); registers run
+   * - R10
+     - moderate
+     - With ``scan_en`` at 1 in the flow, every clock gate is forced open and
+       gated registers are neither timed nor hold-repaired in shift.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
+       the sign-off modes set them.
+     - placed timing (shift mode, hold at FF)
+   * - R11
+     - moderate
+     - A register behind a closed clock gate misses the synchronous reset,
+       and the walker replays a stale list after the reset.
+     - The synchronous reset is ORed into every clock gate's enable.
+     - four-state reset run; resets run
+   * - R12
+     - moderate
+     - The configuration master at the west end is about 900 um from slice
+       7, and per-slice return wires add 165 tracks at the densest cut.
+     - A registered chain with one tap per slice, read data ORed at each hop.
+     - placed timing; global-route congestion
+   * - R13
+     - moderate
+     - The walker releases one store per cycle, so the sixth store of one list
+       leaves at cycle 13 and the latency figure fails by definition.
+     - The 12-cycle limit binds the first store of a walk. The rest follow one
+       per cycle. The latency run holds one store per barrier.
+     - latency run
+   * - R14
+     - moderate
+     - The top's registers matched only the slice's insertion delay and missed
+       the trunk's 170 ps, so they were clocked over 120 ps early.
+     - Top branches match the trunk plus the slice's insertion delay at every
+       corner.
+     - flat skew script
+   * - R15
+     - minor
+     - M4 wires cost 0.55 to 0.73 ps/um at SS, not 0.4, and most corridor
+       tracks are M4.
+     - Wire budgets at 0.6 ps/um on M4, 300 ps to the farthest slice, within
+       one cycle. Outer slices' buses on M6.
+     - placed timing
+   * - R16
+     - minor
+     - One hot target, or even targets only, give one request per cycle,
+       because a target is tied to one channel.
+     - The limit is stated in the specification. The workload spreads targets
+       over all 32.
+     - workload run; limits run
+   * - R17
+     - minor
+     - All scan ports on the east edge send slices 0 to 3's chains through
+       the corridor cut next to the centre.
+     - Chains of slices 0 to 3 on the west edge, slices 4 to 7 on the east.
+     - pin-side check
+   * - S1
+     - serious
+     - The sequencer matches a response by target and kind only, so a late
+       acknowledgment from before a core reset can complete a new barrier.
+     - The fabric returns no credit after a reset until every response to a
+       request from before it has been received and discarded or can no
+       longer arrive. The testbench's fabric model keeps this rule.
+     - resets run
+   * - S2
+     - serious
+     - The fabric leaves reset first and returns its initial credits while
+       the unit is still in reset, where they are lost.
+     - The fabric returns its first credit only after sampling
+       ``fab_rsp_ready`` high, and that flop is low throughout the unit's
+       reset.
+     - resets run
+   * - S3
+     - serious
+     - An ERROR acknowledgment clears the column, the row completes, and its
+       stores are released although their earlier data is not persistent.
+     - A failed bit per row, set when ERROR acknowledges one of its issued
+       cells. A failed row issues no more and never completes, and its stores
+       and every later store of its stream stay held until a core reset. The
+       sticky error bit stays for software.
+     - status run
+   * - S4
+     - moderate
+     - A chain of barriers with no stores between them takes a row each, and
+       the release after the freeing acknowledgment passes the 12-cycle limit.
+     - A barrier with an empty mask takes no row and has no effect.
+     - latency run (a chain of empty barriers)
+   * - S5
+     - moderate
+     - The top's IR-drop analysis has no load for the eight slices, so it
+       passes without their current.
+     - Each ``pou_slice`` instance gets the slice's full-load SS power, SRAMs
+       included, from the workload run, at its M6 supply pins. The analysis
+       fails if that power is missing. It is not built yet and comes with the
+       first routed top.
+     - IR analysis
