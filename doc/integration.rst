@@ -118,7 +118,7 @@ Power
 -----
 
 The macro's supply pins are its M7 straps. The static IR drop inside the
-macro is at most 3% per rail at full load and SS, shared as 1% inside each
+macro is at most 3% per rail at full load and SS, split as 1% inside each
 slice and 2% in the top. The chip's grid adds its own drop above the M7
 straps. The SRAMs count 5 mW for each of the eight ``fakeram_256x64`` and
 3 mW for each of the eight ``fakeram7_256x32`` at full load, and the full-load

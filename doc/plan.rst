@@ -6,13 +6,11 @@ every store that follows a persist barrier in its stream until each target
 that the barrier touched has flushed and committed, and it issues stores,
 flushes and commits on two credit-based fabric request channels. It is built
 in ASAP7 at 1.18 GHz (847 ps) as eight identical hardened slices in one row,
-four on each side of a shared top, in a strip of about 9:1 between the queue
+four on each side of the top's centre block, in a strip of about 9:1 between the queue
 engine (north) and the fabric pipeline (south).
 
 The ports, formats, register maps and the outcome of every conflict at the
-ports are in the interface note (``doc/interface.rst``). This document gives
-the function, the units and their pipelines, and the physical plan with the
-derivation of its sizes and margins.
+ports are in the interface note (``doc/interface.rst``).
 
 Parameters and table sizes
 --------------------------
@@ -172,8 +170,8 @@ Intake (``pou_intake``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The descriptor port registers ``desc_data`` at the pin and keeps a two-entry
-skid queue behind it, so ``desc_ready`` can come from a flop. The head is decoded and the stream table
-read in one stage. The next stage decides pass or hold for a store, or row or
+skid queue behind it, so ``desc_ready`` can come from a flop. The head is
+decoded and the stream table read in one stage. The next stage decides pass or hold for a store, or row or
 no row for a barrier, updates the stream's mask and newest open barrier, and
 hands the store to the release port or the append queue, or the barrier to the
 barrier table. A descriptor of the same stream in the next cycle sees the
@@ -185,8 +183,8 @@ Barrier table (``pou_barrier_table``)
 
 Each of the ``OPEN_BARRIERS`` rows holds its stream index, state (open,
 walking, failed), list head and tail, held count, the older-open bit and the
-row that follows it in its stream. A free row is found by a priority pick over
-the free rows one cycle ahead, so allocation costs no cycle. A barrier that
+row that follows it in its stream. The free row for the next barrier is
+picked ahead of need, so a barrier takes its row without a wait. A barrier that
 arrives in the cycle in which its stream's newest open barrier closes starts
 with its older-open bit clear. The row clocks are gated per row through
 ``pou_clock_gate``.
@@ -275,10 +273,12 @@ at ``fab_reqc``. The credit counters are 6 bits wide and start at 0.
 Response (``pou_response``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It registers ``fab_rsp``, drops responses with a reserved kind or no request
-in flight (setting ``UNEXPECTED``), forwards code 11 as ERROR, counts every
-accepted response, and passes the rest to the sequencer. ``fab_rsp_ready`` is
-a flop on the response unit's reset stage.
+It registers ``fab_rsp``, maps status 11 to ERROR and hands the response to
+the sequencer, which drops a response with a reserved kind or no request in
+flight and sets ``UNEXPECTED``. Every accepted response counts in
+``RSP_COUNT``. ``fab_rsp_ready`` is a second copy of the response unit's
+reset stage, so it is low in every cycle whose closing edge resets the
+response register, and no response is taken and then lost to the reset.
 
 Register port (``pou_reg_port``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +560,7 @@ release credits                                    2           8
 acknowledgment                                     9           36
 core reset stage                                   1           4
 configuration chain, forward (46) and return (33)              79
-scan enable, test mode, the top's core chains        16
+scan enable, test mode, the top's core chains                  16
 clock trunk and branch, M6 at double width                     4
 total tracks                                                   435
 =================================================  ==========  =====
@@ -606,7 +606,7 @@ macros. The top has the same rails and straps in the centre and corridor,
 and adds M7 straps over the whole strip. They land on the slices' M6 pins,
 and the M7 straps are the top's supply pins.
 
-The static IR-drop limit of 3% per rail is shared between the levels because
+The static IR-drop limit of 3% per rail is split between the levels because
 their drops add: 1% (6.3 mV at 0.63 V) inside a slice and 2% (12.6 mV) in the
 top. The SRAMs count 5 mW (256x64) and 3 mW (256x32) at full load.
 
