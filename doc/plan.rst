@@ -6,8 +6,8 @@ every store that follows a persist barrier in its stream until each target
 that the barrier touched has flushed and committed, and it issues stores,
 flushes and commits on two credit-based fabric request channels. It is built
 in ASAP7 at 1.18 GHz (847 ps) as eight identical hardened slices in one row,
-four on each side of the top's centre block, in a strip of about 9:1 between the queue
-engine (north) and the fabric pipeline (south).
+four on each side of the top's centre block, in a strip of about 9:1 between
+the queue engine (north) and the fabric pipeline (south).
 
 The ports, formats, register maps and the outcome of every conflict at the
 ports are in the interface note (``doc/interface.rst``).
