@@ -1,0 +1,124 @@
+# TOOLS
+SYNTHESIS := gatesyn
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE := eqcheck
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -version 2>/dev/null | tail -1; eqcheck --version 2>/dev/null | head -1)
+
+# LEVEL SETTINGS
+# LEVEL                level and top module (pou_slice, pou_top); the rules below exist for each of LEVELS
+# THREADS              threads of every tool run
+# RTL_<level>          sources, by default the files of designs/<level>.json
+# PARAMETERS_<level>   top-module parameters as NAME=VALUE
+# BLACKBOXES_<level>   modules kept as boxes, such as a hardened level below
+# SDC_<level>          constraints, by default constraints/<level>.sdc
+# flow/<level>/*.tcl   one layout script a stage (floorplan, place, views), each sourcing setup.tcl
+# CLOCKS_<level>       clock inputs, by default clk_core
+# EQ_WALL              seconds that one equivalence proof may take
+THREADS ?= 4
+EQ_WALL ?= 1800
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# LAYOUT SESSION
+# layout_env(level, corner): what every stage script reads from its environment.
+layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+             CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DONT_USE="$(DONT_USE)" \
+             SDC=$(SDC_$(1)) REPORT_DIR=build/$(1)/reports
+layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard scripts/*.tcl) $(SDC_$(1))
+
+# eqcheck_job(level, file): a proof of in/net.v against in/ref.v, guided by the synthesis stages.
+define eqcheck_job
+	printf '%s\n' \
+	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(call corner_libs,SS)))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$$(CLOCKS_$(1))]" \
+	  "hints: [in/stages]" "budget_wall_s: $$(EQ_WALL)" "report_json: report.json" > $(2)
+endef
+comma := ,
+space := $(subst ,, )
+
+define level_rules
+RTL_$(1) ?= $$(call design_files,$(1))
+SDC_$(1) ?= constraints/$(1).sdc
+CLOCKS_$(1) ?= clk_core
+
+# SYNTHESIS
+build/$(1)/synth/inputs.sha: FORCE
+	$$(call content_stamp,$$@,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl designs/$(1).json,$$(PARAMETERS_$(1)) $$(BLACKBOXES_$(1)) $$(SYNTH_DONT_USE) $$(call corner_libs,SS) $$(TOOL_VERSIONS))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+	@rm -rf build/$(1)/synth/stages
+	@echo "synthesis: $(1) $$(PARAMETERS_$(1))"
+	@SYNTH_TOP=$(1) THREADS=$$(THREADS) SYNTH_LIBS="$$(call corner_libs,SS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_PARAMETERS="$$(PARAMETERS_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=$$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=build/$(1)/synth/stages SYNTH_REPORT=build/$(1)/synth/$(1).usage SYNTH_NETLIST=$$@.tmp \
+	$$(SYNTHESIS) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -30 build/$(1)/synth/synth.log; exit 1; }
+	@mv $$@.tmp $$@
+	@python3 scripts/cell_count.py $$@ --lef $$(CELL_LEFS) | tee build/$(1)/synth/$(1).cells
+
+# SIZE SWEEP
+# sweep-<level> PARAMETER=name VALUES="..." synthesizes once for each value, two runs at a time.
+build/$(1)/sweep/%/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl
+	@mkdir -p $$(@D) && rm -rf $$(@D)/stages
+	@echo "synthesis: $(1) $$(PARAMETER)=$$*"
+	@SYNTH_TOP=$(1) THREADS=$$(THREADS) SYNTH_LIBS="$$(call corner_libs,SS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_PARAMETERS="$$(filter-out $$(PARAMETER)=%,$$(PARAMETERS_$(1))) $$(PARAMETER)=$$*" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=$$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$$(@D)/stages \
+	SYNTH_REPORT=$$(@D)/$(1).usage SYNTH_NETLIST=$$@ \
+	$$(SYNTHESIS) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	@python3 scripts/cell_count.py $$@ --lef $$(CELL_LEFS) > $$(@D)/$(1).cells
+
+sweep-$(1):
+	@$$(MAKE) --no-print-directory -j2 $$(foreach value,$$(VALUES),build/$(1)/sweep/$$(value)/$(1).v)
+	@$$(foreach value,$$(VALUES),echo "$$(PARAMETER)=$$(value) $$$$(tr '\n' ' ' < build/$(1)/sweep/$$(value)/$(1).cells)";)
+
+# FLOORPLAN
+build/$(1)/floorplan/inputs.sha: build/$(1)/synth/$(1).v FORCE
+	$$(call content_stamp,$$@,build/$(1)/synth/$(1).v $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
+
+build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "floorplan: $(1)"
+	@$$(call layout_env,$(1),SS) NETLIST=build/$(1)/synth/$(1).v OUTPUT_DB=$$@ \
+	$$(LAYOUT) flow/$(1)/floorplan.tcl > build/$(1)/floorplan/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan/floorplan.log; exit 1; }
+
+# PLACEMENT
+build/$(1)/place/inputs.sha: build/$(1)/floorplan/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/floorplan/$(1).odb $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
+
+build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "placement: $(1)"
+	@$$(call layout_env,$(1),SS) INPUT_DB=build/$(1)/floorplan/$(1).odb OUTPUT_DB=$$@ \
+	OUTPUT_DEF=build/$(1)/place/$(1).def OUTPUT_NETLIST=build/$(1)/place/$(1).v \
+	$$(LAYOUT) flow/$(1)/place.tcl > build/$(1)/place/place.log 2>&1 || { tail -30 build/$(1)/place/place.log; exit 1; }
+
+# VIEWS
+# Each corner's timing view is written in a session of its own, from constraints without the driving cells.
+build/$(1)/views/inputs.sha: build/$(1)/place/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/place/$(1).odb $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
+
+build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
+	@grep -v '^set_driving_cell' $$(SDC_$(1)) > build/$(1)/views/$(1)_view.sdc
+	@echo "views: $(1) $$(CORNERS)"
+	@$$(foreach corner,$$(CORNERS),\
+	  $$(call layout_env,$(1),$$(corner)) SDC=build/$(1)/views/$(1)_view.sdc CORNER=$$(corner) \
+	  INPUT_DB=build/$(1)/place/$(1).odb OUTPUT_LIB=build/$(1)/views/$(1)_$$(corner).lib OUTPUT_LEF=$$@ \
+	  $$(LAYOUT) flow/$(1)/views.tcl > build/$(1)/views/views_$$(corner).log 2>&1 || { tail -30 build/$(1)/views/views_$$(corner).log; exit 1; };)
+
+# EQUIVALENCE
+# The proof runs in the real build folder with its inputs one folder below, as the checker requires.
+build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
+	rm -rf build/$(1)/eqcheck/synth && mkdir -p build/$(1)/eqcheck/synth/in
+	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call corner_libs,SS),--lib $$(lib)) \
+	  $$(foreach parameter,$$(PARAMETERS_$(1)),-G $$(parameter)) \
+	  -o build/$(1)/eqcheck/synth/in/ref.v --findings build/$(1)/eqcheck/synth/findings.txt $$(RTL_$(1))
+	cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/synth/in/net.v
+	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/synth/in/stages
+	$$(call eqcheck_job,$(1),build/$(1)/eqcheck/synth/job.yaml)
+	cd $$$$(realpath build/$(1)/eqcheck/synth) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

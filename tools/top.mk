@@ -1,0 +1,11 @@
+# TOP LEVEL
+# The slices are black boxes in the top's synthesis and macros in its layout, by their LEF and,
+# once it exists, their timing view of the corner in session.
+BLACKBOXES_pou_top := pou_slice
+CLOCKS_pou_top := clk_core clk_reg
+TOP_SLICE_VIEWS ?= build/pou_slice/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pou_slice.lef
+
+build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LEF = $(TOP_SLICE_LEF)
+build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib
+build/pou_top/floorplan/pou_top.odb: $(TOP_SLICE_LEF)
