@@ -47,7 +47,8 @@ module pou_fabric_arbiter
 
   // CENTRE QUEUES
   // Each entry is a clock-gated register loaded straight from the release bus, so the long wire from the slice
-  // meets no logic on its data bits. An entry written in one cycle is the head in the next.
+  // meets no logic on its data bits. An entry written in one cycle is the head in the next. The entries have no
+  // reset of their own, because the count marks them empty. The reset still opens their gates, as on every gate.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
       localparam int QUEUE = 2 * slice + parity;

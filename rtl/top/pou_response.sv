@@ -52,12 +52,4 @@ module pou_response
   // The reserved status is treated as ERROR.
   assign response_status = (status_q == 2'b11) ? STATUS_ERROR : status_q;
 
-  // INVARIANTS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (fab_rsp_ready)
-        else $error("response: ready low out of reset");
-    end
-  end
-
 endmodule

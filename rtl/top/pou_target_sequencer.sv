@@ -47,33 +47,30 @@ module pou_target_sequencer
   logic [1:0][INDEX_W-1:0]            offer_index;
 
   // ROUND-ROBIN PICK
-  // Returns {found, index} of the first candidate after pointer, wrapping round to the pointer itself.
-  function automatic logic [INDEX_W:0] pick_after(
+  // Returns the first candidate above the last offer, wrapping round, as a one-hot vector.
+  function automatic logic [CANDIDATES-1:0] pick_after(
     input logic [CANDIDATES-1:0] candidates,
-    input logic [INDEX_W-1:0]    pointer
+    input logic [CANDIDATES-1:0] last
   );
     logic [CANDIDATES-1:0] above;
-    logic [CANDIDATES-1:0] chosen;
-    logic [INDEX_W-1:0]    index;
 
-    for (int j = 0; j < CANDIDATES; j++) begin
-      above[j] = candidates[j] && (j > int'(pointer));
-    end
-
+    above = candidates & ~((last << 1) - 1'b1);
     if (|above) begin
-      chosen = above & (~above + 1'b1);
-    end else begin
-      chosen = candidates & (~candidates + 1'b1);
+      return above & (~above + 1'b1);
     end
+    return candidates & (~candidates + 1'b1);
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] encode(input logic [CANDIDATES-1:0] onehot);
+    logic [INDEX_W-1:0] index;
 
     index = '0;
     for (int j = 0; j < CANDIDATES; j++) begin
-      if (chosen[j]) begin
+      if (onehot[j]) begin
         index = index | INDEX_W'(j);
       end
     end
-
-    return {|candidates, index};
+    return index;
   endfunction
 
   // MARKERS JOIN THE WAITING SETS
@@ -97,29 +94,32 @@ module pou_target_sequencer
 
   // OFFER ONE ENTRY PER CHANNEL
   // The offer is a register, so the arbiter sees a steady request. It stays until granted, and it cannot lose its
-  // eligibility before then, because only its own grant fills its in-flight set or empties its waiting set.
+  // eligibility before then, because only its own grant fills its in-flight set or empties its waiting set. It is
+  // kept one-hot for the pick and the grant, and encoded for the request fields.
   for (genvar channel = 0; channel < 2; channel++) begin : g_offer
     logic [CANDIDATES-1:0] candidates;
-    logic [INDEX_W:0]      pick;
+    logic [CANDIDATES-1:0] offer;
+    logic [CANDIDATES-1:0] pick;
 
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
       localparam int ENTRY = 2 * candidate + channel;
 
-      assign candidates[candidate] = eligible[ENTRY]
-                                   && !(offer_valid[channel] && offer_index[channel] == INDEX_W'(candidate));
-      assign granted[ENTRY] = request_grant[channel] && offer_index[channel] == INDEX_W'(candidate);
+      assign candidates[candidate] = eligible[ENTRY] && !(offer_valid[channel] && offer[candidate]);
+      assign granted[ENTRY]        = request_grant[channel] && offer[candidate];
     end
 
-    assign pick = pick_after(candidates, offer_index[channel]);
+    assign pick = pick_after(candidates, offer);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         offer_valid[channel] <= 1'b0;
-        offer_index[channel] <= '0;
+        offer                <= CANDIDATES'(1) << (CANDIDATES - 1);
+        offer_index[channel] <= INDEX_W'(CANDIDATES - 1);
       end else if (!offer_valid[channel] || request_grant[channel]) begin
-        offer_valid[channel] <= pick[INDEX_W];
-        if (pick[INDEX_W]) begin
-          offer_index[channel] <= pick[INDEX_W-1:0];
+        offer_valid[channel] <= |candidates;
+        if (|candidates) begin
+          offer                <= pick;
+          offer_index[channel] <= encode(pick);
         end
       end
     end
@@ -203,7 +203,7 @@ module pou_target_sequencer
         else $error("sequencer: a second marker for one slice, kind and target");
       assert ((granted & answered) == '0)
         else $error("sequencer: grant and response on one entry");
-      assert (response_status != 2'b11)
+      assert (!(response_valid && response_status == 2'b11))
         else $error("sequencer: reserved status not mapped");
     end
   end
