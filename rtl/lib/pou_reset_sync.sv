@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release on the second clock edge.
+module pou_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1_n <= 1'b0;
+      stage2_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      stage2_n <= stage1_n;
+    end
+  end
+
+  // Scan drives the reset straight from the pin so that it is controllable.
+  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+
+endmodule
