@@ -299,7 +299,7 @@ module pou_intake
     if (!reset) begin
       assert (!(skid_push && skid_count == 2'(SKID_DEPTH)))
         else $error("descriptor skid queue overflow");
-      assert (!(decide_hold && close_fire && close_row == decide_newest))
+      assert (!(store_block_valid && close_fire && close_row == store_block_row))
         else $error("row closed under a store that is being held");
     end
   end
