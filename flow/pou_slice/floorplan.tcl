@@ -1,0 +1,92 @@
+source flow/pou_slice/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# SIZE
+# The core holds the cells at 57% after every flop becomes its scan twin, beside the SRAMs and their halos.
+set utilization 0.57
+set halo 2.0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+    continue
+  }
+  set scan [scan_master_of $master]
+  if {$scan ne ""} {
+    set width [expr {double([$scan getWidth]) / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+}
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+
+# OUTLINE
+# The die is a 9:1 strip of eight slices (w x h) plus 180 um of channels, centre and ends along it,
+# and 26 um of corridor and pin margin across it: 8w + 180 = 9 (h + 26) sets the slice's aspect.
+set site_width 0.054
+set row_height 0.27
+set margin 1.08
+set die_area [expr {$core_area + 2 * $margin * sqrt(4 * $core_area)}]
+set height [expr {(-54.0 + sqrt(54.0 * 54.0 + 288.0 * $die_area)) / 18.0}]
+set aspect [expr {$height / ((9.0 * $height + 54.0) / 8.0)}]
+set core_width [expr {sqrt($core_area / $aspect)}]
+set core_height [expr {$core_area / $core_width}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set die_width [expr {$sites * $site_width + 2 * $margin}]
+set die_height [expr {$rows * $row_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2 with halos, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACROS
+# Both SRAMs stand against the west edge, stacked and centred, mirrored so that their pins face the logic.
+# The record RAM takes the lower place, next to the release port in the south band.
+set record_ram [get_full_name [get_cells -filter "ref_name == fakeram_256x64"]]
+set waiter_ram [get_full_name [get_cells -filter "ref_name == fakeram7_256x32"]]
+set record_height [expr {double([[[$block findInst $record_ram] getMaster] getHeight]) / $dbu}]
+set waiter_height [expr {double([[[$block findInst $waiter_ram] getMaster] getHeight]) / $dbu}]
+set stack_height [expr {$record_height + 2 * $halo + $waiter_height}]
+set stack_bottom [expr {round(($die_height - $stack_height) / 2 / $row_height) * $row_height}]
+place_macro -macro_name $record_ram -location [list $margin $stack_bottom] -orientation MY
+place_macro -macro_name $waiter_ram -orientation MY \
+  -location [list $margin [expr {$stack_bottom + $record_height + 2 * $halo}]]
+foreach name [list $record_ram $waiter_ram] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# POWER GRID
+source flow/pou_slice/pdn.tcl
+
+# PINS
+# Descriptors enter from the north and the centre buses leave south, with the clock in the middle.
+# Scan inputs sit on the west edge below the SRAMs and scan outputs above them, clear of the macros' sides.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set all_ports [lmap bterm [$block getBTerms] { $bterm getName }]
+set north [lsearch -all -inline -glob $all_ports desc_*]
+set south [lsearch -all -inline -regexp $all_ports {^(rel_|ack_|cfg_|rst_core_n$)}]
+set scan_inputs [lsearch -all -inline -regexp $all_ports {^scan_(en|in)}]
+set scan_outputs [lsearch -all -inline -glob $all_ports scan_out*]
+set middle [expr {$die_width / 2}]
+set stack_top [expr {$stack_bottom + $stack_height}]
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names clk_core -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
+set_io_pin_constraint -pin_names $scan_inputs -region left:0-[expr {$stack_bottom - $halo}]
+set_io_pin_constraint -pin_names $scan_outputs -region left:[expr {$stack_top + $halo}]-$die_height
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -exclude right:*
+
+# SAVE
+write_db $::env(OUTPUT_DB)
