@@ -6,7 +6,6 @@ include $(wildcard tools/*.mk)
 include $(filter-out mk/kit.mk,$(wildcard mk/*.mk))
 
 # STAGES
-.PHONY: synth-% floorplan-% place-% views-% eqcheck-% early-%
 .SECONDEXPANSION:
 synth-%: build/$$*/synth/$$*.v ;
 floorplan-%: build/$$*/floorplan/$$*.odb ;
@@ -15,3 +14,7 @@ views-%: build/$$*/views/$$*.lef ;
 eqcheck-%: build/$$*/eqcheck/synth.pass ;
 early-%: build/$$*/place/$$*.odb
 	signoff run signoff/$*.toml --early build/$*/place/$*.def
+picture-%: build/$$*/place/$$*.odb
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT_DEF=build/$*/place/$*.def \
+	OUTPUT_PNG=build/$*/place/$*.png openroad -gui -no_splash scripts/layout_picture.tcl > build/$*/place/picture.log 2>&1
+	@test -s build/$*/place/$*.png
