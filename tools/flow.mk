@@ -23,16 +23,18 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
              CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DONT_USE="$(DONT_USE)" \
              SDC=$(SDC_$(1)) REPORT_DIR=build/$(1)/reports
-layout_inputs = flow/common.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard scripts/*.tcl) $(SDC_$(1))
+# layout_inputs(level, stage): the stage script, every Tcl file that it sources by a plain path, and the SDC.
+tcl_sources = $(1) $(foreach file,$(shell sed -n 's/^ *source \([^ $$]*\.tcl\).*/\1/p' $(1)),$(call tcl_sources,$(file)))
+layout_inputs = $(sort $(call tcl_sources,flow/$(1)/$(2).tcl)) $(SDC_$(1))
 
 # eqcheck_job(level, file): a proof of in/net.v against in/ref.v, guided by the synthesis stages.
 define eqcheck_job
-	printf '%s\n' \
-	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
+	@printf '%s\n' \
+	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
-	  "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(call corner_libs,SS)))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$$(CLOCKS_$(1))]" \
-	  "hints: [in/stages]" "budget_wall_s: $$(EQ_WALL)" "report_json: report.json" > $(2)
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(CLOCKS_$(1))]" \
+	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" > $(2)
 endef
 comma := ,
 space := $(subst ,, )
@@ -74,7 +76,7 @@ sweep-$(1):
 
 # FLOORPLAN
 build/$(1)/floorplan/inputs.sha: build/$(1)/synth/$(1).v FORCE
-	$$(call content_stamp,$$@,build/$(1)/synth/$(1).v $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
+	$$(call content_stamp,$$@,build/$(1)/synth/$(1).v $$(call layout_inputs,$(1),floorplan),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
 
 build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha
 	@mkdir -p build/$(1)/reports
@@ -84,7 +86,7 @@ build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha
 
 # PLACEMENT
 build/$(1)/place/inputs.sha: build/$(1)/floorplan/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/floorplan/$(1).odb $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
+	$$(call content_stamp,$$@,build/$(1)/floorplan/$(1).odb $$(call layout_inputs,$(1),place),$$(CELL_LEFS) $$(call corner_libs,SS) $$(DONT_USE) $$(TOOL_VERSIONS))
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
 	@mkdir -p build/$(1)/reports
@@ -96,7 +98,7 @@ build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
 # VIEWS
 # Each corner's timing view is written in a session of its own, from constraints without the driving cells.
 build/$(1)/views/inputs.sha: build/$(1)/place/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/place/$(1).odb $$(call layout_inputs,$(1)),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
+	$$(call content_stamp,$$@,build/$(1)/place/$(1).odb $$(call layout_inputs,$(1),views),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
 	@grep -v '^set_driving_cell' $$(SDC_$(1)) > build/$(1)/views/$(1)_view.sdc
@@ -109,16 +111,19 @@ build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
 # EQUIVALENCE
 # The proof runs in the real build folder with its inputs one folder below, as the checker requires.
 build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
-	rm -rf build/$(1)/eqcheck/synth && mkdir -p build/$(1)/eqcheck/synth/in
-	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call corner_libs,SS),--lib $$(lib)) \
+	@rm -rf build/$(1)/eqcheck/synth && mkdir -p build/$(1)/eqcheck/synth/in
+	@echo "equivalence: $(1) synthesized netlist against the RTL"
+	@$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call corner_libs,SS),--lib $$(lib)) \
 	  $$(foreach parameter,$$(PARAMETERS_$(1)),-G $$(parameter)) \
-	  -o build/$(1)/eqcheck/synth/in/ref.v --findings build/$(1)/eqcheck/synth/findings.txt $$(RTL_$(1))
-	cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/synth/in/net.v
-	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/synth/in/stages
-	$$(call eqcheck_job,$(1),build/$(1)/eqcheck/synth/job.yaml)
-	cd $$$$(realpath build/$(1)/eqcheck/synth) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	  -o build/$(1)/eqcheck/synth/in/ref.v --findings build/$(1)/eqcheck/synth/findings.txt $$(RTL_$(1)) \
+	  > build/$(1)/eqcheck/synth/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/synth/ref.log; exit 1; }
+	@cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/synth/in/net.v
+	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/synth/in/stages
+	@$$(call eqcheck_job,$(1),build/$(1)/eqcheck/synth/job.yaml)
+	@cd $$$$(realpath build/$(1)/eqcheck/synth) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
-	touch $$@
+	@grep -i verdict build/$(1)/eqcheck/synth/eqcheck.log | tail -1
+	@touch $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

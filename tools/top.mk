@@ -8,4 +8,9 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pou_slice.lef
 
 build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LEF = $(TOP_SLICE_LEF)
 build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib
-build/pou_top/floorplan/pou_top.odb: $(TOP_SLICE_LEF)
+
+# The slice's views are hashed, not made: the top takes whatever views stand.
+build/pou_top/floorplan/slice_views.sha: FORCE
+	$(call content_stamp,$@,$(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib),$(TOP_SLICE_LEF))
+
+build/pou_top/floorplan/pou_top.odb: build/pou_top/floorplan/slice_views.sha
