@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+slice_sweep_24,2026-12-24,pou_slice,synth,,,,,,5361.9,40258,OPEN_BARRIERS=24; 8273 flops; SLVT 4.3%
+slice_sweep_32,2026-12-24,pou_slice,synth,,,,,,6387.5,48370,OPEN_BARRIERS=32; 9674 flops; SLVT 6.0%
+slice_sweep_40,2026-12-24,pou_slice,synth,,,,,,7476.8,56421,OPEN_BARRIERS=40; 11190 flops; SLVT 5.7%
+slice_sweep_48,2026-12-24,pou_slice,synth,,,,,,8397.1,62466,OPEN_BARRIERS=48; 12598 flops; SLVT 9.3%
+slice_sweep_56,2026-12-24,pou_slice,synth,,,,,,9416.2,70596,OPEN_BARRIERS=56; 14006 flops; SLVT 7.5%
+slice_synth_1,2026-12-24,pou_slice,synth,,,,,,5362.2,39772,OPEN_BARRIERS=24 with zero clock latency for synthesis; SLVT 3.9%
+slice_place_1,2026-12-24,pou_slice,place,-90.21,-1487.85,-6.76,,,6221,42132,placement repair_design only; 80 failing endpoints
+slice_place_2,2026-12-24,pou_slice,place,16.71,0.00,-7.68,,,6212,42131,repair_timing added at placement; 9:1 strip aspect; 121.66 x 102.60 um; SLVT 6.4%
