@@ -14,3 +14,6 @@ build/pou_top/floorplan/slice_views.sha: FORCE
 	$(call content_stamp,$@,$(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib),$(TOP_SLICE_LEF))
 
 build/pou_top/floorplan/pou_top.odb: build/pou_top/floorplan/slice_views.sha
+
+# The layout picture reads the slice's abstract beside the cells.
+picture-pou_top: CELL_LEFS += $(TOP_SLICE_LEF)
