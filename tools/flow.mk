@@ -5,7 +5,7 @@ EQUIVALENCE := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -version 2>/dev/null | tail -1; eqcheck --version 2>/dev/null | head -1)
 
 # LEVEL SETTINGS
-# LEVEL                level and top module (pou_slice, pou_top); the rules below exist for each of LEVELS
+# LEVELS               levels, each also its top module (pou_slice, pou_top), each with the rules below
 # THREADS              threads of every tool run
 # RTL_<level>          sources, by default the files of designs/<level>.json
 # PARAMETERS_<level>   top-module parameters as NAME=VALUE
@@ -13,6 +13,8 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -versio
 # SDC_<level>          constraints, by default constraints/<level>.sdc
 # flow/<level>/*.tcl   one layout script a stage (floorplan, place, views), each sourcing setup.tcl
 # CLOCKS_<level>       clock inputs, by default clk_core
+# SCAN_HELD_<level>    inputs held at 0 in proofs of scanned netlists, by default scan_en
+# SCAN_OUTPUTS_<level> outputs that the scan chains rewire, left out of those proofs, by default scan_out
 # EQ_WALL              seconds that one equivalence proof may take
 THREADS ?= 4
 EQ_WALL ?= 1800
@@ -27,14 +29,30 @@ layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF
 tcl_sources = $(1) $(foreach file,$(shell sed -n 's/^ *source \([^ $$]*\.tcl\).*/\1/p' $(1)),$(call tcl_sources,$(file)))
 layout_inputs = $(sort $(call tcl_sources,flow/$(1)/$(2).tcl)) $(SDC_$(1))
 
-# eqcheck_job(level, file): a proof of in/net.v against in/ref.v, guided by the synthesis stages.
-define eqcheck_job
+# eqcheck_run(level, stage, netlist, held inputs, removed outputs): a proof of the stage's netlist against
+# the RTL, guided by the synthesis stages. It runs in the real build folder with its inputs one folder below,
+# as the checker requires. Outputs that the flow rewires (scan) leave both sides, and held inputs stay at 0.
+define eqcheck_run
+	@rm -rf build/$(1)/eqcheck/$(2) && mkdir -p build/$(1)/eqcheck/$(2)/in
+	@echo "equivalence: $(1) $(2) netlist against the RTL"
+	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(call corner_libs,SS),--lib $(lib)) \
+	  $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+	  $(foreach port,$(5),--remove-port $(port)) -o build/$(1)/eqcheck/$(2)/in/ref.v \
+	  --findings build/$(1)/eqcheck/$(2)/findings.txt $(RTL_$(1)) \
+	  > build/$(1)/eqcheck/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/$(2)/ref.log; exit 1; }
+	@python3 scripts/drop_outputs.py $(3) $(5) > build/$(1)/eqcheck/$(2)/in/net.v
+	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/$(2)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(CLOCKS_$(1))]" \
-	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" > $(2)
+	  $(if $(4),"constants: {$(subst $(space),$(comma) ,$(foreach port,$(4),$(port): 0))}") \
+	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \
+	  > build/$(1)/eqcheck/$(2)/job.yaml
+	@cd $$(realpath build/$(1)/eqcheck/$(2)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -i verdict build/$(1)/eqcheck/$(2)/eqcheck.log | tail -1
 endef
 comma := ,
 space := $(subst ,, )
@@ -43,6 +61,8 @@ define level_rules
 RTL_$(1) ?= $$(call design_files,$(1))
 SDC_$(1) ?= constraints/$(1).sdc
 CLOCKS_$(1) ?= clk_core
+SCAN_HELD_$(1) ?= scan_en
+SCAN_OUTPUTS_$(1) ?= scan_out
 
 # SYNTHESIS
 build/$(1)/synth/inputs.sha: FORCE
@@ -109,20 +129,12 @@ build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
 	  $$(LAYOUT) flow/$(1)/views.tcl > build/$(1)/views/views_$$(corner).log 2>&1 || { tail -30 build/$(1)/views/views_$$(corner).log; exit 1; };)
 
 # EQUIVALENCE
-# The proof runs in the real build folder with its inputs one folder below, as the checker requires.
 build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
-	@rm -rf build/$(1)/eqcheck/synth && mkdir -p build/$(1)/eqcheck/synth/in
-	@echo "equivalence: $(1) synthesized netlist against the RTL"
-	@$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call corner_libs,SS),--lib $$(lib)) \
-	  $$(foreach parameter,$$(PARAMETERS_$(1)),-G $$(parameter)) \
-	  -o build/$(1)/eqcheck/synth/in/ref.v --findings build/$(1)/eqcheck/synth/findings.txt $$(RTL_$(1)) \
-	  > build/$(1)/eqcheck/synth/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/synth/ref.log; exit 1; }
-	@cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/synth/in/net.v
-	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/synth/in/stages
-	@$$(call eqcheck_job,$(1),build/$(1)/eqcheck/synth/job.yaml)
-	@cd $$$$(realpath build/$(1)/eqcheck/synth) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -20 eqcheck.log; exit 1; }
-	@grep -i verdict build/$(1)/eqcheck/synth/eqcheck.log | tail -1
+	$$(call eqcheck_run,$(1),synth,build/$(1)/synth/$(1).v,,)
+	@touch $$@
+
+build/$(1)/eqcheck/place.pass: build/$(1)/place/$(1).odb
+	$$(call eqcheck_run,$(1),place,build/$(1)/place/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
 endef
 
