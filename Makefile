@@ -12,6 +12,7 @@ floorplan-%: build/$$*/floorplan/$$*.odb ;
 place-%: build/$$*/place/$$*.odb ;
 views-%: build/$$*/views/$$*.lef ;
 eqcheck-%: build/$$*/eqcheck/synth.pass ;
+eqcheck-place-%: build/$$*/eqcheck/place.pass ;
 early-%: build/$$*/place/$$*.odb
 	signoff run signoff/$*.toml --early build/$*/place/$*.def
 picture-%: build/$$*/place/$$*.odb
