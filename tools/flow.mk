@@ -47,7 +47,7 @@ define eqcheck_run
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(CLOCKS_$(1))]" \
-	  $(if $(4),"constants: {$(subst $(space),$(comma) ,$(foreach port,$(4),$(port): 0))}") \
+	  $(if $(4),"constants: {$(subst @, ,$(subst $(space),$(comma)@,$(strip $(foreach port,$(4),$(port):@0))))}") \
 	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \
 	  > build/$(1)/eqcheck/$(2)/job.yaml
 	@cd $$(realpath build/$(1)/eqcheck/$(2)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
