@@ -1,5 +1,6 @@
 LEVELS := pou_slice pou_top
 PARAMETERS_pou_slice := OPEN_BARRIERS=24
+$(foreach level,$(LEVELS),$(eval PLACED_DEF_$(level) := build/$(level)/place/$(level).def))
 
 include mk/kit.mk
 include $(wildcard tools/*.mk)
@@ -13,8 +14,6 @@ place-%: build/$$*/place/$$*.odb ;
 views-%: build/$$*/views/$$*.lef ;
 eqcheck-%: build/$$*/eqcheck/synth.pass ;
 eqcheck-place-%: build/$$*/eqcheck/place.pass ;
-early-%: build/$$*/place/$$*.odb
-	signoff run signoff/$*.toml --early build/$*/place/$*.def
 picture-%: build/$$*/place/$$*.odb
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT_DEF=build/$*/place/$*.def \
 	OUTPUT_PNG=build/$*/place/$*.png openroad -gui -no_splash scripts/layout_picture.tcl > build/$*/place/picture.log 2>&1
