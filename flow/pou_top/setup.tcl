@@ -6,13 +6,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SLICE_LEF)] {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
+foreach lib [concat $::env(LIB_FILES) $::env(SLICE_LIB)] {
   read_liberty $lib
-}
-
-# The slice's timing view joins once it exists; until then the slice is a black box.
-if {[file exists $::env(SLICE_LIB)]} {
-  read_liberty $::env(SLICE_LIB)
 }
 
 # DESIGN
