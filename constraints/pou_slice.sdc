@@ -15,6 +15,7 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
+# The flow sets no mode and leaves scan_en free, so gated registers are timed and hold-repaired in both states.
 
 # PORT GROUPS
 set desc_inputs [get_ports {desc_valid desc_data[*]}]
@@ -44,7 +45,7 @@ set_input_delay {*}$outside -min 0.0 $centre_inputs
 set_output_delay {*}$outside -max 622.0 $centre_outputs
 set_output_delay {*}$outside -min 0.0 $centre_outputs
 
-# Scan pins take half the period in every mode: scan_en reaches every scan flop and clock gate through its own tree.
+# Scan pins take half the period in every mode, as scan_en reaches every scan flop and clock gate through a tree.
 set scan_delay [expr {$period / 2}]
 set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
