@@ -12,12 +12,13 @@ module pou_barrier_table
 
   // ALLOCATION
   input  logic                                      alloc_valid,
-  input  logic [ROW_W-1:0]                          alloc_row,
   input  logic [STREAM_IDX_W-1:0]                   alloc_stream,
+  input  logic                                      alloc_older_valid,
   input  logic                                      alloc_older_open,
   input  logic [ROW_W-1:0]                          alloc_older_row,
   output logic                                      free_row_valid,
   output logic [ROW_W-1:0]                          free_row,
+  output logic [OPEN_BARRIERS-1:0]                  alloc_onehot,
 
   // MATRIX
   input  logic [OPEN_BARRIERS-1:0]                  row_empty_next,
@@ -29,8 +30,7 @@ module pou_barrier_table
   input  logic [ROW_W-1:0]                          append_row,
   input  logic [SRAM_IDX_W-1:0]                     append_index,
   input  logic [TARGET_W-1:0]                       append_target,
-  input  logic                                      walk_issue,
-  input  logic [ROW_W-1:0]                          walk_row,
+  input  logic                                      append_first,
   input  logic                                      walk_data_valid,
   input  logic                                      walk_data_last,
   input  logic [ROW_W-1:0]                          walk_data_row,
@@ -40,6 +40,8 @@ module pou_barrier_table
   output logic [OPEN_BARRIERS-1:0]                  row_complete,
   output logic [OPEN_BARRIERS-1:0]                  row_list_nonzero,
   output logic [OPEN_BARRIERS-1:0]                  row_list_single,
+  output logic [OPEN_BARRIERS-1:0]                  row_list_double,
+  output logic [OPEN_BARRIERS-1:0]                  row_append_nonempty,
   output logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0]  row_head,
   output logic [OPEN_BARRIERS-1:0][TARGET_W-1:0]    row_head_target,
   output logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0]  row_tail,
@@ -84,20 +86,22 @@ module pou_barrier_table
   logic [OPEN_BARRIERS-1:0]                    row_closable;
 
   logic [OPEN_BARRIERS-1:0] close_pick_q;
-  logic [ROW_W-1:0]         close_pick_row_q;
   logic                     close_successor_valid;
   logic [ROW_W-1:0]         close_successor;
 
+  logic [OPEN_BARRIERS-1:0] free_row_onehot;
+
+  assign alloc_onehot = alloc_valid ? free_row_onehot : '0;
+
   // ROWS
   for (genvar r = 0; r < OPEN_BARRIERS; r++) begin : g_row
-    logic                    alloc_hit;
     logic                    older_hit;
     logic                    close_hit;
     logic                    older_clear_hit;
     logic                    append_hit;
-    logic                    walk_issue_hit;
-    logic                    walk_data_hit;
+    logic                    read_hit;
     logic                    store_block_hit;
+    logic                    list_empty;
     logic                    row_enable;
     logic                    row_clock;
 
@@ -113,17 +117,20 @@ module pou_barrier_table
     logic [SRAM_IDX_W-1:0]   tail;
     logic                    complete;
 
-    assign alloc_hit       = alloc_valid & (alloc_row == ROW_W'(r));
-    assign older_hit       = alloc_valid & alloc_older_open & (alloc_older_row == ROW_W'(r));
+    // A row may be named as the older barrier while it closes in the same cycle. Its successor fields are
+    // then written into a closed row, which is harmless because allocation clears them.
+    assign older_hit       = alloc_valid & alloc_older_valid & (alloc_older_row == ROW_W'(r));
     assign close_hit       = close_fire & close_pick_q[r];
     assign older_clear_hit = close_fire & close_successor_valid & (close_successor == ROW_W'(r));
     assign append_hit      = append_valid & (append_row == ROW_W'(r));
-    assign walk_issue_hit  = walk_issue & (walk_row == ROW_W'(r));
-    assign walk_data_hit   = walk_data_valid & ~walk_data_last & (walk_data_row == ROW_W'(r));
+    assign read_hit        = walk_data_valid & (walk_data_row == ROW_W'(r));
     assign store_block_hit = store_block_valid & (store_block_row == ROW_W'(r));
 
-    assign row_enable = alloc_hit | older_hit | close_hit | older_clear_hit | row_error_hit[r]
-                      | append_hit | walk_issue_hit | walk_data_hit;
+    // Walk reads and appends reach the count one cycle late. The read of the last entry is subtracted here,
+    // and the waiter list forwards its own append.
+    assign list_empty = (list_count == '0) | (read_hit & walk_data_last);
+
+    assign row_enable = alloc_onehot[r] | older_hit | close_hit | append_hit | read_hit;
 
     pou_clock_gate u_gate (
       .clk         (clk),
@@ -133,26 +140,23 @@ module pou_barrier_table
     );
 
     // ROW REGISTERS
-    // Every update below is covered by row_enable, so the gated clock only saves power.
+    // Every update below is covered by row_enable, so the gated clock only saves power. The older-open and
+    // failed bits are set by late signals and stay on the free-running clock.
     always_ff @(posedge row_clock) begin
       if (reset) begin
         valid           <= 1'b0;
         stream          <= '0;
-        older_open      <= 1'b0;
         successor_valid <= 1'b0;
         successor       <= '0;
-        failed          <= 1'b0;
         list_count      <= '0;
         head            <= '0;
         head_target     <= '0;
         tail            <= '0;
       end else begin
-        if (alloc_hit) begin
+        if (alloc_onehot[r]) begin
           valid           <= 1'b1;
           stream          <= alloc_stream;
-          older_open      <= alloc_older_open;
           successor_valid <= 1'b0;
-          failed          <= 1'b0;
         end
 
         if (close_hit) begin
@@ -161,34 +165,35 @@ module pou_barrier_table
 
         if (older_hit) begin
           successor_valid <= 1'b1;
-          successor       <= alloc_row;
+          successor       <= free_row;
         end
 
-        if (older_clear_hit) begin
-          older_open <= 1'b0;
-        end
-
-        if (row_error_hit[r]) begin
-          failed <= 1'b1;
-        end
+        list_count <= list_count + LIST_W'(append_hit) - LIST_W'(read_hit);
 
         if (append_hit) begin
-          list_count <= list_count + LIST_W'(1);
-          tail       <= append_index;
-          if (list_count == '0) begin
-            head        <= append_index;
-            head_target <= append_target;
-          end
+          tail <= append_index;
         end
 
-        if (walk_issue_hit) begin
-          list_count <= list_count - LIST_W'(1);
-        end
-
-        if (walk_data_hit) begin
+        if (append_hit & append_first) begin
+          head        <= append_index;
+          head_target <= append_target;
+        end else if (read_hit & ~walk_data_last) begin
           head        <= walk_link;
           head_target <= walk_link_target;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        older_open <= 1'b0;
+        failed     <= 1'b0;
+      end else if (alloc_onehot[r]) begin
+        older_open <= alloc_older_open;
+        failed     <= 1'b0;
+      end else begin
+        older_open <= older_open & ~older_clear_hit;
+        failed     <= failed | row_error_hit[r];
       end
     end
 
@@ -210,6 +215,8 @@ module pou_barrier_table
     assign row_complete[r]        = complete;
     assign row_list_nonzero[r]    = (list_count != '0);
     assign row_list_single[r]     = (list_count == LIST_W'(1));
+    assign row_list_double[r]     = (list_count == LIST_W'(2));
+    assign row_append_nonempty[r] = ~list_empty;
     assign row_head[r]            = head;
     assign row_head_target[r]     = head_target;
     assign row_tail[r]            = tail;
@@ -226,11 +233,9 @@ module pou_barrier_table
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      close_pick_q     <= '0;
-      close_pick_row_q <= '0;
+      close_pick_q <= '0;
     end else begin
-      close_pick_q     <= close_pick_next;
-      close_pick_row_q <= encode_row(close_pick_next);
+      close_pick_q <= close_pick_next;
     end
   end
 
@@ -246,29 +251,30 @@ module pou_barrier_table
   end
 
   assign close_fire         = |(close_pick_q & row_closable);
-  assign close_row          = close_pick_row_q;
+  assign close_row          = encode_row(close_pick_q);
   assign close_stream_clear = close_fire & ~close_successor_valid;
 
   // FREE ROW
   // Two choices are kept ready so that back-to-back allocations never wait for the search.
   logic [OPEN_BARRIERS-1:0] free_first;
   logic [OPEN_BARRIERS-1:0] free_second;
-  logic [OPEN_BARRIERS-1:0] free_row_onehot;
 
-  assign free_row_onehot = free_row_valid ? (OPEN_BARRIERS'(1) << free_row) : '0;
-  assign free_first      = first_one(~row_valid);
-  assign free_second     = first_one(~row_valid & ~free_row_onehot);
+  assign free_first  = first_one(~row_valid);
+  assign free_second = first_one(~row_valid & ~free_row_onehot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_row_valid <= 1'b0;
-      free_row       <= '0;
+      free_row_valid  <= 1'b0;
+      free_row        <= '0;
+      free_row_onehot <= '0;
     end else if (alloc_valid) begin
-      free_row_valid <= |free_second;
-      free_row       <= encode_row(free_second);
+      free_row_valid  <= |free_second;
+      free_row        <= encode_row(free_second);
+      free_row_onehot <= free_second;
     end else if (!free_row_valid) begin
-      free_row_valid <= |free_first;
-      free_row       <= encode_row(free_first);
+      free_row_valid  <= |free_first;
+      free_row        <= encode_row(free_first);
+      free_row_onehot <= free_first;
     end
   end
 
@@ -284,12 +290,10 @@ module pou_barrier_table
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!alloc_valid || (free_row_valid && alloc_row == free_row))
-        else $error("allocation of a row that is not the free choice");
-      assert (!alloc_valid || !row_valid[alloc_row])
+      assert (!alloc_valid || free_row_valid)
+        else $error("allocation without a free row");
+      assert ((alloc_onehot & row_valid) == '0)
         else $error("allocation of an open row");
-      assert (!(walk_issue && append_valid))
-        else $error("walk and append in one cycle");
     end
   end
 

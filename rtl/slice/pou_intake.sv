@@ -21,7 +21,7 @@ module pou_intake
   input  logic                     free_row_valid,
   input  logic [ROW_W-1:0]         free_row,
   input  logic                     hold_ready,
-  input  logic                     pass_ready,
+  input  logic [1:0]               pass_ready,
 
   // CLOSE
   input  logic                     close_fire,
@@ -33,9 +33,9 @@ module pou_intake
 
   // ALLOCATION
   output logic                     alloc_valid,
-  output logic [ROW_W-1:0]         alloc_row,
   output logic [STREAM_IDX_W-1:0]  alloc_stream,
   output logic [NUM_TARGETS-1:0]   alloc_mask,
+  output logic                     alloc_older_valid,
   output logic                     alloc_older_open,
   output logic [ROW_W-1:0]         alloc_older_row,
 
@@ -62,7 +62,7 @@ module pou_intake
     logic [RECORD_W-1:0]     record;
   } descriptor_t;
 
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 3;
 
   // PIN REGISTER
   // Reserved fields and the upper stream bits are not captured.
@@ -94,39 +94,36 @@ module pou_intake
   logic                    decide_load;
 
   // SKID QUEUE
-  descriptor_t         skid_entry [SKID_DEPTH];
-  logic                skid_read_pointer;
-  logic                skid_write_pointer;
-  logic [1:0]          skid_count;
-  logic [1:0]          skid_count_next;
-  logic                skid_push;
-  logic                skid_pop;
-  logic                source_valid;
-  descriptor_t         source_desc;
+  // A shift queue whose head is always entry 0, so the stream table is read with an index straight from a
+  // flop.
+  descriptor_t [SKID_DEPTH-1:0] skid_entry;
+  logic [1:0]                   skid_count;
+  logic [1:0]                   skid_count_next;
+  logic [1:0]                   skid_count_kept;
+  logic                         skid_pop;
+  descriptor_t                  source_desc;
 
-  assign source_valid = (skid_count != 2'd0) | pin_accept;
-  assign source_desc  = (skid_count != 2'd0) ? skid_entry[skid_read_pointer] : pin_desc_q;
-  assign decide_load  = source_valid & (~decide_valid | decide_accept);
-  assign skid_pop     = decide_load & (skid_count != 2'd0);
-  assign skid_push    = pin_accept & ~(decide_load & (skid_count == 2'd0));
-
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign source_desc     = skid_entry[0];
+  assign decide_load     = (skid_count != 2'd0) & (~decide_valid | decide_accept);
+  assign skid_pop        = decide_load;
+  assign skid_count_kept = skid_count - 2'(skid_pop);
+  assign skid_count_next = skid_count_kept + 2'(pin_accept);
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_entry[skid_write_pointer] <= pin_desc_q;
+    for (int e = 0; e < SKID_DEPTH; e++) begin
+      if (pin_accept && skid_count_kept == 2'(e)) begin
+        skid_entry[e] <= pin_desc_q;
+      end else if (skid_pop && e < SKID_DEPTH - 1) begin
+        skid_entry[e] <= skid_entry[e + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_read_pointer  <= 1'b0;
-      skid_write_pointer <= 1'b0;
-      skid_count         <= 2'd0;
+      skid_count <= 2'd0;
     end else begin
-      skid_read_pointer  <= skid_read_pointer ^ skid_pop;
-      skid_write_pointer <= skid_write_pointer ^ skid_push;
-      skid_count         <= skid_count_next;
+      skid_count <= skid_count_next;
     end
   end
 
@@ -144,7 +141,8 @@ module pou_intake
   // STREAM TABLE
   logic [STREAM_ENTRIES-1:0][NUM_TARGETS-1:0] stream_mask;
   logic [STREAM_ENTRIES-1:0][ROW_W-1:0]       stream_newest;
-  logic [STREAM_ENTRIES-1:0]                  stream_newest_valid;
+  logic [STREAM_ENTRIES-1:0]                  stream_newest_live;
+  logic [STREAM_ENTRIES-1:0]                  stream_mask_nonempty;
 
   logic                   decide_is_store;
   logic                   decide_is_barrier;
@@ -164,6 +162,7 @@ module pou_intake
     logic                   clear_hit;
     logic                   entry_clock;
     logic [NUM_TARGETS-1:0] mask;
+    logic                   mask_nonempty;
     logic [ROW_W-1:0]       newest;
     logic                   newest_valid;
 
@@ -181,16 +180,19 @@ module pou_intake
     // A close and an allocation can meet on one entry, and the allocation wins.
     always_ff @(posedge entry_clock) begin
       if (reset) begin
-        mask         <= '0;
-        newest       <= '0;
-        newest_valid <= 1'b0;
+        mask          <= '0;
+        mask_nonempty <= 1'b0;
+        newest        <= '0;
+        newest_valid  <= 1'b0;
       end else if (alloc_hit) begin
-        mask         <= '0;
-        newest       <= free_row;
-        newest_valid <= 1'b1;
+        mask          <= '0;
+        mask_nonempty <= 1'b0;
+        newest        <= free_row;
+        newest_valid  <= 1'b1;
       end else begin
         if (store_hit) begin
-          mask <= stream_mask_new;
+          mask          <= stream_mask_new;
+          mask_nonempty <= 1'b1;
         end
         if (clear_hit) begin
           newest_valid <= 1'b0;
@@ -200,13 +202,15 @@ module pou_intake
 
     assign stream_mask[s]         = mask;
     assign stream_newest[s]       = newest;
-    assign stream_newest_valid[s] = newest_valid;
+    assign stream_newest_live[s]  = newest_valid & ~clear_hit;
+    assign stream_mask_nonempty[s] = mask_nonempty;
   end
 
   // LOOKUP
-  // The entry written by the decide stage at this edge is forwarded, and a row that closes at this edge
-  // is never captured as the newest open barrier.
+  // The entry written by the decide stage at this edge is forwarded. A newest row that closes at this edge
+  // always clears its entry, so the entry's own clear masks it.
   logic [NUM_TARGETS-1:0] lookup_mask;
+  logic                   lookup_mask_nonempty;
   logic [ROW_W-1:0]       lookup_newest;
   logic                   lookup_newest_valid;
   logic                   lookup_same_stream;
@@ -214,18 +218,19 @@ module pou_intake
   assign lookup_same_stream = decide_desc.stream == source_desc.stream;
 
   always_comb begin
-    lookup_mask         = stream_mask[source_desc.stream];
-    lookup_newest       = stream_newest[source_desc.stream];
-    lookup_newest_valid = stream_newest_valid[source_desc.stream];
+    lookup_mask          = stream_mask[source_desc.stream];
+    lookup_mask_nonempty = stream_mask_nonempty[source_desc.stream];
+    lookup_newest        = stream_newest[source_desc.stream];
+    lookup_newest_valid  = stream_newest_live[source_desc.stream];
     if (lookup_same_stream & stream_mask_write) begin
-      lookup_mask = stream_mask_new;
+      lookup_mask          = stream_mask_new;
+      lookup_mask_nonempty = 1'b1;
     end
     if (lookup_same_stream & alloc_valid) begin
-      lookup_mask         = '0;
-      lookup_newest       = free_row;
-      lookup_newest_valid = 1'b1;
-    end else if (close_fire & (close_row == lookup_newest)) begin
-      lookup_newest_valid = 1'b0;
+      lookup_mask          = '0;
+      lookup_mask_nonempty = 1'b0;
+      lookup_newest        = free_row;
+      lookup_newest_valid  = 1'b1;
     end
   end
 
@@ -243,7 +248,7 @@ module pou_intake
       decide_accept = decide_valid & hold_ready;
     end
     if (decide_pass) begin
-      decide_accept = decide_valid & pass_ready;
+      decide_accept = decide_valid & pass_ready[decide_desc.target[0]];
     end
     if (decide_alloc) begin
       decide_accept = decide_valid & free_row_valid;
@@ -263,7 +268,7 @@ module pou_intake
     if (decide_load) begin
       decide_desc          <= source_desc;
       decide_mask          <= lookup_mask;
-      decide_mask_nonempty <= |lookup_mask;
+      decide_mask_nonempty <= lookup_mask_nonempty;
       decide_newest        <= lookup_newest;
       decide_newest_valid  <= lookup_newest_valid;
     end else begin
@@ -272,12 +277,12 @@ module pou_intake
   end
 
   // OUTPUTS
-  assign alloc_valid      = decide_accept & decide_alloc;
-  assign alloc_row        = free_row;
-  assign alloc_stream     = decide_desc.stream;
-  assign alloc_mask       = decide_mask;
-  assign alloc_older_open = decide_newest_live;
-  assign alloc_older_row  = decide_newest;
+  assign alloc_valid       = decide_accept & decide_alloc;
+  assign alloc_stream      = decide_desc.stream;
+  assign alloc_mask        = decide_mask;
+  assign alloc_older_valid = decide_newest_valid;
+  assign alloc_older_open  = decide_newest_live;
+  assign alloc_older_row   = decide_newest;
 
   assign hold_valid  = decide_accept & decide_hold;
   assign hold_row    = decide_newest;
@@ -297,7 +302,7 @@ module pou_intake
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(skid_push && skid_count == 2'(SKID_DEPTH)))
+      assert (!(pin_accept && skid_count_kept == 2'(SKID_DEPTH)))
         else $error("descriptor skid queue overflow");
       assert (!(store_block_valid && close_fire && close_row == store_block_row))
         else $error("row closed under a store that is being held");

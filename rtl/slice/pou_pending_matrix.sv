@@ -2,8 +2,7 @@
 module pou_pending_matrix
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48,
-  localparam int ROW_W = $clog2(OPEN_BARRIERS)
+  parameter int OPEN_BARRIERS = 48
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -15,8 +14,7 @@ module pou_pending_matrix
   input  logic [1:0]               ack_status,
 
   // ROW ALLOCATION
-  input  logic                     alloc_valid,
-  input  logic [ROW_W-1:0]         alloc_row,
+  input  logic [OPEN_BARRIERS-1:0] alloc_onehot,
   input  logic [NUM_TARGETS-1:0]   alloc_mask,
 
   // ROW STATE
@@ -97,9 +95,8 @@ module pou_pending_matrix
   logic [OPEN_BARRIERS-1:0][NUM_TARGETS-1:0] commit_issued;
 
   // ISSUE PICK REGISTER
-  logic [CANDIDATES-1:0] pick_q;
-  logic [CANDIDATES-1:0] above_q;
-  logic                  issue_fire;
+  logic [CANDIDATES-1:0]  pick_q;
+  logic                   issue_fire;
   logic [NUM_TARGETS-1:0] flush_set_column;
   logic [NUM_TARGETS-1:0] commit_set_column;
 
@@ -119,23 +116,22 @@ module pou_pending_matrix
   end
 
   // CELL UPDATE
+  // A row is only allocated while it is closed, so its reduction below never sees the allocation.
   for (genvar r = 0; r < OPEN_BARRIERS; r++) begin : g_row
-    logic                   alloc_hit;
     logic [NUM_TARGETS-1:0] flush_hit;
     logic [NUM_TARGETS-1:0] commit_hit;
-    logic [NUM_TARGETS-1:0] flush_pending_next;
-    logic [NUM_TARGETS-1:0] commit_pending_next;
-    logic [NUM_TARGETS-1:0] flush_issued_next;
-    logic [NUM_TARGETS-1:0] commit_issued_next;
+    logic [NUM_TARGETS-1:0] flush_pending_kept;
+    logic [NUM_TARGETS-1:0] commit_pending_kept;
+    logic [NUM_TARGETS-1:0] flush_issued_kept;
+    logic [NUM_TARGETS-1:0] commit_issued_kept;
 
-    assign alloc_hit  = alloc_valid & (alloc_row == ROW_W'(r));
     assign flush_hit  = flush_issued[r] & flush_issued_clear;
     assign commit_hit = commit_issued[r] & commit_issued_clear;
 
-    assign flush_pending_next  = alloc_hit ? alloc_mask : (flush_pending[r] & ~(flush_hit & flush_pending_clear));
-    assign commit_pending_next = alloc_hit ? alloc_mask : (commit_pending[r] & ~(commit_hit & commit_pending_clear));
-    assign flush_issued_next   = alloc_hit ? '0 : ((flush_issued[r] & ~flush_hit) | (flush_open[r] & flush_set_column));
-    assign commit_issued_next  = alloc_hit ? '0 : ((commit_issued[r] & ~commit_hit) | (commit_open[r] & commit_set_column));
+    assign flush_pending_kept  = flush_pending[r] & ~(flush_hit & flush_pending_clear);
+    assign commit_pending_kept = commit_pending[r] & ~(commit_hit & commit_pending_clear);
+    assign flush_issued_kept   = (flush_issued[r] & ~flush_hit) | (flush_open[r] & flush_set_column);
+    assign commit_issued_kept  = (commit_issued[r] & ~commit_hit) | (commit_open[r] & commit_set_column);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -143,16 +139,21 @@ module pou_pending_matrix
         flush_issued[r]   <= '0;
         commit_pending[r] <= '0;
         commit_issued[r]  <= '0;
+      end else if (alloc_onehot[r]) begin
+        flush_pending[r]  <= alloc_mask;
+        flush_issued[r]   <= '0;
+        commit_pending[r] <= alloc_mask;
+        commit_issued[r]  <= '0;
       end else begin
-        flush_pending[r]  <= flush_pending_next;
-        flush_issued[r]   <= flush_issued_next;
-        commit_pending[r] <= commit_pending_next;
-        commit_issued[r]  <= commit_issued_next;
+        flush_pending[r]  <= flush_pending_kept;
+        flush_issued[r]   <= flush_issued_kept;
+        commit_pending[r] <= commit_pending_kept;
+        commit_issued[r]  <= commit_issued_kept;
       end
     end
 
     // ROW REDUCTION
-    assign row_empty_next[r] = ~(|flush_pending_next) & ~(|commit_pending_next);
+    assign row_empty_next[r] = ~(|flush_pending_kept) & ~(|commit_pending_kept);
     assign row_error_hit[r]  = ack_error & (|{flush_hit, commit_hit});
   end
 
@@ -176,21 +177,29 @@ module pou_pending_matrix
   end
 
   // ISSUE SELECTION
-  // The pick in flight is masked because its issued bits are set only at the end of this cycle.
+  // Candidates are registered, picked in the next cycle and issued in the one after. The picks of the two
+  // cycles before are masked, because their issued bits are not yet seen by the registered candidates.
+  logic [CANDIDATES-1:0] candidates_q;
+  logic [CANDIDATES-1:0] fired_q;
+  logic [CANDIDATES-1:0] above_q;
   logic [CANDIDATES-1:0] candidates;
   logic [CANDIDATES-1:0] candidates_upper;
   logic [CANDIDATES-1:0] pick_next;
 
-  assign candidates       = {commit_column_open & ~commit_in_flight, flush_column_open & ~flush_in_flight} & ~pick_q;
+  assign candidates       = candidates_q & ~pick_q & ~fired_q;
   assign candidates_upper = candidates & above_q;
   assign pick_next        = (|candidates_upper) ? first_one(candidates_upper) : first_one(candidates);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pick_q  <= '0;
-      above_q <= '0;
+      candidates_q <= '0;
+      pick_q       <= '0;
+      fired_q      <= '0;
+      above_q      <= '0;
     end else begin
-      pick_q <= pick_next;
+      candidates_q <= {commit_column_open & ~commit_in_flight, flush_column_open & ~flush_in_flight};
+      pick_q       <= pick_next;
+      fired_q      <= issue_fire ? pick_q : '0;
       if (issue_fire) begin
         above_q <= bits_above(pick_q);
       end

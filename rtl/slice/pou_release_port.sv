@@ -14,7 +14,7 @@ module pou_release_port
   input  logic                  pass_valid,
   input  logic [TARGET_W-1:0]   pass_target,
   input  logic [RECORD_W-1:0]   pass_record,
-  output logic                  pass_ready,
+  output logic [1:0]            pass_ready,
 
   // MARKER
   input  logic                  marker_valid,
@@ -32,6 +32,13 @@ module pou_release_port
 );
 
   localparam int CREDIT_W = $clog2(CQ_DEPTH + 1);
+  localparam int QUEUE_DEPTH = 2;
+
+  typedef struct packed {
+    logic [1:0]          kind;
+    logic [TARGET_W-1:0] target;
+    logic [RECORD_W-1:0] record;
+  } entry_t;
 
   // CREDIT RETURN REGISTER
   logic [1:0] rel_credit_q;
@@ -40,93 +47,129 @@ module pou_release_port
     rel_credit_q <= rel_credit;
   end
 
-  // BUFFERS
-  logic                passed_valid;
-  logic [TARGET_W-1:0] passed_target;
-  logic [RECORD_W-1:0] passed_record;
+  // MARKER BUFFER
+  // A marker waits here until its parity queue has room. The matrix sees a ready straight from this flop,
+  // and a waiting marker goes into its queue ahead of passed stores of the same parity.
   logic                held_marker_valid;
   logic [1:0]          held_marker_kind;
   logic [TARGET_W-1:0] held_marker_target;
-  logic                marker_older;
+  logic                held_marker_parity;
 
-  // CREDITS
-  logic [1:0][CREDIT_W-1:0] credit;
-  logic [1:0]               credit_nonzero;
-
-  for (genvar p = 0; p < 2; p++) begin : g_parity
-    assign credit_nonzero[p] = credit[p] != '0;
-  end
-
-  // ARBITRATION
-  // A walked store owns the cycle after its read. Otherwise the older of the passed store and the marker
-  // goes first, and the younger may go first only when the older has no credit, which means that the two
-  // are for different channels.
-  logic passed_can;
-  logic marker_can;
-  logic passed_drain;
-  logic marker_drain;
-
-  assign passed_can = passed_valid & credit_nonzero[passed_target[0]] & ~walk_data_valid;
-  assign marker_can = held_marker_valid & credit_nonzero[held_marker_target[0]] & ~walk_data_valid;
-
-  assign passed_drain = passed_can & ~(marker_can & marker_older);
-  assign marker_drain = marker_can & ~(passed_can & ~marker_older);
-
-  assign pass_ready   = ~passed_valid | passed_drain;
-  assign marker_ready = ~held_marker_valid | marker_drain;
-
-  // WALK CREDIT
-  // The walker takes a credit one cycle ahead of its data and leaves the last credit of a channel to an
-  // item that may use it in this cycle.
-  logic [1:0] port_wants;
-  logic [1:0] port_use;
-  logic [1:0] walk_use;
-
-  for (genvar p = 0; p < 2; p++) begin : g_walk_credit
-    assign port_wants[p] = ~walk_data_valid
-                         & ((passed_valid & (passed_target[0] == p[0]))
-                          | (held_marker_valid & (held_marker_target[0] == p[0])));
-    assign port_use[p]   = (passed_drain & (passed_target[0] == p[0]))
-                         | (marker_drain & (held_marker_target[0] == p[0]));
-    assign walk_use[p]   = walk_issue & (walk_parity == p[0]);
-    assign walk_credit_ok[p] = port_wants[p] ? (credit[p] > CREDIT_W'(1)) : credit_nonzero[p];
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        credit[p] <= CREDIT_W'(CQ_DEPTH);
-      end else begin
-        credit[p] <= credit[p] + CREDIT_W'(rel_credit_q[p]) - CREDIT_W'(port_use[p]) - CREDIT_W'(walk_use[p]);
-      end
-    end
-  end
-
-  // BUFFER REGISTERS
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      passed_valid      <= 1'b0;
-      held_marker_valid <= 1'b0;
-      marker_older      <= 1'b0;
-    end else begin
-      passed_valid      <= pass_valid | (passed_valid & ~passed_drain);
-      held_marker_valid <= marker_valid | (held_marker_valid & ~marker_drain);
-      if (pass_valid & ~marker_valid & held_marker_valid & ~marker_drain) begin
-        marker_older <= 1'b1;
-      end else if (marker_valid & ~pass_valid & passed_valid & ~passed_drain) begin
-        marker_older <= 1'b0;
-      end else if (marker_valid & pass_valid) begin
-        marker_older <= 1'b1;
-      end
-    end
-  end
+  assign held_marker_parity = held_marker_target[0];
+  assign marker_ready       = ~held_marker_valid;
 
   always_ff @(posedge clk) begin
-    if (pass_valid) begin
-      passed_target <= pass_target;
-      passed_record <= pass_record;
-    end
     if (marker_valid) begin
       held_marker_kind   <= marker_kind;
       held_marker_target <= marker_target;
+    end
+  end
+
+  logic                marker_next_valid;
+  logic                marker_next_parity;
+  logic [1:0]          marker_move;
+
+  assign marker_next_valid  = marker_valid | (held_marker_valid & ~(|marker_move));
+  assign marker_next_parity = marker_valid ? marker_target[0] : held_marker_parity;
+
+  // PARITY QUEUES
+  // Each queue keeps passed stores and markers of one parity in the order in which they left the intake
+  // and the matrix, so a marker never overtakes a store that it covers.
+  logic [1:0]                 queue_head_valid;
+  logic [1:0]                 queue_will_hold;
+  entry_t [1:0]               queue_head;
+  logic [1:0]                 queue_pop;
+  logic [1:0]                 credit_nonzero;
+
+  for (genvar p = 0; p < 2; p++) begin : g_queue
+    entry_t                  entry [QUEUE_DEPTH];
+    logic                    read_pointer;
+    logic                    write_pointer;
+    logic [1:0]              count;
+    logic [1:0]              count_next;
+    logic                    pass_push;
+    logic                    push;
+    entry_t                  push_entry;
+
+    assign pass_push      = pass_valid & (pass_target[0] == p[0]);
+    assign marker_move[p] = held_marker_valid & (held_marker_parity == p[0]) & (count != 2'(QUEUE_DEPTH));
+    assign push           = pass_push | marker_move[p];
+    assign push_entry     = pass_push ? '{kind: KIND_STORE, target: pass_target, record: pass_record}
+                                      : '{kind: held_marker_kind, target: held_marker_target, record: RECORD_W'(0)};
+    assign count_next     = count + 2'(push) - 2'(queue_pop[p]);
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write_pointer] <= push_entry;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_pointer  <= 1'b0;
+        write_pointer <= 1'b0;
+        count         <= 2'd0;
+        pass_ready[p] <= 1'b0;
+      end else begin
+        read_pointer  <= read_pointer ^ queue_pop[p];
+        write_pointer <= write_pointer ^ push;
+        count         <= count_next;
+        pass_ready[p] <= (count_next != 2'(QUEUE_DEPTH)) & ~(marker_next_valid & (marker_next_parity == p[0]));
+      end
+    end
+
+    assign queue_head_valid[p] = count != 2'd0;
+    assign queue_will_hold[p]  = count_next != 2'd0;
+    assign queue_head[p]       = entry[read_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_marker_valid <= 1'b0;
+    end else begin
+      held_marker_valid <= marker_next_valid;
+    end
+  end
+
+  // CREDITS
+  logic [1:0][CREDIT_W-1:0] credit;
+  logic [1:0]               walk_use;
+
+  // The walker takes its credit one cycle ahead of its data and leaves the last one of a channel to a
+  // queue that may use it in the same cycle. Its permission is registered, counting every queue that will
+  // hold an entry as one that wants the credit.
+  for (genvar p = 0; p < 2; p++) begin : g_credit
+    logic [CREDIT_W-1:0] credit_next;
+
+    assign credit_nonzero[p] = credit[p] != '0;
+    assign walk_use[p]       = walk_issue & (walk_parity == p[0]);
+    assign credit_next       = credit[p] + CREDIT_W'(rel_credit_q[p]) - CREDIT_W'(queue_pop[p]) - CREDIT_W'(walk_use[p]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit[p]         <= CREDIT_W'(CQ_DEPTH);
+        walk_credit_ok[p] <= 1'b0;
+      end else begin
+        credit[p]         <= credit_next;
+        walk_credit_ok[p] <= credit_next > CREDIT_W'(queue_will_hold[p]);
+      end
+    end
+  end
+
+  // ARBITRATION
+  // A walked store owns the cycle after its read. Otherwise the two queue heads alternate.
+  logic [1:0] queue_can;
+  logic       last_parity;
+
+  assign queue_can    = queue_head_valid & credit_nonzero & {2{~walk_data_valid}};
+  assign queue_pop[0] = queue_can[0] & ~(queue_can[1] & ~last_parity);
+  assign queue_pop[1] = queue_can[1] & ~(queue_can[0] & last_parity);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_parity <= 1'b0;
+    end else if (|queue_pop) begin
+      last_parity <= queue_pop[1];
     end
   end
 
@@ -135,17 +178,17 @@ module pou_release_port
     if (reset) begin
       rel_valid <= 1'b0;
     end else begin
-      rel_valid <= walk_data_valid | passed_drain | marker_drain;
+      rel_valid <= walk_data_valid | (|queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (walk_data_valid) begin
       rel_data <= {KIND_STORE, walk_data_target, read_record};
-    end else if (passed_drain) begin
-      rel_data <= {KIND_STORE, passed_target, passed_record};
-    end else if (marker_drain) begin
-      rel_data <= {held_marker_kind, held_marker_target, RECORD_W'(0)};
+    end else if (queue_pop[0]) begin
+      rel_data <= queue_head[0];
+    end else if (queue_pop[1]) begin
+      rel_data <= queue_head[1];
     end
   end
 
@@ -155,8 +198,12 @@ module pou_release_port
       for (int p = 0; p < 2; p++) begin
         assert (credit[p] <= CREDIT_W'(CQ_DEPTH))
           else $error("release credit above the queue depth");
-        assert (!((port_use[p] || walk_use[p]) && credit[p] < CREDIT_W'(port_use[p]) + CREDIT_W'(walk_use[p])))
+        assert (!((queue_pop[p] || walk_use[p]) && credit[p] < CREDIT_W'(queue_pop[p]) + CREDIT_W'(walk_use[p])))
           else $error("release credit used without one held");
+        assert (!(pass_valid && pass_target[0] == p[0] && !pass_ready[p]))
+          else $error("passed store into a full parity queue");
+        assert (!(pass_valid && pass_target[0] == p[0] && marker_move[p]))
+          else $error("passed store and marker into one parity queue in one cycle");
       end
     end
   end

@@ -12,15 +12,17 @@ module pou_release_walker
   input  logic [OPEN_BARRIERS-1:0]                  row_complete,
   input  logic [OPEN_BARRIERS-1:0]                  row_list_nonzero,
   input  logic [OPEN_BARRIERS-1:0]                  row_list_single,
+  input  logic [OPEN_BARRIERS-1:0]                  row_list_double,
   input  logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0]  row_head,
   input  logic [OPEN_BARRIERS-1:0][TARGET_W-1:0]    row_head_target,
 
-  // CREDIT
+  // CREDIT AND PENDING APPEND
   input  logic [1:0]                                credit_ok,
+  input  logic                                      append_done_valid,
+  input  logic [ROW_W-1:0]                          append_done_row,
 
   // READ ISSUE
   output logic                                      walk_issue,
-  output logic [ROW_W-1:0]                          walk_row,
   output logic [SRAM_IDX_W-1:0]                     walk_index,
   output logic                                      walk_parity,
 
@@ -30,71 +32,78 @@ module pou_release_walker
   output logic                                      walk_data_valid,
   output logic                                      walk_data_last,
   output logic [ROW_W-1:0]                          walk_data_row,
+  output logic [SRAM_IDX_W-1:0]                     walk_data_index,
   output logic [TARGET_W-1:0]                       walk_data_target
 );
 
-  function automatic logic [OPEN_BARRIERS-1:0] first_one(input logic [OPEN_BARRIERS-1:0] vector);
-    logic [OPEN_BARRIERS-1:0] below;
-    below = vector << 1;
-    for (int step = 1; step < OPEN_BARRIERS; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return vector & ~below;
-  endfunction
+  localparam int LEVELS = $clog2(OPEN_BARRIERS);
+  localparam int LEAVES = 2 ** LEVELS;
+
+  typedef struct packed {
+    logic [ROW_W-1:0]      row;
+    logic [SRAM_IDX_W-1:0] index;
+    logic [TARGET_W-1:0]   target;
+    logic                  last;
+  } choice_t;
 
   // CONTINUE THE CURRENT LIST
-  // The link read in this cycle is the next entry. The row's head register catches up only at the end of
-  // this cycle, so the row is kept out of the pick below.
+  // The link read in this cycle names the next entry. The row's head and count catch up only at the end of
+  // this cycle, so a row with a read in flight or an append of the cycle before is kept out of the pick below.
   logic continue_possible;
   logic continue_go;
+  logic continue_last;
 
   assign continue_possible = walk_data_valid & ~walk_data_last;
   assign continue_go       = continue_possible & credit_ok[read_link_target[0]];
 
-  // PICK A COMPLETED ROW
-  logic [OPEN_BARRIERS-1:0] walkable;
-  logic [OPEN_BARRIERS-1:0] pick;
-  logic [ROW_W-1:0]         pick_row;
-  logic [SRAM_IDX_W-1:0]    pick_index;
-  logic [TARGET_W-1:0]      pick_target;
-  logic                     pick_last;
-  logic                     current_single;
-
   always_comb begin
+    continue_last = 1'b0;
     for (int r = 0; r < OPEN_BARRIERS; r++) begin
-      walkable[r] = row_complete[r] & row_list_nonzero[r] & credit_ok[row_head_target[r][0]]
-                  & ~(continue_possible & (walk_data_row == ROW_W'(r)));
-    end
-  end
-
-  assign pick = first_one(walkable);
-
-  always_comb begin
-    pick_row       = '0;
-    pick_index     = '0;
-    pick_target    = '0;
-    pick_last      = 1'b0;
-    current_single = 1'b0;
-    for (int r = 0; r < OPEN_BARRIERS; r++) begin
-      pick_row    = pick_row | (ROW_W'(r) & {ROW_W{pick[r]}});
-      pick_index  = pick_index | (row_head[r] & {SRAM_IDX_W{pick[r]}});
-      pick_target = pick_target | (row_head_target[r] & {TARGET_W{pick[r]}});
-      pick_last   = pick_last | (row_list_single[r] & pick[r]);
       if (walk_data_row == ROW_W'(r)) begin
-        current_single = row_list_single[r];
+        continue_last = row_list_double[r];
       end
     end
   end
 
+  // PICK A COMPLETED ROW
+  // A tree of two-way choices favours the lower row and keeps the pick shallow on its way to the macros.
+  logic    [LEAVES-1:0] leaf_valid;
+  choice_t [LEAVES-1:0] leaf_choice;
+  logic                 pick_valid;
+  choice_t              pick;
+
+  always_comb begin
+    leaf_valid  = '0;
+    leaf_choice = '0;
+    for (int r = 0; r < OPEN_BARRIERS; r++) begin
+      leaf_valid[r]         = row_complete[r] & row_list_nonzero[r] & credit_ok[row_head_target[r][0]]
+                            & ~(walk_data_valid & (walk_data_row == ROW_W'(r)))
+                            & ~(append_done_valid & (append_done_row == ROW_W'(r)));
+      leaf_choice[r].row    = ROW_W'(r);
+      leaf_choice[r].index  = row_head[r];
+      leaf_choice[r].target = row_head_target[r];
+      leaf_choice[r].last   = row_list_single[r];
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (LEAVES >> (level + 1)); node++) begin
+        leaf_choice[node] = leaf_valid[2 * node] ? leaf_choice[2 * node] : leaf_choice[2 * node + 1];
+        leaf_valid[node]  = leaf_valid[2 * node] | leaf_valid[2 * node + 1];
+      end
+    end
+    pick_valid = leaf_valid[0];
+    pick       = leaf_choice[0];
+  end
+
   // ISSUE
   logic                walk_last;
+  logic [ROW_W-1:0]    walk_row;
   logic [TARGET_W-1:0] walk_target;
 
-  assign walk_issue  = continue_go | (|walkable);
-  assign walk_row    = continue_go ? walk_data_row : pick_row;
-  assign walk_index  = continue_go ? read_link : pick_index;
-  assign walk_target = continue_go ? read_link_target : pick_target;
-  assign walk_last   = continue_go ? current_single : pick_last;
+  assign walk_issue  = continue_go | pick_valid;
+  assign walk_row    = continue_go ? walk_data_row : pick.row;
+  assign walk_index  = continue_go ? read_link : pick.index;
+  assign walk_target = continue_go ? read_link_target : pick.target;
+  assign walk_last   = continue_go ? continue_last : pick.last;
   assign walk_parity = walk_target[0];
 
   // READ IN FLIGHT
@@ -110,6 +119,7 @@ module pou_release_walker
     if (walk_issue) begin
       walk_data_last   <= walk_last;
       walk_data_row    <= walk_row;
+      walk_data_index  <= walk_index;
       walk_data_target <= walk_target;
     end
   end

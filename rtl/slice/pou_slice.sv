@@ -61,7 +61,7 @@ module pou_slice
   logic                                     free_row_valid;
   logic [ROW_W-1:0]                         free_row;
   logic                                     hold_ready;
-  logic                                     pass_ready;
+  logic [1:0]                               pass_ready;
 
   logic                                     close_fire;
   logic [ROW_W-1:0]                         close_row;
@@ -71,7 +71,8 @@ module pou_slice
   logic [ROW_W-1:0]                         store_block_row;
 
   logic                                     alloc_valid;
-  logic [ROW_W-1:0]                         alloc_row;
+  logic [OPEN_BARRIERS-1:0]                 alloc_onehot;
+  logic                                     alloc_older_valid;
   logic [STREAM_IDX_W-1:0]                  alloc_stream;
   logic [NUM_TARGETS-1:0]                   alloc_mask;
   logic                                     alloc_older_open;
@@ -103,23 +104,26 @@ module pou_slice
   logic [OPEN_BARRIERS-1:0]                 row_complete;
   logic [OPEN_BARRIERS-1:0]                 row_list_nonzero;
   logic [OPEN_BARRIERS-1:0]                 row_list_single;
+  logic [OPEN_BARRIERS-1:0]                 row_list_double;
+  logic [OPEN_BARRIERS-1:0]                 row_append_nonempty;
   logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0] row_head;
   logic [OPEN_BARRIERS-1:0][TARGET_W-1:0]   row_head_target;
   logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0] row_tail;
   logic [OPEN_BARRIERS-1:0]                 row_queued;
 
-  logic                                     append_valid;
-  logic [ROW_W-1:0]                         append_row;
-  logic [SRAM_IDX_W-1:0]                    append_index;
-  logic [TARGET_W-1:0]                      append_target;
+  logic                                     append_done_valid;
+  logic [ROW_W-1:0]                         append_done_row;
+  logic [SRAM_IDX_W-1:0]                    append_done_index;
+  logic [TARGET_W-1:0]                      append_done_target;
+  logic                                     append_done_first;
 
   logic                                     walk_issue;
-  logic [ROW_W-1:0]                         walk_row;
   logic [SRAM_IDX_W-1:0]                    walk_index;
   logic                                     walk_parity;
   logic                                     walk_data_valid;
   logic                                     walk_data_last;
   logic [ROW_W-1:0]                         walk_data_row;
+  logic [SRAM_IDX_W-1:0]                    walk_data_index;
   logic [TARGET_W-1:0]                      walk_data_target;
   logic [1:0]                               walk_credit_ok;
 
@@ -152,9 +156,9 @@ module pou_slice
     .store_block_valid  (store_block_valid),
     .store_block_row    (store_block_row),
     .alloc_valid        (alloc_valid),
-    .alloc_row          (alloc_row),
     .alloc_stream       (alloc_stream),
     .alloc_mask         (alloc_mask),
+    .alloc_older_valid  (alloc_older_valid),
     .alloc_older_open   (alloc_older_open),
     .alloc_older_row    (alloc_older_row),
     .hold_valid         (hold_valid),
@@ -176,21 +180,21 @@ module pou_slice
     .reset              (reset),
     .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
-    .alloc_row          (alloc_row),
     .alloc_stream       (alloc_stream),
+    .alloc_older_valid  (alloc_older_valid),
     .alloc_older_open   (alloc_older_open),
     .alloc_older_row    (alloc_older_row),
     .free_row_valid     (free_row_valid),
     .free_row           (free_row),
+    .alloc_onehot       (alloc_onehot),
     .row_empty_next     (row_empty_next),
     .row_error_hit      (row_error_hit),
     .row_eligible       (row_eligible),
-    .append_valid       (append_valid),
-    .append_row         (append_row),
-    .append_index       (append_index),
-    .append_target      (append_target),
-    .walk_issue         (walk_issue),
-    .walk_row           (walk_row),
+    .append_valid       (append_done_valid),
+    .append_row         (append_done_row),
+    .append_index       (append_done_index),
+    .append_target      (append_done_target),
+    .append_first       (append_done_first),
     .walk_data_valid    (walk_data_valid),
     .walk_data_last     (walk_data_last),
     .walk_data_row      (walk_data_row),
@@ -200,6 +204,8 @@ module pou_slice
     .row_complete       (row_complete),
     .row_list_nonzero   (row_list_nonzero),
     .row_list_single    (row_list_single),
+    .row_list_double    (row_list_double),
+    .row_append_nonempty (row_append_nonempty),
     .row_head           (row_head),
     .row_head_target    (row_head_target),
     .row_tail           (row_tail),
@@ -222,8 +228,7 @@ module pou_slice
     .ack_kind       (ack_kind),
     .ack_target     (ack_target),
     .ack_status     (ack_status),
-    .alloc_valid    (alloc_valid),
-    .alloc_row      (alloc_row),
+    .alloc_onehot   (alloc_onehot),
     .alloc_mask     (alloc_mask),
     .row_eligible   (row_eligible),
     .row_empty_next (row_empty_next),
@@ -247,15 +252,18 @@ module pou_slice
     .hold_target      (hold_target),
     .hold_record      (hold_record),
     .hold_ready       (hold_ready),
-    .row_list_nonzero (row_list_nonzero),
+    .row_append_nonempty (row_append_nonempty),
     .row_tail         (row_tail),
     .row_queued       (row_queued),
-    .append_valid     (append_valid),
-    .append_row       (append_row),
-    .append_index     (append_index),
-    .append_target    (append_target),
+    .append_done_valid  (append_done_valid),
+    .append_done_row    (append_done_row),
+    .append_done_index  (append_done_index),
+    .append_done_target (append_done_target),
+    .append_done_first  (append_done_first),
     .walk_issue       (walk_issue),
     .walk_index       (walk_index),
+    .walk_data_valid  (walk_data_valid),
+    .walk_data_index  (walk_data_index),
     .read_record      (read_record),
     .read_link        (read_link),
     .read_link_target (read_link_target),
@@ -271,11 +279,13 @@ module pou_slice
     .row_complete     (row_complete),
     .row_list_nonzero (row_list_nonzero),
     .row_list_single  (row_list_single),
+    .row_list_double  (row_list_double),
     .row_head         (row_head),
     .row_head_target  (row_head_target),
     .credit_ok        (walk_credit_ok),
+    .append_done_valid (append_done_valid),
+    .append_done_row  (append_done_row),
     .walk_issue       (walk_issue),
-    .walk_row         (walk_row),
     .walk_index       (walk_index),
     .walk_parity      (walk_parity),
     .read_link        (read_link),
@@ -283,6 +293,7 @@ module pou_slice
     .walk_data_valid  (walk_data_valid),
     .walk_data_last   (walk_data_last),
     .walk_data_row    (walk_data_row),
+    .walk_data_index  (walk_data_index),
     .walk_data_target (walk_data_target)
   );
 

@@ -16,19 +16,22 @@ module pou_waiter_list
   output logic                                      hold_ready,
 
   // LIST STATE
-  input  logic [OPEN_BARRIERS-1:0]                  row_list_nonzero,
+  input  logic [OPEN_BARRIERS-1:0]                  row_append_nonempty,
   input  logic [OPEN_BARRIERS-1:0][SRAM_IDX_W-1:0]  row_tail,
   output logic [OPEN_BARRIERS-1:0]                  row_queued,
 
-  // APPEND
-  output logic                                      append_valid,
-  output logic [ROW_W-1:0]                          append_row,
-  output logic [SRAM_IDX_W-1:0]                     append_index,
-  output logic [TARGET_W-1:0]                       append_target,
+  // APPEND, ONE CYCLE AFTER THE WRITE
+  output logic                                      append_done_valid,
+  output logic [ROW_W-1:0]                          append_done_row,
+  output logic [SRAM_IDX_W-1:0]                     append_done_index,
+  output logic [TARGET_W-1:0]                       append_done_target,
+  output logic                                      append_done_first,
 
   // WALK
   input  logic                                      walk_issue,
   input  logic [SRAM_IDX_W-1:0]                     walk_index,
+  input  logic                                      walk_data_valid,
+  input  logic [SRAM_IDX_W-1:0]                     walk_data_index,
   output logic [RECORD_W-1:0]                       read_record,
   output logic [SRAM_IDX_W-1:0]                     read_link,
   output logic [TARGET_W-1:0]                       read_link_target,
@@ -66,14 +69,12 @@ module pou_waiter_list
     return index;
   endfunction
 
-  // Lowest set bit of the 256-entry map, found by group first and then within the group.
-  function automatic logic [SRAM_IDX_W:0] first_free(input logic [SRAM_DEPTH-1:0] map);
-    logic [GROUPS-1:0] group_any;
+  // Lowest set bit of the 256-entry map in the groups offered, found by group first and then within the
+  // group.
+  function automatic logic [SRAM_IDX_W:0] first_free(input logic [SRAM_DEPTH-1:0] map,
+                                                     input logic [GROUPS-1:0] group_any);
     logic [GROUPS-1:0] group_first;
     logic [GROUP-1:0]  group_bits;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |map[g*GROUP +: GROUP];
-    end
     group_first = first_one(group_any);
     group_bits  = '0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -81,6 +82,10 @@ module pou_waiter_list
     end
     return {|group_any, encode_group(group_first), encode_group(first_one(group_bits))};
   endfunction
+
+  logic                  append_valid;
+  logic [SRAM_IDX_W-1:0] append_index;
+  logic [TARGET_W-1:0]   append_target;
 
   // APPEND QUEUE
   queue_entry_t              queue_entry [APPEND_DEPTH];
@@ -118,47 +123,78 @@ module pou_waiter_list
     end
   end
 
+  // A store counts as queued from the cycle after it was held until the cycle after its append. Both ends are
+  // late, which only delays the close of its row.
+  logic [OPEN_BARRIERS-1:0] queued_now;
+
   always_comb begin
-    row_queued = '0;
+    queued_now = hold_valid ? (OPEN_BARRIERS'(1) << hold_row) : '0;
     for (int q = 0; q < APPEND_DEPTH; q++) begin
-      row_queued = row_queued | ((OPEN_BARRIERS'(1) << queue_entry[q].row) & {OPEN_BARRIERS{queue_valid[q]}});
+      queued_now = queued_now | ((OPEN_BARRIERS'(1) << queue_entry[q].row) & {OPEN_BARRIERS{queue_valid[q]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_queued <= '0;
+    end else begin
+      row_queued <= queued_now;
     end
   end
 
   // HELD COUNT
-  // Every held store is counted from the queue on, so a queued store always finds a free memory entry.
+  // Every held store is counted from the queue on, so a queued store always finds a free memory entry. A walked
+  // entry is counted out and freed in the cycle after its read.
   always_ff @(posedge clk) begin
     if (reset) begin
       held_count <= '0;
     end else begin
-      held_count <= held_count + (SRAM_IDX_W + 1)'(hold_valid) - (SRAM_IDX_W + 1)'(walk_issue);
+      held_count <= held_count + (SRAM_IDX_W + 1)'(hold_valid) - (SRAM_IDX_W + 1)'(walk_data_valid);
     end
   end
 
   assign hold_ready = ~queue_full & ~held_count[SRAM_IDX_W];
 
   // FREE LIST
+  // The second choice comes from another group than the first, which keeps its search short. When every free
+  // entry is in one group, appends then go at one every other cycle.
   logic [SRAM_DEPTH-1:0] free_map;
   logic                  free_valid;
   logic [SRAM_IDX_W-1:0] free_index;
   logic [SRAM_IDX_W:0]   free_first;
   logic [SRAM_IDX_W:0]   free_second;
-  logic [SRAM_DEPTH-1:0] free_onehot;
+  logic [GROUPS-1:0]     free_group;
+  logic [GROUPS-1:0]     done_group;
+  logic [GROUPS-1:0]     free_groups;
 
-  assign free_onehot = free_valid ? (SRAM_DEPTH'(1) << free_index) : '0;
-  assign free_first  = first_free(free_map);
-  assign free_second = first_free(free_map & ~free_onehot);
+  // The map is cleared one cycle after an append, so the group of that entry is left out of the search too.
+  assign free_group  = free_valid ? (GROUPS'(1) << free_index[SRAM_IDX_W-1:GROUP_W]) : '0;
+  assign done_group  = append_done_valid ? (GROUPS'(1) << append_done_index[SRAM_IDX_W-1:GROUP_W]) : '0;
+  assign free_first  = first_free(free_map, free_groups & ~done_group);
+  assign free_second = first_free(free_map, free_groups & ~free_group & ~done_group);
 
+  logic [SRAM_DEPTH-1:0] free_map_next;
+
+  always_comb begin
+    free_map_next = free_map;
+    for (int e = 0; e < SRAM_DEPTH; e++) begin
+      if (append_done_valid && append_done_index == SRAM_IDX_W'(e)) begin
+        free_map_next[e] = 1'b0;
+      end else if (walk_data_valid && walk_data_index == SRAM_IDX_W'(e)) begin
+        free_map_next[e] = 1'b1;
+      end
+    end
+  end
+
+  // A summary bit per group of the map is registered beside it, which shortens the search.
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_map <= '1;
+      free_map    <= '1;
+      free_groups <= '1;
     end else begin
-      for (int e = 0; e < SRAM_DEPTH; e++) begin
-        if (append_valid && append_index == SRAM_IDX_W'(e)) begin
-          free_map[e] <= 1'b0;
-        end else if (walk_issue && walk_index == SRAM_IDX_W'(e)) begin
-          free_map[e] <= 1'b1;
-        end
+      free_map <= free_map_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        free_groups[g] <= |free_map_next[g*GROUP +: GROUP];
       end
     end
   end
@@ -178,24 +214,48 @@ module pou_waiter_list
 
   // APPEND
   // The new store goes to a free entry of the record memory, and its index with its target goes into
-  // the link word of the list's tail, so the walk learns each target one entry ahead.
+  // the link word of the list's tail, so the walk learns each target one entry ahead. The row registers
+  // follow one cycle later, so the append of the cycle before is forwarded here.
+  logic                  append_forward;
   logic                  append_list_nonzero;
   logic [SRAM_IDX_W-1:0] append_tail;
+  logic [SRAM_IDX_W-1:0] row_tail_of_head;
+  logic                  row_nonempty_of_head;
 
-  assign append_valid  = queue_valid[queue_read_pointer] & ~walk_issue & free_valid;
-  assign append_row    = queue_head.row;
-  assign append_index  = free_index;
-  assign append_target = queue_head.target;
-  assign queue_pop     = append_valid;
+  assign append_valid   = queue_valid[queue_read_pointer] & ~walk_issue & free_valid;
+  assign append_index   = free_index;
+  assign append_target  = queue_head.target;
+  assign queue_pop      = append_valid;
+  assign append_forward = append_done_valid & (append_done_row == queue_head.row);
 
   always_comb begin
-    append_list_nonzero = 1'b0;
-    append_tail         = '0;
+    row_nonempty_of_head = 1'b0;
+    row_tail_of_head     = '0;
     for (int r = 0; r < OPEN_BARRIERS; r++) begin
       if (queue_head.row == ROW_W'(r)) begin
-        append_list_nonzero = row_list_nonzero[r];
-        append_tail         = row_tail[r];
+        row_nonempty_of_head = row_append_nonempty[r];
+        row_tail_of_head     = row_tail[r];
       end
+    end
+  end
+
+  assign append_list_nonzero = append_forward | row_nonempty_of_head;
+  assign append_tail         = append_forward ? append_done_index : row_tail_of_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      append_done_valid <= 1'b0;
+    end else begin
+      append_done_valid <= append_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      append_done_row    <= queue_head.row;
+      append_done_index  <= append_index;
+      append_done_target <= append_target;
+      append_done_first  <= ~append_list_nonzero;
     end
   end
 
@@ -244,8 +304,12 @@ module pou_waiter_list
         else $error("store held without queue or memory space");
       assert (!(walk_issue && free_map[walk_index]))
         else $error("walk of a free memory entry");
+      assert (!(walk_issue && walk_data_valid && walk_index == walk_data_index))
+        else $error("walk of the entry read in the cycle before");
       assert (!(append_valid && !free_map[append_index]))
         else $error("append into a used memory entry");
+      assert (!(append_valid && append_done_valid && append_index == append_done_index))
+        else $error("append into the entry appended in the cycle before");
     end
   end
 
