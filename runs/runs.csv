@@ -7,3 +7,9 @@ slice_sweep_56,2026-12-24,pou_slice,synth,,,,,,9416.2,70596,OPEN_BARRIERS=56; 14
 slice_synth_1,2026-12-24,pou_slice,synth,,,,,,5362.2,39772,OPEN_BARRIERS=24 with zero clock latency for synthesis; SLVT 3.9%
 slice_place_1,2026-12-24,pou_slice,place,-90.21,-1487.85,-6.76,,,6221,42132,placement repair_design only; 80 failing endpoints
 slice_place_2,2026-12-24,pou_slice,place,16.71,0.00,-7.68,,,6212,42131,repair_timing added at placement; 9:1 strip aspect; 121.66 x 102.60 um; SLVT 6.4%
+top_place_dev_1,2026-12-24,pou_top,place,73.41,0.00,18.52,,,,,development slice abstract without timing; SI tied low at repair: 6909 tie buffers
+top_place_dev_2,2026-12-24,pou_top,place,2.83,0.00,18.61,,,,,development slice abstract; chains in one serpentine end far from their ports
+top_place_dev_3,2026-12-24,pou_top,place,50.48,0.00,18.68,,,,,development slice abstract; chains out and back from the west edge
+top_place_1,2026-12-24,pou_top,place,-344.77,-10733.30,-6.97,,,,,slice views; scan ports at 30% of clk_core; core reset stage at the west end
+top_place_2,2026-12-24,pou_top,place,42.23,0.00,-7.22,,,4407,23388,scan ports and scan_en bounded by the shift period; core reset group at the south centre; 1141.51 x 128.79 um
+top_groute_1,2026-12-24,pou_top,groute,-29.93,-368.58,-7.19,0,,4407,23388,global route of top_place_2; 550 nets across the corridor beside the centre
