@@ -33,8 +33,9 @@ the west edge, and the east edge carries only scan.
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the port registers, in func
-mode, for maximum delay. Minimum delays are 0.
+Budgets count from the mean clock arrival at the port registers, for
+maximum delay. Minimum delays are 0. The functional ports keep the same
+figures in shift mode, and the scan ports are budgeted in shift mode only.
 
 =====================================  ==========  ===============  ===============
 ports                                  clock       input delay      output delay
@@ -48,7 +49,9 @@ scan ports of the register chain       clk_reg     30% of period    30% of perio
 
 The outside of the macro may use the rest of the period after the budget,
 less its own setup, uncertainty and skew to our registers. ``rst_core_n``,
-``rst_reg_n``, ``scan_en`` and ``test_mode`` are not timed in func mode.
+``rst_reg_n``, ``scan_en`` and ``test_mode`` are not timed in func mode. In
+func mode the scan ports are bounded only by the 10 ns shift period, because
+a slice's ``scan_out`` is a flop output about 300 ps from its pin.
 
 We assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
 output sees 10 fF. These are our assumptions, standing in for figures from the
