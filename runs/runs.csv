@@ -13,3 +13,9 @@ top_place_dev_3,2026-12-24,pou_top,place,50.48,0.00,18.68,,,,,development slice 
 top_place_1,2026-12-24,pou_top,place,-344.77,-10733.30,-6.97,,,,,slice views; scan ports at 30% of clk_core; core reset stage at the west end
 top_place_2,2026-12-24,pou_top,place,42.23,0.00,-7.22,,,4407,23388,scan ports and scan_en bounded by the shift period; core reset group at the south centre; 1141.51 x 128.79 um
 top_groute_1,2026-12-24,pou_top,groute,-29.93,-368.58,-7.19,0,,4407,23388,global route of top_place_2; 550 nets across the corridor beside the centre
+slice_sweep2_24,2026-12-24,pou_slice,synth,,,,,,5534.6,40279,pipelined RTL 0043429; OPEN_BARRIERS=24; 8853 flops; SLVT 2.6%
+slice_sweep2_32,2026-12-24,pou_slice,synth,,,,,,6513.5,48437,pipelined RTL; OPEN_BARRIERS=32; 10270 flops; SLVT 2.5%
+slice_sweep2_40,2026-12-24,pou_slice,synth,,,,,,7516.9,55574,pipelined RTL; OPEN_BARRIERS=40; 11802 flops; SLVT 3.6%
+slice_sweep2_48,2026-12-24,pou_slice,synth,,,,,,8454.5,62152,pipelined RTL; OPEN_BARRIERS=48; 13226 flops; SLVT 2.9%
+slice_sweep2_56,2026-12-24,pou_slice,synth,,,,,,9529.5,71091,pipelined RTL; OPEN_BARRIERS=56; 14650 flops; SLVT 3.1%
+slice_place_3,2026-12-24,pou_slice,place,13.72,0.00,-6.72,,,6418,42505,pipelined RTL at OPEN_BARRIERS=24; 123.50 x 104.22 um; 60.4% after repair; SLVT 3.2%; -11.4 ps before repair_timing

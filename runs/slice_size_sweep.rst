@@ -36,6 +36,27 @@ allow with room for the late changes. The flow sets it as a synthesis
 parameter (``PARAMETERS_pou_slice`` in the Makefile), and the RTL default is
 still 48.
 
+Sweep on the pipelined RTL
+--------------------------
+
+The RTL was then pipelined for 847 ps (commit ``0043429``: parity release
+queues, a three-stage marker issue and late list updates), and we ran the
+sweep again:
+
+=================  =======  ======  ===========  ======  =================
+``OPEN_BARRIERS``  cells    flops   logic cells  SLVT    cell area (um2)
+=================  =======  ======  ===========  ======  =================
+24                 40,279   8,853   31,426       2.6%    5,535
+32                 48,437   10,270  38,167       2.5%    6,514
+40                 55,574   11,802  43,772       3.6%    7,517
+48                 62,152   13,226  48,926       2.9%    8,455
+56                 71,091   14,650  56,441       3.1%    9,530
+=================  =======  ======  ===========  ======  =================
+
+The pipeline stages add about 580 flops at 24 rows and leave the slope at
+about 1,000 cells per row, so 24 stays the choice, 18% above 34,000 cells.
+Every run met 847 ps by the synthesis estimate (1 to 7 ps to spare).
+
 Notes
 -----
 
