@@ -36,8 +36,8 @@ module pou_target_sequencer
   localparam int CANDIDATES = NUM_TARGETS;
   localparam int INDEX_W    = $clog2(CANDIDATES);
 
-  logic [ENTRIES-1:0][NUM_SLICES-1:0] waiting;
-  logic [ENTRIES-1:0][NUM_SLICES-1:0] in_flight;
+  logic [ENTRIES-1:0][NUM_SLICES-1:0] joined;       // marker at the sequencer, waiting or in flight
+  logic [ENTRIES-1:0][NUM_SLICES-1:0] in_flight;    // the part of joined sent in the request in flight
   logic [ENTRIES-1:0][NUM_SLICES-1:0] joining;
   logic [ENTRIES-1:0]                 eligible;
   logic [ENTRIES-1:0]                 granted;
@@ -73,7 +73,7 @@ module pou_target_sequencer
     return index;
   endfunction
 
-  // MARKERS JOIN THE WAITING SETS
+  // MARKERS JOIN
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_join
     for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
       localparam int QUEUE  = 2 * slice + (entry % 2);
@@ -87,14 +87,14 @@ module pou_target_sequencer
   end
 
   // ELIGIBLE ENTRIES
-  // An entry may issue when some slice waits and none is in flight.
+  // An entry may issue when some slice has joined and none is in flight, that is when some slice waits.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_eligible
-    assign eligible[entry] = (|waiting[entry]) && !(|in_flight[entry]);
+    assign eligible[entry] = (|joined[entry]) && !(|in_flight[entry]);
   end
 
   // OFFER ONE ENTRY PER CHANNEL
   // The offer is a register, so the arbiter sees a steady request. It stays until granted, and it cannot lose its
-  // eligibility before then, because only its own grant fills its in-flight set or empties its waiting set. It is
+  // eligibility before then, because only its own grant fills its in-flight set. It is
   // kept one-hot for the pick and the grant, and encoded for the request fields.
   for (genvar channel = 0; channel < 2; channel++) begin : g_offer
     logic [CANDIDATES-1:0] candidates;
@@ -147,23 +147,20 @@ module pou_target_sequencer
     assign answered[entry] = response_expected && response_entry == (TARGET_W + 1)'(entry);
   end
 
-  // WAITING AND IN-FLIGHT SETS
-  // A grant moves the waiting set into flight, and markers joining in the same cycle wait for the next request.
-  // The response empties the in-flight set that it answers.
+  // JOINED AND IN-FLIGHT SETS
+  // A grant sends every joined slice, and markers joining in the same cycle wait for the next request. A
+  // response acknowledges and removes exactly the slices in flight. Slices that joined after the grant stay.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting   <= '0;
+      joined    <= '0;
       in_flight <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
+        joined[entry] <= (joined[entry] & ~(in_flight[entry] & {NUM_SLICES{answered[entry]}})) | joining[entry];
         if (granted[entry]) begin
-          waiting[entry]   <= joining[entry];
-          in_flight[entry] <= waiting[entry];
-        end else begin
-          waiting[entry] <= waiting[entry] | joining[entry];
-          if (answered[entry]) begin
-            in_flight[entry] <= '0;
-          end
+          in_flight[entry] <= joined[entry];
+        end else if (answered[entry]) begin
+          in_flight[entry] <= '0;
         end
       end
     end
@@ -199,8 +196,10 @@ module pou_target_sequencer
     if (rst_n) begin
       assert ((request_grant & ~offer_valid) == 2'b00)
         else $error("sequencer: grant without an offer");
-      assert ((joining & (waiting | in_flight)) == '0)
+      assert ((joining & joined) == '0)
         else $error("sequencer: a second marker for one slice, kind and target");
+      assert ((in_flight & ~joined) == '0)
+        else $error("sequencer: a slice in flight that has not joined");
       assert ((granted & answered) == '0)
         else $error("sequencer: grant and response on one entry");
       assert (!(response_valid && response_status == 2'b11))
