@@ -27,7 +27,8 @@ set scan_outputs [get_ports {scan_out[*]}]
 
 # BOUNDARY CELLS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4.0 [all_outputs]
+# Each output sees about 50 um of wire to a port register in the top.
+set_load 10.0 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
@@ -45,8 +46,8 @@ set_input_delay {*}$outside -min 0.0 $centre_inputs
 set_output_delay {*}$outside -max 622.0 $centre_outputs
 set_output_delay {*}$outside -min 0.0 $centre_outputs
 
-# Scan pins take half the period in every mode, as scan_en reaches every scan flop and clock gate through a tree.
-set scan_delay [expr {$period / 2}]
+# Scan pins take 30% of the period in every mode, which leaves scan_en most of it for its tree to every scan flop and gate.
+set scan_delay [expr {0.3 * $period}]
 set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay $scan_outputs
