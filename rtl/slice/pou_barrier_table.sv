@@ -2,7 +2,7 @@
 module pou_barrier_table
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48,
+  parameter int OPEN_BARRIERS = 24,
   localparam int ROW_W = $clog2(OPEN_BARRIERS),
   localparam int COUNT_W = $clog2(OPEN_BARRIERS + 1)
 ) (

@@ -2,7 +2,7 @@
 module pou_intake
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48,
+  parameter int OPEN_BARRIERS = 24,
   localparam int ROW_W = $clog2(OPEN_BARRIERS)
 ) (
   input  logic                     clk,

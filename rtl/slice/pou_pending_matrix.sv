@@ -2,7 +2,7 @@
 module pou_pending_matrix
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48
+  parameter int OPEN_BARRIERS = 24
 ) (
   input  logic                     clk,
   input  logic                     reset,

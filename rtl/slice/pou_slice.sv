@@ -2,7 +2,7 @@
 module pou_slice
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48
+  parameter int OPEN_BARRIERS = 24
 ) (
   input  logic                    clk_core,
   input  logic                    rst_core_n,

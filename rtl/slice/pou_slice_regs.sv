@@ -2,7 +2,7 @@
 module pou_slice_regs
   import pou_pkg::*;
 #(
-  parameter int OPEN_BARRIERS = 48,
+  parameter int OPEN_BARRIERS = 24,
   localparam int COUNT_W = $clog2(OPEN_BARRIERS + 1)
 ) (
   input  logic                  clk,
