@@ -21,7 +21,7 @@ of ``pou_slice`` and is set by the first synthesis.
 ==================  ==========  ====================================================
 name                value       meaning
 ==================  ==========  ====================================================
-``OPEN_BARRIERS``   48          barrier-table rows per slice, accepted from 24 to 56
+``OPEN_BARRIERS``   24          barrier-table rows per slice, accepted from 24 to 56
 ``NUM_SLICES``      8           slices, ``u_slice0`` to ``u_slice7`` west to east
 ``NUM_TARGETS``     32          targets; target t uses channel t mod 2
 ``STREAM_ENTRIES``  64          stream-table entries per slice, index stream[5:0]
@@ -527,17 +527,24 @@ between slices, a 90 um centre and 10 um at each end, so 8w + 170 um long. Its
 height is h plus the 24 um corridor and about 2 um of core margin. Holding 9:1
 and the slice area above gives h of about 104 um and w of about 124 um.
 
-======================================  ======================  ==================
+======================================  ======================  =====================
 item                                    planned (48 rows)       first synthesis
-======================================  ======================  ==================
-``OPEN_BARRIERS``                       48                      recorded from run
-cells per slice                         about 37,000            recorded from run
-flops per slice                         about 12,400            recorded from run
-slice                                   124 x 104 um            recorded from run
-die                                     1,162 x 130 um          recorded from run
-corridor height                         24 um                   recorded from run
-slice utilization at first placement    57%                     recorded from run
-======================================  ======================  ==================
+======================================  ======================  =====================
+``OPEN_BARRIERS``                       48                      24
+cells per slice                         about 37,000            40,354
+flops per slice                         about 12,400            8,853
+slice                                   124 x 104 um            123.55 x 104.22 um
+die                                     1,162 x 130 um          1,156.63 x 130.41 um
+corridor height                         24 um                   24 um
+slice utilization at first placement    57%                     57.7% (60.7% repaired)
+======================================  ======================  =====================
+
+The right-hand column comes from runs ``slice_sweep2_24``, ``slice_place_4``
+and ``top_place_3`` (runs/runs.csv). The logic per row came out at about
+830 cells, 2.6 times our estimate, so even 24 rows give 18% more cells than
+the 34,000 planned. 24 is the value in range nearest that count, and it
+keeps each of the eight chains near 1,100 flops. The slice's size and the
+die then follow from the formulas above.
 
 The first synthesis sets ``OPEN_BARRIERS`` to the value in 24 to 56 whose
 slice comes nearest 34,000 cells, with at most 11,900 flops. The slice size

@@ -1,0 +1,35 @@
+# CONTINUOUS INTEGRATION
+# Each step runs in order and logs to build/ci/STEP.log; the last line counts them.
+
+CI_STEPS ?= model-tests \
+            bench-pou_slice bench-pou_top \
+            place-pou_slice views-pou_slice place-pou_top \
+            early-pou_slice early-pou_top \
+            eqcheck-pou_slice eqcheck-pou_top \
+            check-floorplan
+
+.PHONY: ci model-tests
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 30 build/ci/$$step.log; \
+	  fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-tests:
+	python3 -m pytest -q model
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+early-%:
+	signoff run signoff/$*.toml --early $(PLACED_DEF_$*) --out build/signoff/$*.early
