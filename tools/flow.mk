@@ -46,7 +46,8 @@ define eqcheck_run
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(CLOCKS_$(1))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(1))))]" \
+	  $(if $(word 2,$(CLOCKS_$(1))),"control_rule: off") \
 	  $(if $(4),"constants: {$(subst @, ,$(subst $(space),$(comma)@,$(strip $(foreach port,$(4),$(port):@0))))}") \
 	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \
 	  > build/$(1)/eqcheck/$(2)/job.yaml
