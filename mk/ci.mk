@@ -33,3 +33,9 @@ bench-%:
 
 early-%:
 	signoff run signoff/$*.toml --early $(PLACED_DEF_$*) --out build/signoff/$*.early
+
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED LEVELS
+.PHONY: check-floorplan
+check-floorplan: build/pou_slice/place/pou_slice.odb build/pou_top/place/pou_top.odb build/pou_slice/views/pou_slice.lef
+	python3 scripts/check_floorplan.py --slice build/pou_slice/place/pou_slice.def \
+	  --top build/pou_top/place/pou_top.def --lef build/pou_slice/views/pou_slice.lef

@@ -88,8 +88,9 @@ foreach name $slices {
 
 # OTHER PINS
 # Fabric, core clock and core reset at the middle of the south edge, under the centre.
+# The region stops 1 um inside the centre, because the placer snaps a pin to the nearest track.
 set south {clk_core rst_core_n fab_req0_* fab_req1_* fab_rsp_*}
-set_io_pin_constraint -pin_names [get_ports $south] -region bottom:$centre_left-$centre_right
+set_io_pin_constraint -pin_names [get_ports $south] -region bottom:[expr {$centre_left + 1.0}]-[expr {$centre_right - 1.0}]
 
 # Register port, its clock and reset, the test controls, the chains of slices 0 to 3 and
 # the top's own chains on the west edge; the chains of slices 4 to 7 on the east edge.
