@@ -5,7 +5,7 @@ CI_STEPS ?= model-tests \
             bench-pou_slice bench-pou_top \
             place-pou_slice views-pou_slice place-pou_top \
             early-pou_slice early-pou_top \
-            eqcheck-pou_slice eqcheck-pou_top \
+            eqcheck-place-pou_slice eqcheck-place-pou_top \
             check-floorplan
 
 .PHONY: ci model-tests

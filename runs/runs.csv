@@ -21,3 +21,4 @@ slice_sweep2_56,2026-12-24,pou_slice,synth,,,,,,9529.5,71091,pipelined RTL; OPEN
 slice_place_3,2026-12-24,pou_slice,place,13.72,0.00,-6.72,,,6418,42505,pipelined RTL at OPEN_BARRIERS=24; 123.50 x 104.22 um; 60.4% after repair; SLVT 3.2%; -11.4 ps before repair_timing
 slice_place_4,2026-12-24,pou_slice,place,38.71,0.00,-6.72,,,6458,42691,10 fF output load and scan pins at 30% of the period; 123.55 x 104.22 um; SLVT 2.3%; early sign-off PARTIAL
 top_place_3,2026-12-24,pou_top,place,32.93,0.00,-7.39,,,,24159,slice views of slice_place_4 (123.55 x 104.22 um); die 1156.63 x 130.41 um; 72.6% of the corridor and centre rows
+top_place_4,2026-12-24,pou_top,place,43.99,0.00,-7.39,,,,,south-centre pin region 1 um inside the centre; check_floorplan passes
