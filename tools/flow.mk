@@ -1,22 +1,34 @@
 # TOOLS
 SYNTHESIS := gatesyn
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+ROUTE_LAYOUT = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
 EQUIVALENCE := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -version 2>/dev/null | tail -1; eqcheck --version 2>/dev/null | head -1)
 
 # LEVEL SETTINGS
 # LEVELS               levels, each also its top module (pou_slice, pou_top), each with the rules below
 # THREADS              threads of every tool run
+# ROUTE_THREADS        threads of the detailed route (8 at most)
+# HOLD_CORNER          corner that stages from the clock tree on time beside SS
+# FILL_CELLS           filler masters laid after detailed routing
+# GDS_FILES            cell layouts merged into the stream; GDS_ALLOW_EMPTY names cells that have none
 # RTL_<level>          sources, by default the files of designs/<level>.json
 # PARAMETERS_<level>   top-module parameters as NAME=VALUE
 # BLACKBOXES_<level>   modules kept as boxes, such as a hardened level below
 # SDC_<level>          constraints, by default constraints/<level>.sdc
-# flow/<level>/*.tcl   one layout script a stage (floorplan, place, views), each sourcing setup.tcl
+# flow/<level>/*.tcl   one layout script a stage (floorplan, place, cts, groute, route, views), each sourcing setup.tcl
 # CLOCKS_<level>       clock inputs, by default clk_core
 # SCAN_HELD_<level>    inputs held at 0 in proofs of scanned netlists, by default scan_en
 # SCAN_OUTPUTS_<level> outputs that the scan chains rewire, left out of those proofs, by default scan_out
+# SIGNAL_LAYERS_<level>, CLOCK_LAYERS_<level>  routing layers of the congestion map, by default M2-M6 and M4-M6
 # EQ_WALL              seconds that one equivalence proof may take
 THREADS ?= 4
+ROUTE_THREADS ?= 8
+HOLD_CORNER ?= FF
+FILL_CELLS ?= $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+GDS_FILES ?= $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram.*
+GDS_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 EQ_WALL ?= 1800
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
@@ -64,6 +76,8 @@ SDC_$(1) ?= constraints/$(1).sdc
 CLOCKS_$(1) ?= clk_core
 SCAN_HELD_$(1) ?= scan_en
 SCAN_OUTPUTS_$(1) ?= scan_out
+SIGNAL_LAYERS_$(1) ?= M2-M6
+CLOCK_LAYERS_$(1) ?= M4-M6
 
 # SYNTHESIS
 build/$(1)/synth/inputs.sha: FORCE
@@ -116,18 +130,88 @@ build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
 	OUTPUT_DEF=build/$(1)/place/$(1).def OUTPUT_NETLIST=build/$(1)/place/$(1).v \
 	$$(LAYOUT) flow/$(1)/place.tcl > build/$(1)/place/place.log 2>&1 || { tail -30 build/$(1)/place/place.log; exit 1; }
 
+# CLOCK TREE
+# Stages from the clock tree on load the slow and the hold corner together.
+build/$(1)/cts/inputs.sha: build/$(1)/place/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/place/$(1).odb $$(call layout_inputs,$(1),cts),$$(CELL_LEFS) $$(call corner_libs,SS) $$(call corner_libs,$$(HOLD_CORNER)) $$(DONT_USE) $$(TOOL_VERSIONS))
+
+build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "clock tree: $(1)"
+	@$$(call layout_env,$(1),SS) FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" \
+	INPUT_DB=build/$(1)/place/$(1).odb OUTPUT_DB=$$@ \
+	$$(LAYOUT) flow/$(1)/cts.tcl > build/$(1)/cts/cts.log 2>&1 || { tail -30 build/$(1)/cts/cts.log; exit 1; }
+
+# GLOBAL ROUTE
+build/$(1)/groute/inputs.sha: build/$(1)/cts/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/cts/$(1).odb $$(call layout_inputs,$(1),groute),$$(CELL_LEFS) $$(call corner_libs,SS) $$(call corner_libs,$$(HOLD_CORNER)) $$(DONT_USE) $$(TOOL_VERSIONS))
+
+build/$(1)/groute/$(1).odb: build/$(1)/groute/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "global route: $(1)"
+	@$$(call layout_env,$(1),SS) FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" \
+	INPUT_DB=build/$(1)/cts/$(1).odb OUTPUT_DB=$$@ \
+	$$(LAYOUT) flow/$(1)/groute.tcl > build/$(1)/groute/groute.log 2>&1 || { tail -30 build/$(1)/groute/groute.log; exit 1; }
+
+# DETAILED ROUTE
+build/$(1)/route/inputs.sha: build/$(1)/groute/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/groute/$(1).odb $$(call layout_inputs,$(1),route),$$(CELL_LEFS) $$(call corner_libs,SS) $$(call corner_libs,$$(HOLD_CORNER)) $$(DONT_USE) $$(FILL_CELLS) $$(ROUTE_THREADS) $$(TOOL_VERSIONS))
+
+build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "detailed route: $(1) on $$(ROUTE_THREADS) threads"
+	@$$(call layout_env,$(1),SS) THREADS=$$(ROUTE_THREADS) FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" FILL_CELLS="$$(FILL_CELLS)" \
+	INPUT_DB=build/$(1)/groute/$(1).odb OUTPUT_DB=$$@ OUTPUT_DEF=build/$(1)/route/$(1).def \
+	$$(ROUTE_LAYOUT) flow/$(1)/route.tcl > build/$(1)/route/route.log 2>&1 || { tail -30 build/$(1)/route/route.log; exit 1; }
+
+build/$(1)/route/$(1).def: build/$(1)/route/$(1).odb ;
+
+# STREAM
+# The routed DEF is streamed with the platform's layer map and the cells' own layouts.
+build/$(1)/final/inputs.sha: build/$(1)/route/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/route/$(1).def scripts/stream_gds.py $$(GDS_LAYER_MAP),$$(TECH_LEF) $$(CELL_LEFS) $$(GDS_FILES) $$(GDS_ALLOW_EMPTY))
+
+build/$(1)/final/$(1).gds: build/$(1)/final/inputs.sha
+	@echo "stream: $(1)"
+	@klayout -zz -r scripts/stream_gds.py -rd layer_map=$$(GDS_LAYER_MAP) -rd def_file=build/$(1)/route/$(1).def \
+	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS)" -rd cell_layouts="$$(GDS_FILES)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd top=$(1) -rd output=$$@ > build/$(1)/final/stream.log 2>&1 || { tail -30 build/$(1)/final/stream.log; exit 1; }
+
 # VIEWS
-# Each corner's timing view is written in a session of its own, from constraints without the driving cells.
-build/$(1)/views/inputs.sha: build/$(1)/place/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/place/$(1).odb $$(call layout_inputs,$(1),views),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
+# Each corner's timing view is written in a session of its own from the routed database, with constraints
+# that hold neither the driving cells, which the top supplies, nor the derates, which the top applies.
+# The SS session also writes the netlist and the extracted parasitics.
+build/$(1)/views/inputs.sha: build/$(1)/route/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/route/$(1).odb $$(call layout_inputs,$(1),views),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
-	@grep -v '^set_driving_cell' $$(SDC_$(1)) > build/$(1)/views/$(1)_view.sdc
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $$(SDC_$(1)) > build/$(1)/views/$(1)_view.sdc
 	@echo "views: $(1) $$(CORNERS)"
 	@$$(foreach corner,$$(CORNERS),\
 	  $$(call layout_env,$(1),$$(corner)) SDC=build/$(1)/views/$(1)_view.sdc CORNER=$$(corner) \
-	  INPUT_DB=build/$(1)/place/$(1).odb OUTPUT_LIB=build/$(1)/views/$(1)_$$(corner).lib OUTPUT_LEF=$$@ \
+	  INPUT_DB=build/$(1)/route/$(1).odb OUTPUT_LIB=build/$(1)/views/$(1)_$$(corner).lib OUTPUT_LEF=$$@ \
+	  OUTPUT_NETLIST=build/$(1)/views/$(1).v OUTPUT_SPEF=build/$(1)/views/$(1).spef \
 	  $$(LAYOUT) flow/$(1)/views.tcl > build/$(1)/views/views_$$(corner).log 2>&1 || { tail -30 build/$(1)/views/views_$$(corner).log; exit 1; };)
+
+# STAGE TARGETS
+.PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) picture-route-$(1) picture-congestion-$(1)
+cts-$(1): build/$(1)/cts/$(1).odb
+groute-$(1): build/$(1)/groute/$(1).odb
+route-$(1): build/$(1)/route/$(1).odb
+gds-$(1): build/$(1)/final/$(1).gds
+
+# The routed picture shows the signal wires over the cells.
+picture-route-$(1): build/$(1)/route/$(1).odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/route/$(1).def \
+	OUTPUT_PNG=build/$(1)/route/$(1).png openroad -gui -no_splash scripts/routed_picture.tcl > build/$(1)/route/picture.log 2>&1
+	@test -s build/$(1)/route/$(1).png
+
+# The congestion map is drawn from a fresh global route of the routed DEF's placement.
+picture-congestion-$(1): build/$(1)/route/$(1).odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/route/$(1).def \
+	SIGNAL_LAYERS=$$(SIGNAL_LAYERS_$(1)) CLOCK_LAYERS=$$(CLOCK_LAYERS_$(1)) LAYER_ADJUSTMENT=0.25 OUTPUT_PNG=build/$(1)/route/$(1)_congestion.png \
+	openroad -gui -no_splash scripts/congestion_picture.tcl > build/$(1)/route/congestion.log 2>&1
+	@test -s build/$(1)/route/$(1)_congestion.png
 
 # EQUIVALENCE
 build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
