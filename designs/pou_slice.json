@@ -28,13 +28,27 @@
       "rtl/top/pou_reg_port.sv",
       "rtl/top/pou_config_master.sv",
       "rtl/top/pou_top.sv",
+      "tb/pou_tb_pkg.sv",
+      "tb/pou_tb_fabric.sv",
+      "tb/pou_tb_reg_master.sv",
       "tb/pou_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=ordering",
+      "+test=ordering_rows",
+      "+test=status",
+      "+test=limits",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_transfer",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pou_ref.py",

@@ -43,13 +43,25 @@
   "bench": {
     "top": "pou_tb",
     "files": [
+      "tb/pou_tb_pkg.sv",
+      "tb/pou_tb_fabric.sv",
+      "tb/pou_tb_reg_master.sv",
       "tb/pou_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=ordering",
+      "+test=ordering_rows",
+      "+test=status",
+      "+test=limits",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_transfer",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
