@@ -955,7 +955,7 @@ module pou_tb;
   // One process checks the condition that a test waits for, so that a wait costs each caller
   // only a few statements once the simulator has inlined it.
   typedef enum int {AWAIT_QUEUES, AWAIT_DRAIN, AWAIT_SENT, AWAIT_FLUSH, AWAIT_COMMIT, AWAIT_STALLED,
-                    AWAIT_CREDITS} await_t;
+                    AWAIT_CREDITS, AWAIT_FLUSH_OPEN} await_t;
 
   bit     awaiting;
   await_t await_kind;
@@ -1023,6 +1023,7 @@ module pou_tb;
       AWAIT_COMMIT:  return answered(1, await_argument);
       AWAIT_STALLED: return last_accept_cycle[await_argument] > await_start && cycle - last_accept_cycle[await_argument] >= 60 &&
                             desc_queue[await_argument].size() > 0;
+      AWAIT_FLUSH_OPEN: return flush_open[await_argument];
       AWAIT_CREDITS: return u_fabric.to_return[0] == 0 && u_fabric.to_return[1] == 0 && u_fabric.started;
       default:       return 1;
     endcase
@@ -1058,6 +1059,7 @@ module pou_tb;
       AWAIT_FLUSH:   fail($sformatf("%s: no flush to target %0d answered", await_what, await_argument));
       AWAIT_COMMIT:  fail($sformatf("%s: no commit to target %0d answered", await_what, await_argument));
       AWAIT_STALLED: fail($sformatf("%s: slice %0d never stopped taking descriptors", await_what, await_argument));
+      AWAIT_FLUSH_OPEN: fail($sformatf("%s: no flush to target %0d sent", await_what, await_argument));
       AWAIT_CREDITS: fail("the fabric could not return its credits after reset (fab_rsp_ready never seen high)");
       default: ;
     endcase
@@ -1625,6 +1627,9 @@ module pou_tb;
     void'(push_store(stream_x, target));
     push_barrier(stream_x);
     void'(push_store(stream_x, (target + 5) % TARGETS));
+
+    // Y's barrier comes once X's flush is on its way, so the two rows cannot share it.
+    await(AWAIT_FLUSH_OPEN, target, 200, "shared target");
     void'(push_store(stream_y, target));
     push_barrier(stream_y);
     held_y = push_store(stream_y, (target + 9) % TARGETS);
@@ -1641,6 +1646,12 @@ module pou_tb;
     cycles(60);
     u_fabric.hold_all = 0;
     wait_sent(held_y, 400, "shared target");
+    if (commit_log[target].size() == 0 || flush_log[target].size() < 2)
+      fail($sformatf("shared target: expected two flushes and a commit to target %0d", target));
+    else if (commit_log[target][0].response - flush_log[target][1].response != 1 &&
+             flush_log[target][1].response - commit_log[target][0].response != 1)
+      fail($sformatf("shared target: the answers to target %0d were not back to back (cycles %0d and %0d)", target,
+                     commit_log[target][0].response, flush_log[target][1].response));
     drain(600, "shared target");
   endtask
 
@@ -2017,6 +2028,19 @@ module pou_tb;
     traffic_everywhere(8, 34, 0, 30, 20, 32'hffff_ffff);
     drain(4000, "both resets");
     check_counters_after_core_reset("both resets");
+
+    // a register request in the first clk_reg cycle after a core reset ends
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(posedge rst_core_n);
+        u_reg.start(0, slice_address(6, SLICE_PARAMS), 0);
+        u_reg.finish(data, ok);
+        if (!ok || data != params_value)
+          fail($sformatf("read started as a core reset ended: ok %0d, data %08h", ok, data));
+      end
+    join
+    wait_credits(200);
 
     // back-to-back minimum resets with nothing running
     /* verilator unroll_disable */

@@ -36,6 +36,7 @@ module pou_tb_fabric
   int       buffered [2];
   int       to_return [2];
   bit       started;
+  bit       seen_reset;                // nothing is judged before the first reset
   int       requests [2];
   int       responses;
 
@@ -64,6 +65,7 @@ module pou_tb_fabric
     buffered     = '{0, 0};
     to_return    = '{0, 0};
     started      = 0;
+    seen_reset   = 0;
     requests     = '{0, 0};
     responses    = 0;
     offering     = 0;
@@ -148,7 +150,8 @@ module pou_tb_fabric
       buffered     = '{0, 0};
       to_return    = credit_total;
       started      = 0;
-    end else begin
+      seen_reset   = 1;
+    end else if (seen_reset) begin
       int         index;
       logic [1:0] credit;
 
