@@ -22,3 +22,8 @@ slice_place_3,2026-12-24,pou_slice,place,13.72,0.00,-6.72,,,6418,42505,pipelined
 slice_place_4,2026-12-24,pou_slice,place,38.71,0.00,-6.72,,,6458,42691,10 fF output load and scan pins at 30% of the period; 123.55 x 104.22 um; SLVT 2.3%; early sign-off PARTIAL
 top_place_3,2026-12-24,pou_top,place,32.93,0.00,-7.39,,,,24159,slice views of slice_place_4 (123.55 x 104.22 um); die 1156.63 x 130.41 um; 72.6% of the corridor and centre rows
 top_place_4,2026-12-24,pou_top,place,43.99,0.00,-7.39,,,,,south-centre pin region 1 um inside the centre; check_floorplan passes
+slice_place_5,2026-12-24,pou_slice,place,37.60,0.00,-6.89,,,6405,,placement rerun on the routing scripts' setup (clock wires estimated on M5); ideal clocks
+slice_cts_1,2026-12-24,pou_slice,cts,0.04,0.00,6.05,,,6534,,197 LVT clock buffers; skew 14 ps by the tree builder; SRAM clocks on the nearest leaf; 629 hold buffers at 6 ps margin; hold at FF; setup at SS
+slice_groute_1,2026-12-24,pou_slice,groute,5.08,0.00,6.60,0,,6573,,-1.67 ps before incremental repair; busiest layers M3 and M4 at 34%; tightest gcell 89%
+slice_route_1,2026-12-24,pou_slice,route,3.93,0.00,8.02,,0,6573,43521,8 threads; 255250 um of wire; fillers after routing; extracted SS and FF in one session
+slice_signoff_1,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,sign-off on the routed DEF; layout checks 7 of 7 pass; full run 23 passed and failed on design coverage gatesim structure record
