@@ -433,7 +433,7 @@ module pou_tb;
     best = -1;
     if (commit) begin
       /* verilator unroll_disable */
-      foreach (commit_log[target][index]) begin
+      for (int index = 0; index < commit_log[target].size(); index++) begin
         if (commit_log[target][index].request > after && commit_log[target][index].response >= 0 &&
             commit_log[target][index].status != STATUS_ERROR && commit_log[target][index].status != STATUS_RESERVED &&
             (best < 0 || commit_log[target][index].response < best))
@@ -441,7 +441,7 @@ module pou_tb;
       end
     end else begin
       /* verilator unroll_disable */
-      foreach (flush_log[target][index]) begin
+      for (int index = 0; index < flush_log[target].size(); index++) begin
         if (flush_log[target][index].request > after && flush_log[target][index].response >= 0 &&
             flush_log[target][index].status != STATUS_ERROR && flush_log[target][index].status != STATUS_RESERVED &&
             (best < 0 || flush_log[target][index].response < best))
@@ -507,10 +507,10 @@ module pou_tb;
     /* verilator unroll_disable */
     for (int target = 0; target < TARGETS; target++) begin
       if (barrier_mask[barrier][target]) begin
-        foreach (flush_log[target][index])
+        for (int index = 0; index < flush_log[target].size(); index++)
           $display("    flush  %0d: request %0d answer %0d status %0d", target, flush_log[target][index].request,
                    flush_log[target][index].response, flush_log[target][index].status);
-        foreach (commit_log[target][index])
+        for (int index = 0; index < commit_log[target].size(); index++)
           $display("    commit %0d: request %0d answer %0d status %0d", target, commit_log[target][index].request,
                    commit_log[target][index].response, commit_log[target][index].status);
       end
