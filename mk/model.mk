@@ -9,7 +9,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
 .PHONY: model
-.SECONDARY:
+.SECONDARY: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).c $(MODEL_DIR)/$(name).run)
 
 model: $(addprefix model-,$(MODEL_NAMES))
 
