@@ -221,6 +221,14 @@ build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
 build/$(1)/eqcheck/place.pass: build/$(1)/place/$(1).odb
 	$$(call eqcheck_run,$(1),place,build/$(1)/place/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
+
+# The routed netlist is the one that the views stage writes, without fillers.
+build/$(1)/eqcheck/route.pass: build/$(1)/views/$(1).lef
+	$$(call eqcheck_run,$(1),route,build/$(1)/views/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
+	@touch $$@
+
+.PHONY: eqcheck-route-$(1)
+eqcheck-route-$(1): build/$(1)/eqcheck/route.pass
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
