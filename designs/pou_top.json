@@ -68,7 +68,8 @@
   "model": "model/pou_ref.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pou_slice"
   ],
   "platform": "asap7",
   "flow": {

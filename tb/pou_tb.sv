@@ -68,6 +68,14 @@ module pou_tb;
     reg_cycle = 0;
   end
 
+  // The design's assertions judge state that only a reset defines. From a random start they
+  // stay off until the core reset has passed its synchronizer and both stage registers.
+  initial begin
+    $assertoff;
+    repeat (6) @(posedge clk_core);
+    $asserton;
+  end
+
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
