@@ -141,15 +141,32 @@ ir, equiv, crossings and mutants among them::
 
 It failed on five checks. Structure listed 81 unread inputs (the reserved
 descriptor bits, the stream bits above the table index, the unwritable
-configuration bits and the second status bit of the base revision). They
-are now listed with their reasons, and structure passes alone. Record had no
-row in ``runs/signoff.csv``. The other three do not depend on the layout:
+configuration bits and the second status bit of the base revision). We
+listed them with their reasons under ``[[allow]]``. Record had no row in
+``runs/signoff.csv``. A second full run with ``--record`` wrote the 17
+figures to that file and passed structure (7 of 7), with every layout figure
+unchanged. It failed on four checks, none of which reads the layout:
 
-- design: ``model/pou_ref.py`` does not exist.
-- coverage: the bench does not build (``tb/pou_tb.sv:1444: Can't find
-  definition of variable: 'index'``).
-- gatesim: the workload run fails on both the synthesized and the final
-  netlist with ``fabric: request on channel 0 at cycle 0 without a credit``.
+- design: ``model/pou_ref.py`` does not exist in the checkout.
+- bench and coverage: the reset run fails on the RTL
+  (``pou_release_port.sv:200: release credit above the queue depth`` in
+  ``u_slice2``). In the first run the bench did not build
+  (``tb/pou_tb.sv:1444``).
+- gatesim: every run fails on the synthesized netlist too
+  (``arbiter: release of kind 11``), and on the final netlist with
+  ``register port: completion without an access`` for some seeds.
+
+The bench was being changed in the working tree during both runs, so the
+bench figures in ``runs/signoff.csv`` (release latency 8 cycles, 2 fabric
+requests and 1 acknowledgment per cycle) belong to that state of it.
+
+::
+
+    SIGNOFF FAIL pou_slice (not signed off): 23 passed; failed: design, bench, coverage, gatesim
+
+The equivalence checker proved the routed netlist equal to the RTL
+(``make eqcheck-route-pou_slice``, 31 s), with ``scan_en`` held low and the
+scan outputs left out of both sides.
 
 Not checked
 -----------
