@@ -247,7 +247,7 @@ end;
 
 function may_issue(s: slice_t; r: row_t; k: kind_t; t: target_t): boolean;
 begin
-  if !slice[s].row[r].valid | slice[s].row[r].older_open then return false; endif;
+  if !slice[s].row[r].valid | slice[s].row[r].older_open | slice[s].row[r].failed then return false; endif;
   if k = FLUSH then
     return slice[s].row[r].flush_pending[t] & !slice[s].row[r].flush_issued[t];
   else

@@ -254,7 +254,7 @@ end;
 
 function may_issue(r: row_t; k: kind_t; t: target_t): boolean;
 begin
-  if !cur.row[r].valid | cur.row[r].older_open then return false; endif;
+  if !cur.row[r].valid | cur.row[r].older_open | cur.row[r].failed then return false; endif;
   if k = FLUSH then
     return cur.row[r].flush_pending[t] & !cur.row[r].flush_issued[t];
   else
