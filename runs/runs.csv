@@ -27,3 +27,4 @@ slice_cts_1,2026-12-24,pou_slice,cts,0.04,0.00,6.05,,,6534,,197 LVT clock buffer
 slice_groute_1,2026-12-24,pou_slice,groute,5.08,0.00,6.60,0,,6573,,-1.67 ps before incremental repair; busiest layers M3 and M4 at 34%; tightest gcell 89%
 slice_route_1,2026-12-24,pou_slice,route,3.93,0.00,8.02,,0,6573,43521,8 threads; 255250 um of wire; fillers after routing; extracted SS and FF in one session
 slice_signoff_1,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,sign-off on the routed DEF; layout checks 7 of 7 pass; full run 23 passed and failed on design coverage gatesim structure record
+slice_signoff_2,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,full run with --record after the unread inputs were listed; 23 passed; structure passes; design bench coverage gatesim fail on the bench and reference model
