@@ -2,15 +2,19 @@
 -- target on its own ordered fabric channel. Slice internals are atomic steps
 -- here, and the pipeline model covers their timing. Each slice takes two
 -- stores on stream 0 and two barriers on stream 0 or 1, and both streams
--- share one stream-table entry. Each run returns at most one response that is not OK.
+-- share one stream-table entry. Each run returns at most one response that
+-- is not OK.
 --
 -- A channel hands requests to its target in grant order, so a granted request
 -- is taken by its target in the grant step. Fabric credits only delay grants,
 -- and the free order of grants covers that. A marker joins the sequencer in
 -- the step that brings it to the head of its centre queue, and the slice's
 -- acknowledgment register is folded into the response step. Left out: stream
--- entries of their own (the pipeline model has them), more than two slices
--- or targets, two targets on one channel, centre queues deeper than two.
+-- entries of their own and a third store per slice, so the cases that need
+-- them (rows of two streams on one target, a held store's target in the next
+-- mask, a row reused in its stream) are the pipeline model's; more than two
+-- slices or targets, two targets on one channel, centre queues deeper than
+-- two.
 
 const
   STORES: 2;       -- per slice
