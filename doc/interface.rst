@@ -354,8 +354,11 @@ descriptor k           ``desck_ready`` from a flop. Falls when the slice cannot 
                        waits for a free row, a held store for an SRAM entry or append-
                        queue slot, a passed store for the release port, or ENABLE = 0.
                        Descriptors are handled strictly in arrival order per slice, so a
-                       waiting descriptor holds back the ones behind it. One per cycle
-                       in bursts; 0.5 per cycle sustained when every store is held.
+                       waiting descriptor holds back the ones behind it. Because
+                       ``desck_ready`` is registered, up to 4 more descriptors are
+                       accepted behind a waiting one and wait in the skid queue; none
+                       of them passes the waiting one. One per cycle in bursts; 0.5
+                       per cycle sustained when every store is held.
 release bus            credits, 4 per parity per slice, returned on ``rel_credit``
 acknowledgment         none; the slice takes one per cycle
 fabric request c       credits from ``fab_reqc_credit``, 0 after reset, at most 32
