@@ -78,11 +78,12 @@ all follow them, and the message and pipeline models check them.
    every later store of its stream stay held until a core reset. The slice's
    sticky error bit reports it.
 #. When a row completes, the walker releases its held stores in arrival
-   order, one per cycle. The barrier stays open, holding later stores of its
-   stream behind it, until its list is empty and the append queue holds none
-   of its stores. Then it closes: the row is freed, the next row of its stream
-   has its older-open bit cleared, and the stream's newest open barrier is
-   cleared if it is this row.
+   order, at most one store per cycle for the whole slice. The barrier stays
+   open, holding later stores of its stream behind it, until its list is
+   empty and the append queue holds none of its stores. Then it closes: the
+   row is freed, the next row of its stream has its older-open bit cleared,
+   and the stream's newest open barrier is cleared if it is this row. A
+   store is never linked to a row that closes in the same cycle.
 #. Descriptors are handled strictly in arrival order per slice. The intake
    stops (``desc_ready`` falls) when it cannot take the next one: a barrier
    with a non-empty mask and no free row, a held store with no SRAM entry or
@@ -103,7 +104,12 @@ each, wait on one another and break the release-latency limit. Rule 3's bit
 replaces a row number, because a closed row can be taken again by a later
 barrier of the same stream and would then be mistaken for the older one.
 Rule 10 keeps a flush from overtaking a store of its epoch that still waits
-in the centre queue for a grant.
+in the centre queue for a grant. The last sentence of rule 8 comes from the
+pipeline model (counterexample C1 of the design review): a store that was
+linked to its stream's newest row in the cycle in which that row closed sat
+in the append queue for a row that no longer existed, and was lost or later
+linked behind whichever barrier took the row next. The intake section says
+how the slice avoids it.
 
 Statuses
 --------
@@ -124,6 +130,13 @@ A response carries OK, ERROR or RETRY. In the base revision:
 The first late change makes a RETRY on a commit leave the commit cells issued
 and pending in the slices, and has the sequencer send the same commit again
 for the same set of slices.
+
+Until then the base revision relies on a RETRY meaning that the target has
+carried out the flush or commit, and both models count a RETRY as done. If a
+target answers RETRY to a commit that it has not carried out, the base
+revision releases the barrier's stores before their data is persistent. This
+stays open until the status is approved and the late change is taken. The
+models do not cover the late change's re-sent commit.
 
 Rates and release latency
 -------------------------
@@ -169,24 +182,52 @@ buses at the south. The RTL engineers' notes refine the pipelines below.
 Intake (``pou_intake``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The descriptor port registers ``desc_data`` at the pin and keeps a two-entry
-skid queue behind it, so ``desc_ready`` can come from a flop. The head is
-decoded and the stream table read in one stage. The next stage decides pass or hold for a store, or row or
-no row for a barrier, updates the stream's mask and newest open barrier, and
-hands the store to the release port or the append queue, or the barrier to the
-barrier table. A descriptor of the same stream in the next cycle sees the
-updated entry through a bypass. A reserved opcode is dropped here and sets
+The descriptor port registers ``desc_data`` at the pin and keeps a three-entry
+skid queue behind it, so ``desc_ready`` can come from a flop. The head of the
+skid queue is decoded and its stream-table entry read in one stage (lookup).
+The next stage (decide) chooses pass or hold for a store, or row or no row for
+a barrier, updates the stream's mask and newest open barrier, and hands the
+store to the release port or the append queue, or the barrier to the barrier
+table. A descriptor of the same stream in the next cycle sees the updated
+entry through a bypass. A reserved opcode is dropped here and sets
 ``BAD_DESC``.
+
+A close can meet a descriptor of its stream in two places, and neither may
+link a store to the closing row:
+
+- At lookup, the entry is read as it is after a close in the same cycle. A
+  store then passes, and a barrier starts with its older-open bit clear. This
+  is the rule that the pipeline model checks, since its intake has one stage.
+- At decide, a store that is to be held keeps its row from closing until the
+  store has entered the append queue. The row then closes only after the
+  store has been walked. The pipeline model has no decide stage, so this
+  second way is not model-checked.
+
+A barrier that waits at decide for a free row keeps watching its older row.
+If that row closes while it waits, the barrier starts with its older-open bit
+clear and names no older row, even when it takes the row that just closed.
+When a close clears a stream's entry in the cycle in which a barrier of that
+stream takes a row, the allocation wins.
 
 Barrier table (``pou_barrier_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the ``OPEN_BARRIERS`` rows holds its stream index, state (open,
-walking, failed), list head and tail, held count, the older-open bit and the
-row that follows it in its stream. The free row for the next barrier is
-picked ahead of need, so a barrier takes its row without a wait. A barrier that
-arrives in the cycle in which its stream's newest open barrier closes starts
-with its older-open bit clear. The row clocks are gated per row through
+Each of the ``OPEN_BARRIERS`` rows holds its stream index, valid, failed and
+older-open bits, list head with the head store's target, list tail, held
+count, and the row that follows it in its stream. The two lowest free rows
+are kept in registers ahead of need, so back-to-back barriers take rows
+without a wait. A row freed by a close can be taken from the second cycle
+after the close. The pipeline model frees it for the next cycle, and the
+order is free.
+
+Each row's completion bit is registered. A row is closable when it is
+complete, its list is empty, the append queue holds none of its stores and no
+store at the intake's decide stage is to be held for it. One row closes per
+cycle: the lowest closable row is picked in one cycle and closes in the next
+if it is still closable. Which of several closable rows goes first is free.
+The close clears the older-open bit of the row that follows it in its stream,
+or clears the stream's newest open barrier when no row follows. A row with no
+held stores closes without a walk. The row clocks are gated per row through
 ``pou_clock_gate``.
 
 Pending matrices (``pou_pending_matrix``)
@@ -204,6 +245,20 @@ clear, and for a commit cell when the row's flush cell for that target is
 clear. The selection reads the issued bits at the start of the cycle, so a
 column being cleared issues again at the earliest in the next cycle.
 
+The selection takes three cycles. The open columns are registered, one is
+picked in the next cycle, and it is issued in the one after, with the picks
+of those two cycles masked out. The pick is round robin over the 64 columns,
+starting above the last one issued, so no column starves. The order among
+columns is free, and the pipeline model picks flush before commit and the
+lower target first. A marker is issued only in a cycle in which the release
+port can take it, and the issued bits are set in that cycle. A pick whose
+cells were cleared or failed since it was made sends nothing.
+
+An acknowledgment never touches a row allocated in the same cycle, because a
+new row starts with no issued cell. An ERROR fails its row in the cycle in
+which it clears the column. Other cells of that row that are already issued
+still take their own acknowledgments, and nothing more issues from the row.
+
 Waiter list (``pou_waiter_list``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -217,26 +272,48 @@ over the SRAMs, whose contents are never read before being written. The
 kit's memory model ORs a write into the old word, whereas the real macro and
 our design do a plain write.
 
+A held store counts against the 256 entries from the cycle in which the
+intake holds it, so every store in the append queue has an entry waiting.
+With all 256 counted, a store to be held waits at the intake's decide stage,
+and every later descriptor of the slice waits behind it. Each walk read frees
+its entry in the cycle after the read, and the waiting store can then take
+it, so a full waiter list slows the slice to the walk's pace but does not
+stop it. Only failed rows can keep it full for good (see Known limits).
+
 Release walker (``pou_release_walker``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It picks one completed row, walks its list one entry per cycle (address
-registered at the macro, read data registered at the release port), and frees
-each entry once it is read. A store appended to the row while it is walked is
-reached by the same walk. It closes the row when the list is empty and the
-append queue holds none of its stores. It stalls while the release port
-cannot take its store.
+It walks the lists of completed rows one entry per cycle (address registered
+at the macro, read data registered at the release port), and frees each entry
+once it is read. It continues the list that it read in the cycle before when
+it can, and otherwise picks the lowest completed row with a non-empty list. A
+store appended to a row while it is walked is reached by the same walk. The
+barrier table, not the walker, closes the row.
+
+A read is issued only with a release credit for the store's parity, taken at
+the read, so read data never waits. The walker leaves the last credit of a
+parity to a passed store or marker that waits for it. When the next store of
+its list has no credit, the walker can take another completed row, so lists
+of different rows may interleave. Each list still leaves in arrival order,
+and two completed rows never share a stream entry, because a row completes
+only when no older row of its entry is open. The pipeline model walks one row
+to its end before picking the next, so the interleaving rests on this
+argument.
 
 Release port (``pou_release_port``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 It merges walked stores, passed stores and markers into one entry per cycle
 on ``rel_valid`` and ``rel_data``. A walked store owns the cycle after its
-read, and the walker takes its credit one cycle ahead. Otherwise the older of
-the waiting passed store and marker goes first, and the younger goes first
-only when the older has no credit, which means that it is for the other
-parity. Entries of one parity thus never overtake one another. The port keeps
-the two credit counters, reset to 4.
+read, and the walker takes its credit one cycle ahead. Passed stores and
+markers wait in a two-entry queue per parity, in the order in which they left
+the intake and the matrix. A new marker waits in a one-entry buffer until its
+queue has room, and passed stores of its parity wait behind it. A passed store
+and a marker of one parity that arrive in the same cycle go in with the store
+first. When both queue heads hold a credit, they take turns. Entries of one
+parity thus never overtake one another, and the order between parities is
+free (the pipeline model sends a passed store before a marker). The port
+keeps the two credit counters, reset to 4.
 
 Slice registers (``pou_slice_regs``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,10 +329,15 @@ Target sequencer (``pou_target_sequencer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each target and kind it keeps the set of waiting slices, the set in
-flight and an in-flight flag. Each cycle, for each channel, it offers one
-(kind, target) whose waiting set is non-empty and that has nothing in flight
-to the channel arbiter, in round robin. At the grant the waiting set moves to
-the in-flight set. A decoded response clears the in-flight entry and loads the
+flight and an in-flight flag. A marker joins the waiting set in the cycle
+after it reaches the head of its centre queue, which pops it at once. Each
+cycle, for each channel, it offers one (kind, target) whose waiting set is
+non-empty and that has nothing in flight to the channel arbiter, in round
+robin. The offer is a register and stays until granted. At the grant the
+waiting set moves to the in-flight set, so a marker that joins before the
+grant goes with the request, and one that joins in the grant cycle waits for
+the next. A flush and a commit to one target are separate entries and may be
+in flight together. A decoded response clears the in-flight entry and loads the
 per-slice acknowledgment registers of the slices in the set, with the status.
 The hard part is this acknowledgment path, which fans from the centre to all
 eight slices.
@@ -636,6 +718,26 @@ global placement. ``scan_in`` and ``scan_out`` bits 0 to 31 (slices 0 to 3)
 and 64 to 71 (the top's own) are on the west edge, and bits 32 to 63 (slices 4
 to 7) on the east edge.
 
+Known limits
+------------
+
+- A failed row is never freed. Its row, the rows that follow it in its
+  stream entry and the SRAM entries of all their held stores stay taken until
+  a core reset, and each later barrier of that entry with a non-empty mask
+  takes one more row. Other streams go on with what is left. Once the barrier
+  table or the waiter list is full, the next barrier or held store waits at
+  the intake, and because descriptors are handled in order the slice then
+  takes no descriptor at all. Software sees ``FLUSH_ERR`` or ``COMMIT_ERR``,
+  ``OPEN_COUNT`` and ``HELD_COUNT``. A core reset is the only remedy, and there
+  is no recovery per stream.
+- The walker releases at most one store per cycle for the whole slice, and
+  each walk read takes the SRAM cycle from the append queue. A list of n held
+  stores leaves over at least n cycles, and only its first store is bound by
+  the 12-cycle limit. A stream that keeps sending stores while its completed
+  barrier is walked keeps that barrier open, and all of its stores then pass
+  through the SRAMs at 0.5 per cycle.
+- The RETRY status acts as OK in the base revision (see Statuses).
+
 Late changes
 ------------
 
@@ -678,11 +780,37 @@ model`` runs outside CI.
 Both check ownership (no cell or row is held by two owners, no entry is freed
 twice), data (every held store is released once with its own record), order
 (the rules above) and deadlock. Any counterexample becomes a testbench case.
-The table is filled from the runs.
+The table comes from one ``make model`` run on 4 threads (Rumur 2025.02.02).
 
-============  ======  ===========  ==========  ================================
-model         states  run time     result      left out to stay under 5 minutes
-============  ======  ===========  ==========  ================================
-message       \-      \-           not run     \-
-pipeline      \-      \-           not run     \-
-============  ======  ===========  ==========  ================================
+=========  =========  ========  ======  =================================================
+model      states     run time  result  left out to stay under 5 minutes
+=========  =========  ========  ======  =================================================
+message    9,339,789  132 s     pass    stream entries of their own and a third store per
+                                        slice (the pipeline model has them), more than two
+                                        slices or targets, two targets on one channel,
+                                        centre queues deeper than two, fabric credits
+                                        (grant order is free), more than one response
+                                        that is not OK per run
+pipeline   2,516,388  131 s     pass    the descriptor skid queue, registered ready and
+                                        decide stage, stream aliasing, other slices, the
+                                        rates, the free list and links (one list of stores
+                                        per row), any size above three stores and three
+                                        barriers per run, two rows, two targets, two SRAM
+                                        entries, a two-entry append queue and two credits
+                                        per parity, more than one response that is not OK
+                                        per run
+=========  =========  ========  ======  =================================================
+
+The pipeline model found one counterexample, C1 (a store linked to a row in
+the cycle in which the row closed), and rule 8 with the intake's read through
+the close fixes it. After a failed row the pipeline model checks order only,
+not that other streams still drain, and the message model has a single stream
+entry.
+
+The models had to settle the order of events that the rules leave open. The
+unit sections above state each of them: the intake against a close, a barrier
+waiting for a row, row allocation and close, issue selection, the
+acknowledgment against issue and allocation, the walk order, the SRAM port,
+the release-bus order and the sequencer's merge at the grant. Where the RTL
+chose differently from a model, the design review lists the difference with
+the reason why order still holds and the test that covers it.
