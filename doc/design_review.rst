@@ -6,8 +6,15 @@ cases through it: ordering, limits and mode changes, and the budgets. Rows R1
 to R17 come from the first review and S1 to S5 from the second. Each fault is
 fixed in the specification, and the last column names the testbench run, flow
 run or check that covers it. Testbench runs are workload, latency, burst,
-ordering, status, limits, resets and registers. Counterexamples found by the
-message and pipeline models become ordering cases.
+ordering, ordering_rows, status, limits, resets, reset_transfer and
+registers. Counterexamples found by the message and pipeline models become
+ordering cases.
+
+Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
+the RTL settles an order of events differently from the models, or has a
+stage that the models leave out. None of them breaks an ordering rule, but
+the RTL's own choice is not model-checked, so each names the run that
+exercises it.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +195,77 @@ message and pipeline models become ordering cases.
        fails if that power is missing. It is not built yet and comes with the
        first routed top.
      - IR analysis
+   * - C1
+     - serious
+     - Stream 0 has one open row whose last held store has just been walked.
+       In the cycle in which the row closes, a store of stream 0 reaches the
+       intake, is held and queued for that row. The row is freed, and the
+       store is lost or linked behind whichever barrier takes the row next.
+     - The intake reads the stream table as after a close in the same cycle,
+       so the store passes. A store is never linked to a row that closes
+       (plan, rule 8 and Intake). The RTL adds a second way (M1).
+     - pipeline model; ``test_store_in_the_closing_step_passes`` in
+       ``model/test_pou_ref.py``; testbench: none yet
+   * - M1
+     - moderate
+     - The RTL's intake has a decide stage that the pipeline model lacks. A
+       store already decided to be held, whose row becomes closable, keeps
+       the row open until the store is in the append queue, and is released
+       by a later walk. The model has the store pass instead.
+     - None in the RTL: both outcomes keep every ordering rule, and at lookup
+       the RTL reads through the close as the model does. The hold-and-block
+       path is not model-checked. A decide stage in the pipeline model would
+       cover it.
+     - none yet (ordering runs meet closes under random traffic, but no case
+       aims at that cycle)
+   * - M2
+     - moderate
+     - A barrier waits at decide for a free row while its stream's newest row
+       closes, and may then take that same row. With the older-open state
+       read before the wait, it would name itself or a closed row as older
+       and never issue.
+     - The RTL re-reads the older row's state every cycle of the wait, and
+       the allocation then sets no older-open bit and names no older row. The
+       model decides from the table in the cycle of the allocation, so it
+       has no such wait.
+     - ``test_barrier_in_the_closing_step_with_a_full_table`` in
+       ``model/test_pou_ref.py``; ordering_rows run (barriers of one stream
+       wait for rows, but no case aims at the close of the newest row)
+   * - M3
+     - minor
+     - The pipeline model walks one completed row to its end, lowest row
+       first, and closes it in a walker step. The RTL continues its current
+       list and otherwise picks the lowest completed row whose head store has
+       a credit, so lists of two rows can interleave. Rows close in the
+       barrier table, one per cycle and one cycle after the pick, and rows
+       without held stores close without a walk.
+     - None: two completed rows never share a stream entry, and each list
+       still leaves in arrival order.
+     - ordering run (credits withheld on channel 0 during walks); latency run
+   * - M4
+     - minor
+     - On the release bus the pipeline model sends a walked store, else a
+       passed store, else a marker. The RTL sends a walked store, else lets
+       its two parity queues take turns, and a new marker waits in a buffer
+       ahead of later passed stores of its parity.
+     - None: entries of one parity keep their order in both, and the order
+       between parities is free (plan, Release port).
+     - ordering run (every slice on even targets, credits withheld)
+   * - M5
+     - minor
+     - The pipeline model issues a marker in the cycle after its cell becomes
+       eligible and picks flush before commit, lower target first. The RTL's
+       selection takes three cycles and is round robin over the 64 columns.
+     - None: the order among columns is free, round robin keeps every column
+       served, and the issue is not on the release-latency path, which starts
+       at the freeing commit response.
+     - ordering_rows run (rows of two streams on one target); workload run
+   * - M6
+     - minor
+     - Two resources become usable a cycle later in the RTL than in the
+       models: a row freed by a close (second cycle after the close, not the
+       next) and a marker's place in the sequencer's waiting set (the cycle
+       after it reaches the centre-queue head, not the same one).
+     - None: a later use of a freed resource only delays, and the merge is
+       still taken at the grant.
+     - ordering_rows run (row reuse); ordering run
