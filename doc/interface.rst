@@ -84,7 +84,7 @@ port                 width  dir    meaning
 ``ack_valid``        1      in     acknowledgment valid
 ``ack_kind``         1      in     0 flush, 1 commit
 ``ack_target``       5      in     acknowledged target
-``ack_status``       2      in     00 OK, 01 ERROR, 10 RETRY
+``ack_status``       2      in     00 OK, 01 ERROR, 10 RETRY, 11 as ERROR
 ``cfg_valid``        1      in     configuration access for this slice
 ``cfg_write``        1      in     1 for a write
 ``cfg_addr``         8      in     slice register number
@@ -162,9 +162,10 @@ per channel per cycle. The unit sends a request only while it holds a credit
 for that channel. Its credit counter for each channel is 6 bits wide, is 0
 after a core reset, and counts one up for each cycle in which
 ``fab_reqc_credit`` = 1 and one down for each request sent. A credit and a
-request in the same cycle leave it unchanged. The fabric returns at most 32
-credits per channel beyond the requests that it has received (its receive
-buffer), so the counter never passes 32.
+request in the same cycle leave it unchanged. A credit returned in cycle n can
+carry a request that is valid at ``fab_reqc`` in cycle n + 2 at the earliest.
+The fabric returns at most 32 credits per channel beyond the requests that it
+has received (its receive buffer), so the counter never passes 32.
 
 Stores are posted: the fabric returns no response for a store. Every flush
 and every commit gets exactly one response.
@@ -224,10 +225,12 @@ The register port runs on ``clk_reg`` with a four-phase handshake:
    again.
 
 ``reg_ack`` and ``reg_rdata`` come from flops. ``reg_rdata`` has no reset and
-is valid only while ``reg_ack`` = 1. With neither domain in reset, ``reg_ack``
-rises within 16 ``clk_reg`` cycles of ``reg_req`` and falls within 8
-``clk_reg`` cycles of ``reg_req`` falling; a testbench may treat a longer wait
-as an error.
+is valid only while ``reg_ack`` = 1. With neither domain in reset and both
+clocks at their func periods, ``reg_ack`` rises within 16 ``clk_reg`` cycles
+of ``reg_req`` and falls within 8 ``clk_reg`` cycles of ``reg_req`` falling,
+and a testbench may treat a longer wait as an error. An access to slice 7,
+the farthest, spends about 25 ``clk_core`` cycles in the core domain, so the
+bound does not hold in shift mode, where both clocks run at 10 ns.
 
 ``reg_addr`` is a register number (one 32-bit register each), not a byte
 address.
@@ -283,8 +286,9 @@ cfg      name        access  reset       meaning
 others   unmapped    RO      0           reads 0, writes ignored
 =======  ==========  ======  ==========  ==================================================
 
-PARAMS reads 0x00004030 with the planned 48 barrier rows. Its bits 23:16 would
-hold the slice number, which the slice does not know, so they read 0.
+PARAMS reads 0x00004018 with the delivered ``OPEN_BARRIERS`` of 24. Its bits
+23:16 would hold the slice number, which the slice does not know, so they
+read 0.
 
 The second late change makes register 0x05 WATERMARK: RW, bits 5:0, reset to
 OPEN_BARRIERS, other bits 0. While OPEN_COUNT is at or above WATERMARK, a
@@ -332,8 +336,9 @@ ordering rules in the specification.
   flush's response.
 - Stores of one stream to one target leave the fabric in arrival order.
   Other stores are in no fixed order.
-- After a barrier completes, its held stores leave one per cycle at most, in
-  arrival order.
+- After a barrier completes, its held stores leave in arrival order, at most
+  one store per cycle for the slice. Held stores of two completed barriers
+  (always of different stream entries) may interleave.
 - With no contention (credits held, empty queues, no walk in progress), the
   first held store of a completed barrier is valid at ``fab_reqc`` at most 12
   cycles after the freeing commit response was accepted (planned 8). The
@@ -395,9 +400,27 @@ Where requests meet
        target)
      - Cannot happen, because a slice has at most one flush and one commit in
        flight per target.
+   * - A flush and a commit to one target, for different barriers
+     - Both may be in flight at once. Their order on the channel and the order
+       of their responses are free.
+   * - Several (kind, target) waiting on one channel
+     - The sequencer offers one at a time, in round robin. The order is free.
+   * - Store heads of several slices and a merged request on one channel in
+       one cycle
+     - One grant per channel per cycle, and only with a fabric credit held.
+       The nine requesters are served in round robin. The order is free.
    * - Markers for several barriers of one slice on one target
      - The slice sends one marker. Every pending cell of that column whose row
        may issue becomes issued, and one acknowledgment clears them all.
+   * - Several columns of one slice ready to issue in one cycle
+     - One marker per cycle. The order is free (the slice goes round robin
+       over the 64 columns).
+   * - A walked store, passed stores and markers of one slice for the release
+       bus
+     - A walked store goes in the cycle after its read. Passed stores and
+       markers of one parity keep the order in which they were decided, the
+       store first when both come in one cycle. The order between parities is
+       free.
    * - An acknowledgment for (kind, t) in the cycle in which the slice would
        issue on (kind, t)
      - The acknowledgment clears the issued cells first. No cell of that column
@@ -409,6 +432,13 @@ Where requests meet
        it.
    * - Back-to-back acknowledgments to one target
      - Each is applied in its own cycle. None is lost.
+   * - An acknowledgment for (kind, t) in the cycle in which a new barrier
+       with t in its mask takes a row
+     - The new row's cell is not issued, so the acknowledgment leaves it
+       pending. It issues later.
+   * - An ERROR acknowledgment for a barrier that has another cell in flight
+     - The barrier is failed at once. The other cell's acknowledgment still
+       clears that cell, and the barrier issues nothing more.
    * - A flush acknowledgment and the commit of the same row and target
      - The commit cell issues at the earliest in the cycle after its flush cell
        cleared.
@@ -423,15 +453,24 @@ Where requests meet
        the walk's read of that entry.
    * - A store arrives in the cycle in which its stream's last open barrier
        closes
-     - The order is free: the slice may pass it or hold it. Either way it leaves
-       after every earlier store of its stream, and the barrier does not close
-       while it holds one of its stores.
-   * - A barrier arrives in the cycle in which its stream's newest open barrier
-       closes
+     - The order is free: the slice passes it, or holds it and keeps the
+       barrier open until the store has been walked. It is never linked to a
+       barrier that closes. Either way it leaves after every earlier store of
+       its stream.
+   * - A barrier arrives, or waits for a free row, in the cycle in which its
+       stream's newest open barrier closes
      - Its row starts with its older-open bit clear and never waits for the
-       closing barrier.
+       closing barrier. It may take the row that the close freed.
    * - A barrier-table row freed by a close
-     - It may be taken by a new barrier from the next cycle on.
+     - It may be taken by a new barrier, at the earliest in the second cycle
+       after the close.
+   * - Several barriers complete in one cycle
+     - The walk order is free. Each barrier's held stores leave in arrival
+       order, and stores of two barriers may interleave. One barrier closes
+       per cycle.
+   * - A store to be held while all 256 waiter-list entries are taken
+     - It waits at the intake, and every later descriptor of the slice waits
+       behind it. Each walk read frees one entry for it.
    * - A response with no request in flight for its (kind, target)
      - Dropped. It sets UNEXPECTED and counts in RSP_COUNT.
    * - A response and the grant of a new request for the same (kind, target)
@@ -482,12 +521,14 @@ A core reset in the middle of a register access:
 
 - An access whose request reaches the core side while it is in reset is
   carried out after the core domain leaves reset.
-- An access that the core had started or finished when the reset came is
-  carried out again after the reset if ``reg_req`` is still high then, or it
-  completes with its pre-reset result. A write is thus carried out at least
-  once, and it may be lost to the reset only if the register port
-  acknowledged it before the core domain left reset. A read returns either
-  the value before the reset or the value after it.
+- An access that the core had started or finished when the reset came
+  completes with its pre-reset result if the register side had already taken
+  the core's acknowledgment. Otherwise it is carried out again after the
+  reset, because the register side holds its request until it is
+  acknowledged. A write is thus carried out at least once, and its effect is
+  lost to the reset only if the register port acknowledged it before the core
+  domain left reset. A read returns either the value before the reset or the
+  value after it.
 - The handshake at the register port always completes.
 
 A register-domain reset alone:
