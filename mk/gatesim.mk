@@ -1,0 +1,135 @@
+# GATE-LEVEL RUNS
+# Scan flush of both routed levels and the four-state reset run of the top, each with a case that
+# must fail. The simulator's command and options come from tools/gatesim.mk.
+GATESIM_DIR           ?= build/gatesim
+GATESIM_SLICE_NETLIST ?= build/pou_slice/views/pou_slice.v
+GATESIM_TOP_NETLIST   ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,views route groute cts place,build/pou_top/$(stage)/pou_top.v)) 2>/dev/null))
+GATESIM_CELL_MODELS   ?= $(PLATFORM_DIR)/verilog/stdcell
+GATESIM_CELLS         := $(GATESIM_DIR)/cells/asap7_cells.v
+GATESIM_MEMORIES      := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
+
+SCAN_LIMIT  ?= 1500
+SCAN_MARGIN ?= 64
+SCAN_SEED   ?= 1
+
+.PHONY: gatesim scan-flush-pou_slice scan-flush-pou_top reset-x-pou_top
+gatesim: scan-flush-pou_slice scan-flush-pou_top reset-x-pou_top
+
+# Every input must exist, or the run fails.
+define require_files
+	@for file in $(1); do test -s "$$file" || { echo "gatesim: missing $$file"; exit 1; }; done
+endef
+
+# CELL LIBRARY
+$(GATESIM_CELLS): scripts/gatesim_cells.py
+	@mkdir -p $(dir $@)
+	python3 scripts/gatesim_cells.py --models $(GATESIM_CELL_MODELS) --output $@
+
+# SCAN FLUSH
+# The trace reads each chain's length and inversion from the netlist. The flush shifts a random
+# pattern through every chain and checks it at scan_out. The broken case takes a copy of the netlist
+# with one chain broken and must fail on that chain alone, against the intact netlist's table.
+SCAN_NETLIST_pou_slice := $(GATESIM_SLICE_NETLIST)
+SCAN_NETLIST_pou_top    = $(GATESIM_TOP_NETLIST)
+SCAN_MACROS_pou_top     = --macro pou_slice=$(GATESIM_SLICE_NETLIST)
+SCAN_BELOW_pou_top      = $(GATESIM_SLICE_NETLIST)
+SCAN_DEFINES_pou_top   := $(GATESIM_DEFINE)SCAN_FLUSH_TOP
+SCAN_BROKEN_pou_slice  := 3
+SCAN_BROKEN_pou_top    := 66
+SCAN_BREAK_pou_slice   := swap
+SCAN_BREAK_pou_top     := cut
+
+# scan_flush_run(level, netlist, log)
+define scan_flush_run
+	@printf '%s\n' $(GATESIM_CELLS) $(GATESIM_MEMORIES) $(SCAN_BELOW_$(1)) $(2) tb/gate/scan_flush_tb.sv \
+	  > $(3:.log=.f)
+	@start=$$(date +%s); \
+	$(GATESIM_RUN) $(GATESIM_ZERO_DELAY) $(GATESIM_FILES) $(3:.log=.f) $(GATESIM_TOP) scan_flush_tb \
+	  $(SCAN_DEFINES_$(1)) +chains=$(GATESIM_DIR)/$(1)/chains.hex +margin=$(SCAN_MARGIN) \
+	  +pattern_seed=$(SCAN_SEED) > $(3) 2>&1; \
+	status=$$?; echo "run time: $$(( $$(date +%s) - start )) s, exit $$status" >> $(3); exit 0
+endef
+
+define scan_flush_level
+.PHONY: scan-trace-$(1) scan-flush-pass-$(1) scan-flush-broken-$(1)
+
+scan-flush-$(1): scan-flush-pass-$(1) scan-flush-broken-$(1)
+
+scan-trace-$(1): $(GATESIM_CELLS)
+	@test -n "$$(SCAN_NETLIST_$(1))" || { echo "gatesim: no netlist of $(1)"; exit 1; }
+	$$(call require_files,$$(SCAN_NETLIST_$(1)) $$(SCAN_BELOW_$(1)) $(GATESIM_MEMORIES))
+	@mkdir -p $(GATESIM_DIR)/$(1)
+	@echo "scan trace: $(1) from $$(SCAN_NETLIST_$(1))"
+	@python3 scripts/scan_trace.py --netlist $$(SCAN_NETLIST_$(1)) --top $(1) $$(SCAN_MACROS_$(1)) \
+	  --cells $(GATESIM_CELLS) $(GATESIM_MEMORIES) --limit $(SCAN_LIMIT) \
+	  --json $(GATESIM_DIR)/$(1)/chains.json --hex $(GATESIM_DIR)/$(1)/chains.hex \
+	  > $(GATESIM_DIR)/$(1)/trace.log 2>&1 || { cat $(GATESIM_DIR)/$(1)/trace.log; exit 1; }
+	@tail -n 1 $(GATESIM_DIR)/$(1)/trace.log
+
+scan-flush-pass-$(1): scan-trace-$(1)
+	$$(call scan_flush_run,$(1),$$(SCAN_NETLIST_$(1)),$(GATESIM_DIR)/$(1)/flush.log)
+	@grep -h -E '^(scan flush|SCAN FLUSH|run time)' $(GATESIM_DIR)/$(1)/flush.log
+	@grep -q '^run time: .* exit 0$$$$' $(GATESIM_DIR)/$(1)/flush.log && grep -q '^SCAN FLUSH PASS' $(GATESIM_DIR)/$(1)/flush.log
+
+scan-flush-broken-$(1): scan-trace-$(1)
+	@python3 scripts/scan_break.py --netlist $$(SCAN_NETLIST_$(1)) --chains $(GATESIM_DIR)/$(1)/chains.json \
+	  --chain $(SCAN_BROKEN_$(1)) --mode $(SCAN_BREAK_$(1)) --output $(GATESIM_DIR)/$(1)/broken/$(1).v
+	$$(call scan_flush_run,$(1),$(GATESIM_DIR)/$(1)/broken/$(1).v,$(GATESIM_DIR)/$(1)/broken.log)
+	@grep -h -E '^(scan chain *$(SCAN_BROKEN_$(1)):|SCAN FLUSH|run time)' $(GATESIM_DIR)/$(1)/broken.log
+	@if grep -q '^run time: .* exit 0$$$$' $(GATESIM_DIR)/$(1)/broken.log || \
+	    ! grep -q '^SCAN FLUSH FAIL: 1 of [0-9]* chains ($(SCAN_BROKEN_$(1)))$$$$' $(GATESIM_DIR)/$(1)/broken.log; then \
+	  echo "scan-flush-broken-$(1): the broken chain $(SCAN_BROKEN_$(1)) was not caught alone"; exit 1; \
+	else \
+	  echo "scan-flush-broken-$(1): chain $(SCAN_BROKEN_$(1)) fails as expected"; \
+	fi
+endef
+
+$(foreach level,pou_slice pou_top,$(eval $(call scan_flush_level,$(level))))
+
+# FOUR-STATE RESET
+# The top starts from X, both resets are held for their minimum lengths, and every control signal must
+# be known in every cycle after. The RTL runs, then the RTL top over the routed slice netlist, then
+# copies of the RTL with one reset term removed, each of which must fail.
+RESET_X_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pou_top.json"))["files"]))')
+RESET_X_TOP_RTL  := $(filter-out rtl/slice/% rtl/lib/pou_sram_%,$(RESET_X_RTL))
+RESET_X_MUTANTS  := ctrl_enable reg_ack
+RESET_X_CYCLES   ?= 256
+
+# reset_x_run(name, files, include folder)
+define reset_x_run
+	@mkdir -p $(GATESIM_DIR)/reset_x
+	@printf '%s\n' $(GATESIM_CELLS) $(GATESIM_MEMORIES) $(2) tb/gate/reset_x_tb.sv > $(GATESIM_DIR)/reset_x/$(1).f
+	@start=$$(date +%s); \
+	$(GATESIM_RUN) $(GATESIM_ZERO_DELAY) $(GATESIM_INCLUDE)$(3) $(GATESIM_FILES) $(GATESIM_DIR)/reset_x/$(1).f \
+	  $(GATESIM_TOP) reset_x_tb +cycles=$(RESET_X_CYCLES) > $(GATESIM_DIR)/reset_x/$(1).log 2>&1; \
+	status=$$?; echo "run time: $$(( $$(date +%s) - start )) s, exit $$status" >> $(GATESIM_DIR)/reset_x/$(1).log
+	@grep -h -E '^(reset x: unknown|RESET X|run time)' $(GATESIM_DIR)/reset_x/$(1).log
+endef
+
+define reset_x_expect_pass
+	@grep -q '^run time: .* exit 0$$' $(GATESIM_DIR)/reset_x/$(1).log && grep -q '^RESET X PASS' $(GATESIM_DIR)/reset_x/$(1).log
+endef
+
+.PHONY: reset-x-rtl-pou_top reset-x-slice-netlist-pou_top $(addprefix reset-x-mutant-,$(RESET_X_MUTANTS))
+reset-x-pou_top: reset-x-rtl-pou_top reset-x-slice-netlist-pou_top $(addprefix reset-x-mutant-,$(RESET_X_MUTANTS))
+
+reset-x-rtl-pou_top: $(GATESIM_CELLS)
+	$(call require_files,$(RESET_X_RTL))
+	$(call reset_x_run,rtl,$(RESET_X_RTL),rtl)
+	$(call reset_x_expect_pass,rtl)
+
+reset-x-slice-netlist-pou_top: $(GATESIM_CELLS)
+	$(call require_files,$(RESET_X_TOP_RTL) $(GATESIM_SLICE_NETLIST))
+	$(call reset_x_run,slice_netlist,$(RESET_X_TOP_RTL) $(GATESIM_SLICE_NETLIST),rtl)
+	$(call reset_x_expect_pass,slice_netlist)
+
+$(addprefix reset-x-mutant-,$(RESET_X_MUTANTS)): reset-x-mutant-%: $(GATESIM_CELLS)
+	@python3 scripts/reset_x_mutant.py --design designs/pou_top.json --mutant $* \
+	  --output $(GATESIM_DIR)/reset_x/mutant_$*
+	$(call reset_x_run,mutant_$*,$(addprefix $(GATESIM_DIR)/reset_x/mutant_$*/,$(RESET_X_RTL)),$(GATESIM_DIR)/reset_x/mutant_$*/rtl)
+	@if grep -q '^run time: .* exit 0$$' $(GATESIM_DIR)/reset_x/mutant_$*.log || \
+	    ! grep -q '^RESET X FAIL' $(GATESIM_DIR)/reset_x/mutant_$*.log; then \
+	  echo "reset-x-mutant-$*: the mutant was not caught"; exit 1; \
+	else \
+	  echo "reset-x-mutant-$*: fails as expected"; \
+	fi
