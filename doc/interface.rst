@@ -360,7 +360,7 @@ descriptor k           ``desck_ready`` from a flop. Falls when the slice cannot 
                        queue slot, a passed store for the release port, or ENABLE = 0.
                        Descriptors are handled strictly in arrival order per slice, so a
                        waiting descriptor holds back the ones behind it. Because
-                       ``desck_ready`` is registered, up to 4 more descriptors are
+                       ``desck_ready`` is registered, up to 3 more descriptors are
                        accepted behind a waiting one and wait in the skid queue; none
                        of them passes the waiting one. One per cycle in bursts; 0.5
                        per cycle sustained when every store is held.
