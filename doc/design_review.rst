@@ -245,11 +245,14 @@ exercises it.
    * - M4
      - minor
      - On the release bus the pipeline model sends a walked store, else a
-       passed store, else a marker. The RTL sends a walked store, else lets
-       its two parity queues take turns, and a new marker waits in a buffer
-       ahead of later passed stores of its parity.
-     - None: entries of one parity keep their order in both, and the order
-       between parities is free (plan, Release port).
+       passed store, else a marker, each as it is decided. The RTL keeps
+       passed stores and markers in a queue per parity, which take turns, and
+       a walked store goes ahead of anything waiting there, so it can
+       overtake a passed store or marker of its own parity.
+     - None: passed stores and markers of one parity keep their order in
+       both, the order between parities is free, and a walked store that
+       overtakes is never of the waiting store's stream entry and only adds
+       to what a marker covers (plan, Release port).
      - ordering run (every slice on even targets, credits withheld)
    * - M5
      - minor

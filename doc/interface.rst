@@ -417,10 +417,10 @@ Where requests meet
        over the 64 columns).
    * - A walked store, passed stores and markers of one slice for the release
        bus
-     - A walked store goes in the cycle after its read. Passed stores and
-       markers of one parity keep the order in which they were decided, the
-       store first when both come in one cycle. The order between parities is
-       free.
+     - A walked store goes in the cycle after its read, ahead of any passed
+       store or marker that waits. Passed stores and markers of one parity
+       keep the order in which they were decided, the store first when both
+       come in one cycle. The order between parities is free.
    * - An acknowledgment for (kind, t) in the cycle in which the slice would
        issue on (kind, t)
      - The acknowledgment clears the issued cells first. No cell of that column

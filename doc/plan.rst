@@ -310,10 +310,18 @@ markers wait in a two-entry queue per parity, in the order in which they left
 the intake and the matrix. A new marker waits in a one-entry buffer until its
 queue has room, and passed stores of its parity wait behind it. A passed store
 and a marker of one parity that arrive in the same cycle go in with the store
-first. When both queue heads hold a credit, they take turns. Entries of one
-parity thus never overtake one another, and the order between parities is
-free (the pipeline model sends a passed store before a marker). The port
-keeps the two credit counters, reset to 4.
+first. When both queue heads hold a credit, they take turns. Passed stores
+and markers of one parity thus never overtake one another, and the order
+between parities is free (the pipeline model sends a passed store before a
+marker).
+
+A walked store can go ahead of a passed store or marker of its parity that
+waits in these queues. That is safe. A marker then covers one more store,
+and a passed store that waits there is never of the walked store's stream
+entry: it either came before the walked store's barrier, whose flush was
+answered only after the passed store had been granted, or it came after
+that barrier closed, which is after the walk. The port keeps the two credit
+counters, reset to 4.
 
 Slice registers (``pou_slice_regs``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
