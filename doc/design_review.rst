@@ -53,7 +53,7 @@ exercises it.
        early or not at all.
      - An issued bit beside each pending bit. An acknowledgment clears only
        issued cells. The flops are counted in the slice area.
-     - ordering run (two streams on one target, back-to-back
+     - ordering_rows run (two streams on one target, back-to-back
        acknowledgments); pipeline model
    * - R4
      - serious
@@ -62,7 +62,7 @@ exercises it.
        The stream deadlocks.
      - An older-open bit per row, cleared by the closing row, replaces the
        row number.
-     - ordering run (row reuse within one stream); pipeline model
+     - ordering_rows run (row reuse within one stream); pipeline model
    * - R5
      - serious
      - A flush acknowledgment held by the fabric across a core reset matches
@@ -101,7 +101,7 @@ exercises it.
        changing value.
      - Four-phase crossing, each side sees the other's reset, captured data
        have no reset, and the outcome of each case is specified.
-     - resets run (each cycle of a register transfer); registers run
+     - reset_transfer run (each cycle of a register transfer); registers run
    * - R10
      - moderate
      - With ``scan_en`` at 1 in the flow, every clock gate is forced open and
