@@ -88,12 +88,16 @@ $(foreach level,pou_slice pou_top,$(eval $(call scan_flush_level,$(level))))
 
 # FOUR-STATE RESET
 # The top starts from X, both resets are held for their minimum lengths, and every control signal must
-# be known in every cycle after. The RTL runs, then the RTL top over the routed slice netlist, then
-# copies of the RTL with one reset term removed, each of which must fail.
-RESET_X_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pou_top.json"))["files"]))')
-RESET_X_TOP_RTL  := $(filter-out rtl/slice/% rtl/lib/pou_sram_%,$(RESET_X_RTL))
-RESET_X_MUTANTS  := ctrl_enable reg_ack
-RESET_X_CYCLES   ?= 256
+# be known in every cycle after, with the data inputs X while their valid is low. It runs on the RTL, on
+# the RTL top over the routed slice netlist and on both netlists. Copies of the RTL with one reset term
+# removed must fail. The clock-gate mutant is synthesized first, because the RTL hides it.
+RESET_X_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pou_top.json"))["files"]))')
+RESET_X_SLICE_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pou_slice.json"))["files"]))')
+RESET_X_TOP_RTL    := $(filter-out rtl/slice/% rtl/lib/pou_sram_%,$(RESET_X_RTL))
+RESET_X_MUTANTS    := ctrl_enable reg_ack
+RESET_X_GATE_MUTANTS := row_gate
+RESET_X_CYCLES     ?= 256
+RESET_X_IDLE_DATA  ?= x
 
 # reset_x_run(name, files, include folder)
 define reset_x_run
@@ -101,7 +105,8 @@ define reset_x_run
 	@printf '%s\n' $(GATESIM_CELLS) $(GATESIM_MEMORIES) $(2) tb/gate/reset_x_tb.sv > $(GATESIM_DIR)/reset_x/$(1).f
 	@start=$$(date +%s); \
 	$(GATESIM_RUN) $(GATESIM_ZERO_DELAY) $(GATESIM_INCLUDE)$(3) $(GATESIM_FILES) $(GATESIM_DIR)/reset_x/$(1).f \
-	  $(GATESIM_TOP) reset_x_tb +cycles=$(RESET_X_CYCLES) > $(GATESIM_DIR)/reset_x/$(1).log 2>&1; \
+	  $(GATESIM_TOP) reset_x_tb +cycles=$(RESET_X_CYCLES) +idle_data=$(RESET_X_IDLE_DATA) \
+	  > $(GATESIM_DIR)/reset_x/$(1).log 2>&1; \
 	status=$$?; echo "run time: $$(( $$(date +%s) - start )) s, exit $$status" >> $(GATESIM_DIR)/reset_x/$(1).log
 	@grep -h -E '^(reset x: unknown|RESET X|run time)' $(GATESIM_DIR)/reset_x/$(1).log
 endef
@@ -110,8 +115,18 @@ define reset_x_expect_pass
 	@grep -q '^run time: .* exit 0$$' $(GATESIM_DIR)/reset_x/$(1).log && grep -q '^RESET X PASS' $(GATESIM_DIR)/reset_x/$(1).log
 endef
 
-.PHONY: reset-x-rtl-pou_top reset-x-slice-netlist-pou_top $(addprefix reset-x-mutant-,$(RESET_X_MUTANTS))
-reset-x-pou_top: reset-x-rtl-pou_top reset-x-slice-netlist-pou_top $(addprefix reset-x-mutant-,$(RESET_X_MUTANTS))
+define reset_x_expect_fail
+	@if grep -q '^run time: .* exit 0$$' $(GATESIM_DIR)/reset_x/$(1).log || \
+	    ! grep -q '^RESET X FAIL' $(GATESIM_DIR)/reset_x/$(1).log; then \
+	  echo "reset-x $(1): the mutant was not caught"; exit 1; \
+	else \
+	  echo "reset-x $(1): fails as expected"; \
+	fi
+endef
+
+RESET_X_RUNS := rtl slice-netlist netlist $(addprefix mutant-,$(RESET_X_MUTANTS) $(RESET_X_GATE_MUTANTS))
+.PHONY: $(addprefix reset-x-,$(addsuffix -pou_top,$(RESET_X_RUNS)))
+reset-x-pou_top: $(addprefix reset-x-,$(addsuffix -pou_top,$(RESET_X_RUNS)))
 
 reset-x-rtl-pou_top: $(GATESIM_CELLS)
 	$(call require_files,$(RESET_X_RTL))
@@ -123,13 +138,31 @@ reset-x-slice-netlist-pou_top: $(GATESIM_CELLS)
 	$(call reset_x_run,slice_netlist,$(RESET_X_TOP_RTL) $(GATESIM_SLICE_NETLIST),rtl)
 	$(call reset_x_expect_pass,slice_netlist)
 
-$(addprefix reset-x-mutant-,$(RESET_X_MUTANTS)): reset-x-mutant-%: $(GATESIM_CELLS)
+reset-x-netlist-pou_top: $(GATESIM_CELLS)
+	@test -n "$(GATESIM_TOP_NETLIST)" || { echo "gatesim: no netlist of pou_top"; exit 1; }
+	$(call require_files,$(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST))
+	@echo "reset x: $(GATESIM_TOP_NETLIST) over $(GATESIM_SLICE_NETLIST)"
+	$(call reset_x_run,netlist,rtl/pou_pkg.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST),rtl)
+	$(call reset_x_expect_pass,netlist)
+
+$(addprefix reset-x-mutant-,$(addsuffix -pou_top,$(RESET_X_MUTANTS))): reset-x-mutant-%-pou_top: $(GATESIM_CELLS)
 	@python3 scripts/reset_x_mutant.py --design designs/pou_top.json --mutant $* \
 	  --output $(GATESIM_DIR)/reset_x/mutant_$*
 	$(call reset_x_run,mutant_$*,$(addprefix $(GATESIM_DIR)/reset_x/mutant_$*/,$(RESET_X_RTL)),$(GATESIM_DIR)/reset_x/mutant_$*/rtl)
-	@if grep -q '^run time: .* exit 0$$' $(GATESIM_DIR)/reset_x/mutant_$*.log || \
-	    ! grep -q '^RESET X FAIL' $(GATESIM_DIR)/reset_x/mutant_$*.log; then \
-	  echo "reset-x-mutant-$*: the mutant was not caught"; exit 1; \
-	else \
-	  echo "reset-x-mutant-$*: fails as expected"; \
-	fi
+	$(call reset_x_expect_fail,mutant_$*)
+
+# A gate-level mutant is the slice's RTL copy synthesized with the flow's script and settings, run under the RTL top.
+$(addprefix reset-x-mutant-,$(addsuffix -pou_top,$(RESET_X_GATE_MUTANTS))): reset-x-mutant-%-pou_top: $(GATESIM_CELLS)
+	@rm -rf $(GATESIM_DIR)/reset_x/mutant_$*
+	@python3 scripts/reset_x_mutant.py --design designs/pou_slice.json --mutant $* \
+	  --output $(GATESIM_DIR)/reset_x/mutant_$*
+	@echo "reset x: synthesis of the $* mutant of pou_slice"
+	@SYNTH_TOP=pou_slice THREADS=$(THREADS) SYNTH_LIBS="$(call corner_libs,SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_PARAMETERS="$(PARAMETERS_pou_slice)" SYNTH_BLACKBOXES="" \
+	SYNTH_RTL="$(addprefix $(GATESIM_DIR)/reset_x/mutant_$*/,$(RESET_X_SLICE_RTL))" SYNTH_SDC=$(SDC_pou_slice) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(GATESIM_DIR)/reset_x/mutant_$*/stages \
+	SYNTH_REPORT=$(GATESIM_DIR)/reset_x/mutant_$*/pou_slice.usage SYNTH_NETLIST=$(GATESIM_DIR)/reset_x/mutant_$*/pou_slice.v \
+	$(SYNTHESIS) tools/synth.tcl > $(GATESIM_DIR)/reset_x/mutant_$*/synth.log 2>&1 \
+	  || { tail -20 $(GATESIM_DIR)/reset_x/mutant_$*/synth.log; exit 1; }
+	$(call reset_x_run,mutant_$*,$(RESET_X_TOP_RTL) $(GATESIM_DIR)/reset_x/mutant_$*/pou_slice.v,rtl)
+	$(call reset_x_expect_fail,mutant_$*)

@@ -10,6 +10,11 @@ MUTANTS = {
     "ctrl_enable": ("rtl/slice/pou_slice_regs.sv",
                     "    if (reset) begin\n      enable <= 1'b1;\n    end else if (",
                     "    if ("),
+    # The barrier rows' clock gate loses its reset term, the hazard of a register behind a closed gate.
+    # In RTL an unknown gated clock still gives the rows their reset values, so only a netlist shows it.
+    "row_gate": ("rtl/slice/pou_barrier_table.sv",
+                 ".enable      (row_enable | reset),",
+                 ".enable      (row_enable),"),
     # reg_ack is left out of the register side's reset.
     "reg_ack": ("rtl/top/pou_reg_port.sv",
                 "      reg_req_q      <= 1'b0;\n      reg_ack        <= 1'b0;\n",

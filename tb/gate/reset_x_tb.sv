@@ -27,6 +27,25 @@ module reset_x_tb
   logic rst_core_n = 1'b0;
   logic rst_reg_n  = 1'b0;
 
+  // Data inputs are 0, or X with +idle_data=x, while their valid or request is low.
+  logic [DESC_W-1:0]    idle_desc      = '0;
+  logic [FAB_RSP_W-1:0] idle_response  = '0;
+  logic                 idle_write     = 1'b0;
+  logic [15:0]          idle_address   = '0;
+  logic [31:0]          idle_wdata     = '0;
+
+  initial begin
+    string idle_data;
+    if ($value$plusargs("idle_data=%s", idle_data) && idle_data == "x") begin
+      idle_desc     = 'x;
+      idle_response = 'x;
+      idle_write    = 1'bx;
+      idle_address  = 'x;
+      idle_wdata    = 'x;
+      $display("reset x: idle data inputs are X");
+    end
+  end
+
   logic [NUM_SLICES-1:0] desc_ready;
   logic [1:0]            fab_req_valid;
   logic                  fab_rsp_ready;
@@ -37,14 +56,14 @@ module reset_x_tb
     .rst_core_n      (rst_core_n),
     .clk_reg         (clk_reg),
     .rst_reg_n       (rst_reg_n),
-    .desc0_valid     (1'b0), .desc0_data ('0), .desc0_ready (desc_ready[0]),
-    .desc1_valid     (1'b0), .desc1_data ('0), .desc1_ready (desc_ready[1]),
-    .desc2_valid     (1'b0), .desc2_data ('0), .desc2_ready (desc_ready[2]),
-    .desc3_valid     (1'b0), .desc3_data ('0), .desc3_ready (desc_ready[3]),
-    .desc4_valid     (1'b0), .desc4_data ('0), .desc4_ready (desc_ready[4]),
-    .desc5_valid     (1'b0), .desc5_data ('0), .desc5_ready (desc_ready[5]),
-    .desc6_valid     (1'b0), .desc6_data ('0), .desc6_ready (desc_ready[6]),
-    .desc7_valid     (1'b0), .desc7_data ('0), .desc7_ready (desc_ready[7]),
+    .desc0_valid     (1'b0), .desc0_data (idle_desc), .desc0_ready (desc_ready[0]),
+    .desc1_valid     (1'b0), .desc1_data (idle_desc), .desc1_ready (desc_ready[1]),
+    .desc2_valid     (1'b0), .desc2_data (idle_desc), .desc2_ready (desc_ready[2]),
+    .desc3_valid     (1'b0), .desc3_data (idle_desc), .desc3_ready (desc_ready[3]),
+    .desc4_valid     (1'b0), .desc4_data (idle_desc), .desc4_ready (desc_ready[4]),
+    .desc5_valid     (1'b0), .desc5_data (idle_desc), .desc5_ready (desc_ready[5]),
+    .desc6_valid     (1'b0), .desc6_data (idle_desc), .desc6_ready (desc_ready[6]),
+    .desc7_valid     (1'b0), .desc7_data (idle_desc), .desc7_ready (desc_ready[7]),
     .fab_req0_valid  (fab_req_valid[0]),
     .fab_req0_data   (),
     .fab_req0_credit (1'b0),
@@ -53,12 +72,12 @@ module reset_x_tb
     .fab_req1_credit (1'b0),
     .fab_rsp_valid   (1'b0),
     .fab_rsp_ready   (fab_rsp_ready),
-    .fab_rsp_data    ('0),
+    .fab_rsp_data    (idle_response),
     .reg_req         (1'b0),
     .reg_ack         (reg_ack),
-    .reg_write       (1'b0),
-    .reg_addr        ('0),
-    .reg_wdata       ('0),
+    .reg_write       (idle_write),
+    .reg_addr        (idle_address),
+    .reg_wdata       (idle_wdata),
     .reg_rdata       (),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
@@ -67,22 +86,33 @@ module reset_x_tb
   );
 
   // CONTROL SIGNALS
-  // The top's control outputs, and the valid and credit wires between the slices and the centre, which
-  // are the slices' own control pins. cfg_rdata must be 0 whenever cfg_rvalid is, so it is known too.
+  // The top's control outputs, and the slices' own control pins, reached through the instances so that
+  // the same names hold in the RTL and in the netlists. cfg_rdata must be 0 whenever cfg_rvalid is,
+  // so it is known too.
+`define SLICE_PINS(pin) {dut.u_slice7.pin, dut.u_slice6.pin, dut.u_slice5.pin, dut.u_slice4.pin, \
+                         dut.u_slice3.pin, dut.u_slice2.pin, dut.u_slice1.pin, dut.u_slice0.pin}
+
+  wire [NUM_SLICES-1:0][1:0]            rel_credit = `SLICE_PINS(rel_credit);
+  wire [NUM_SLICES-1:0]                 rel_valid  = `SLICE_PINS(rel_valid);
+  wire [NUM_SLICES-1:0]                 ack_valid  = `SLICE_PINS(ack_valid);
+  wire [NUM_SLICES-1:0]                 cfg_valid  = `SLICE_PINS(cfg_valid);
+  wire [NUM_SLICES-1:0]                 cfg_rvalid = `SLICE_PINS(cfg_rvalid);
+  wire [NUM_SLICES-1:0][CFG_DATA_W-1:0] cfg_rdata  = `SLICE_PINS(cfg_rdata);
+
   function automatic string unknown_core_controls();
     string found = "";
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      if ($isunknown(desc_ready[slice]))      found = {found, $sformatf(" desc%0d_ready", slice)};
-      if ($isunknown(dut.rel_valid[slice]))   found = {found, $sformatf(" u_slice%0d.rel_valid", slice)};
-      if ($isunknown(dut.rel_credit[slice]))  found = {found, $sformatf(" u_slice%0d.rel_credit", slice)};
-      if ($isunknown(dut.ack_valid[slice]))   found = {found, $sformatf(" u_slice%0d.ack_valid", slice)};
-      if ($isunknown(dut.cfg_valid[slice]))   found = {found, $sformatf(" u_slice%0d.cfg_valid", slice)};
-      if ($isunknown(dut.cfg_rvalid[slice]))  found = {found, $sformatf(" u_slice%0d.cfg_rvalid", slice)};
-      if ($isunknown(dut.cfg_rdata[slice]))   found = {found, $sformatf(" u_slice%0d.cfg_rdata", slice)};
+      if ($isunknown(desc_ready[slice])) found = {found, $sformatf(" desc%0d_ready", slice)};
+      if ($isunknown(rel_valid[slice]))  found = {found, $sformatf(" u_slice%0d.rel_valid", slice)};
+      if ($isunknown(rel_credit[slice])) found = {found, $sformatf(" u_slice%0d.rel_credit", slice)};
+      if ($isunknown(ack_valid[slice]))  found = {found, $sformatf(" u_slice%0d.ack_valid", slice)};
+      if ($isunknown(cfg_valid[slice]))  found = {found, $sformatf(" u_slice%0d.cfg_valid", slice)};
+      if ($isunknown(cfg_rvalid[slice])) found = {found, $sformatf(" u_slice%0d.cfg_rvalid", slice)};
+      if ($isunknown(cfg_rdata[slice]))  found = {found, $sformatf(" u_slice%0d.cfg_rdata", slice)};
     end
     for (int channel = 0; channel < 2; channel++)
       if ($isunknown(fab_req_valid[channel])) found = {found, $sformatf(" fab_req%0d_valid", channel)};
-    if ($isunknown(fab_rsp_ready))            found = {found, " fab_rsp_ready"};
+    if ($isunknown(fab_rsp_ready)) found = {found, " fab_rsp_ready"};
     return found;
   endfunction
 
@@ -100,7 +130,7 @@ module reset_x_tb
     if (found == "")
       $error("reset x: no control is unknown in the first cycle, so the run did not start from X");
     else
-      $display("reset x: unknown in the first cycle:%s", found.substr(0, found.len() > 120 ? 119 : found.len() - 1));
+      $display("reset x: unknown in the first cycle:%s", found.len() > 100 ? {found.substr(0, 99), " ..."} : found);
   end
 
   // CORE DOMAIN
