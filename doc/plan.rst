@@ -217,8 +217,8 @@ older-open bits, list head with the head store's target, list tail, held
 count, and the row that follows it in its stream. The two lowest free rows
 are kept in registers ahead of need, so back-to-back barriers take rows
 without a wait. A row freed by a close can be taken from the second cycle
-after the close. The pipeline model frees it for the next cycle, and the
-order is free.
+after the close. The pipeline model offers it in the next cycle, and either
+timing is allowed.
 
 Each row's completion bit is registered. A row is closable when it is
 complete, its list is empty, the append queue holds none of its stores and no
