@@ -1,0 +1,55 @@
+source scripts/flat_load.tcl
+
+# SUMMARY
+# One line a judged check: setup at the slow and typical corners, hold at the fast and typical ones.
+set mode $::env(SIGNOFF_MODE)
+set report [open $::env(OUTPUT) w]
+puts $report "mode $mode"
+puts $report "instances [join $slices { }]"
+foreach item $missing {
+  puts $report "missing $item"
+}
+
+# PARASITIC COVERAGE
+# Drivers with no parasitics, counted by level; partly annotated ones are those whose loads the file does not join.
+set unannotated(top) 0
+set unannotated(slices) 0
+set partial 0
+set listing none
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found (\d+) partially unannotated} $line -> count]} {
+    set partial $count
+    set listing partial
+  } elseif {[regexp {Found \d+ unannotated} $line]} {
+    set listing none
+  } elseif {$listing eq "none" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    set level [expr {[lsearch -exact $slices [lindex [split $pin /] 0]] >= 0 ? "slices" : "top"}]
+    incr unannotated($level)
+  }
+}
+puts $report "annotation unannotated_top $unannotated(top)"
+puts $report "annotation unannotated_slices $unannotated(slices)"
+puts $report "annotation partial $partial"
+
+# SLACK
+set judged {SS max FF min TT max TT min}
+foreach scene [sta::scenes] {
+  set scene_of([$scene name]) $scene
+}
+foreach {corner side} $judged {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set wns [sta::time_sta_ui [sta::worst_slack_scene $scene_of($corner) $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_of($corner) $side]]
+  puts $report [format "slack %s_%s_%s wns %.2f tns %.2f" $mode $corner $check $wns $tns]
+}
+close $report
+
+# WORST PATHS
+file delete $::env(OUTPUT).paths
+foreach {corner side} $judged {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set paths $::env(PATHS)
+  puts "flat: $mode $corner $check"
+  report_checks -path_delay $side -scenes $corner -group_path_count $paths -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $::env(OUTPUT).paths
+}
