@@ -28,7 +28,8 @@ $(GATESIM_CELLS): scripts/gatesim_cells.py
 # SCAN FLUSH
 # The trace reads each chain's length and inversion from the netlist. The flush shifts a random
 # pattern through every chain and checks it at scan_out. The broken case takes a copy of the netlist
-# with one chain broken and must fail on that chain alone, against the intact netlist's table.
+# with one chain broken. Its trace must fail, and its flush must fail on that chain alone against the
+# intact netlist's table.
 SCAN_NETLIST_pou_slice := $(GATESIM_SLICE_NETLIST)
 SCAN_NETLIST_pou_top    = $(GATESIM_TOP_NETLIST)
 SCAN_MACROS_pou_top     = --macro pou_slice=$(GATESIM_SLICE_NETLIST)
@@ -74,6 +75,12 @@ scan-flush-pass-$(1): scan-trace-$(1)
 scan-flush-broken-$(1): scan-trace-$(1)
 	@python3 scripts/scan_break.py --netlist $$(SCAN_NETLIST_$(1)) --chains $(GATESIM_DIR)/$(1)/chains.json \
 	  --chain $(SCAN_BROKEN_$(1)) --mode $(SCAN_BREAK_$(1)) --output $(GATESIM_DIR)/$(1)/broken/$(1).v
+	@if python3 scripts/scan_trace.py --netlist $(GATESIM_DIR)/$(1)/broken/$(1).v --top $(1) $$(SCAN_MACROS_$(1)) \
+	  --cells $(GATESIM_CELLS) $(GATESIM_MEMORIES) --limit $(SCAN_LIMIT) --json $(GATESIM_DIR)/$(1)/broken/chains.json \
+	  --hex $(GATESIM_DIR)/$(1)/broken/chains.hex > $(GATESIM_DIR)/$(1)/broken/trace.log 2>&1; then \
+	  echo "scan-flush-broken-$(1): the trace passes the broken netlist"; exit 1; \
+	fi
+	@grep '^scan trace: $(1): ' $(GATESIM_DIR)/$(1)/broken/trace.log
 	$$(call scan_flush_run,$(1),$(GATESIM_DIR)/$(1)/broken/$(1).v,$(GATESIM_DIR)/$(1)/broken.log)
 	@grep -h -E '^(scan chain *$(SCAN_BROKEN_$(1)):|SCAN FLUSH|run time)' $(GATESIM_DIR)/$(1)/broken.log
 	@if grep -q '^run time: .* exit 0$$$$' $(GATESIM_DIR)/$(1)/broken.log || \

@@ -76,22 +76,25 @@ class Design:
         return None
 
     def source_port(self, net, through_clock_gates=False):
-        """The input port that drives a net through buffers (and clock gates), or None."""
+        """The input port that drives a net through buffers, inverters (and clock gates), and whether
+        an odd number of inverters lies between; (None, False) if something else does."""
+        inverted = False
         for _ in range(64):
             if net is None or net.startswith("1'"):
-                return None
+                break
             cell, instance, pin = self.driver.get(net, (None, None, None))
             if cell == "port":
-                return instance
+                return instance, inverted
             if cell is None:
-                return None
+                break
             if BUFFER.match(cell) or INVERTER.match(cell):
+                inverted ^= bool(INVERTER.match(cell))
                 net = self.net_of(instance, "A")
             elif through_clock_gates and CLOCK_GATE.match(cell):
                 net = self.net_of(instance, "CLK")
             else:
-                return None
-        return None
+                break
+        return None, False
 
     def trace(self, index, scan_in, scan_out):
         """Walk chain `index` backwards from scan_out; returns the chain's record."""
@@ -122,10 +125,11 @@ class Design:
                 length += 1
                 inverted = not inverted
                 flops.append(instance)
-                clocks.add(self.source_port(self.net_of(instance, "CLK"), through_clock_gates=True))
-                enable = self.source_port(self.net_of(instance, "SE"))
-                if enable != "scan_en":
-                    raise TraceError(f"chain {index}: {instance} has SE from {enable}, not scan_en")
+                clocks.add(self.source_port(self.net_of(instance, "CLK"), through_clock_gates=True)[0])
+                enable, enable_inverted = self.source_port(self.net_of(instance, "SE"))
+                if enable != "scan_en" or enable_inverted:
+                    raise TraceError(f"chain {index}: {instance} has SE from {enable}"
+                                     f"{' inverted' if enable_inverted else ''}, not scan_en")
                 net = self.net_of(instance, "SI")
             elif BUFFER.match(cell) and pin == "Y":
                 net = self.net_of(instance, "A")
@@ -137,7 +141,10 @@ class Design:
                 length += inner["length"]
                 inverted ^= inner["inverted"]
                 flops.append(f"{instance}/({inner['length']} flops)")
-                clocks.add(self.source_port(self.net_of(instance, inner["clock"]), through_clock_gates=True))
+                clocks.add(self.source_port(self.net_of(instance, inner["clock"]), through_clock_gates=True)[0])
+                enable, enable_inverted = self.source_port(self.net_of(instance, "scan_en"))
+                if enable != "scan_en" or enable_inverted:
+                    raise TraceError(f"chain {index}: {instance} has scan_en from {enable}, not scan_en")
                 net = self.net_of(instance, f"{scan_in}[{BIT.match(pin).group(2)}]")
             else:
                 raise TraceError(f"chain {index}: passes through {cell} {instance} pin {pin}")
