@@ -1,9 +1,8 @@
 // Four-state reset run of the top: every control output known after both resets from an all-X start.
 `timescale 1ns/1ps
 
-module reset_x_tb
+module reset_x_tb;
   import pou_pkg::*;
-;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES  = 4;
