@@ -1,10 +1,3 @@
-source flow/pou_top/setup.tcl
-
-# GLOBAL ROUTE
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt -allow_congestion
-
 # CORRIDOR CUT
 # Nets whose route crosses the vertical line 5 um west of the centre, under the slices, count
 # the lengthwise wires at the corridor's densest point.
@@ -27,6 +20,3 @@ foreach net [$block getNets] {
   if {$west && $east} { incr crossing }
 }
 puts "corridor cut: $crossing nets cross x = [expr {double($cut) / $dbu}] um below y = [expr {double($corridor_top) / $dbu}] um"
-
-estimate_parasitics -global_routing
-report_stage global_route

@@ -1,0 +1,254 @@
+source flow/pou_top/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+# SLICE CLOCK PINS
+# The slices leave clk_core while the tree of the top's own registers is built, and the trunk
+# drives them afterwards.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pou_slice"} continue
+  set pin [$inst findITerm clk_core]
+  lassign [$pin getAvgXY] found x y
+  lappend slice_pins [list $x $y $pin]
+  $pin disconnect
+}
+set slice_pins [lsort -integer -index 0 $slice_pins]
+if {[llength $slice_pins] != 8} {
+  error "expected eight slice clock pins, found [llength $slice_pins]"
+}
+
+# REGISTER TREES
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+  -max_skew 30 -max_slew 60 -apply_ndr root_only
+report_cts -out_file $::env(REPORT_DIR)/cts_tree.rpt
+
+# TRUNK
+# Balanced by construction: the root at the middle of the slice pins, a repeater halfway to the
+# middle of each half, a buffer there, and one at the middle of each pair, which drives the two
+# slices' clock pins. Every slice pin sees the same buffers and about the same wire.
+set port_net [$block findNet clk_core]
+set tree_root ""
+foreach load [$port_net getITerms] {
+  if {[$load isInputSignal]} {
+    set tree_root $load
+  }
+}
+if {$tree_root eq ""} {
+  error "clk_core drives no register tree"
+}
+set pair_x {}
+set pin_y [lindex $slice_pins 0 1]
+foreach {first second} $slice_pins {
+  lappend pair_x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+}
+set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2}]]
+set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
+set trunk_y [expr {$pin_y - [um 12]}]
+set pair_y [expr {$pin_y - [um 5]}]
+
+set trunk_nets {}
+proc trunk_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_nets $net
+  return $net
+}
+
+set root_net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $root_x $trunk_y $port_net]
+set repeaters {}
+foreach side {0 1} name {west east} {
+  set half [lindex $half_x $side]
+  set repeater [trunk_buffer clk_trunk_${name}_repeater BUFx12f_ASAP7_75t_L \
+    [expr {($root_x + $half) / 2}] $trunk_y $root_net]
+  lappend repeaters [$::block findInst clk_trunk_${name}_repeater]
+  set half_net [trunk_buffer clk_trunk_${name} BUFx16f_ASAP7_75t_L $half $trunk_y $repeater]
+  foreach pair [expr {$side == 0 ? {0 1} : {2 3}}] {
+    set pair_net [trunk_buffer clk_trunk_pair$pair BUFx12f_ASAP7_75t_L [lindex $pair_x $pair] $pair_y $half_net]
+    foreach slice [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      [lindex $slice_pins $slice 2] connect $pair_net
+    }
+  }
+}
+
+# BRANCH DELAY
+# The top's registers hang on a delay chain from the trunk root, so that they are clocked with
+# the slices' registers, that is after the trunk and the slice's own insertion delay.
+set branch_net $root_net
+set branch_cells {}
+proc add_branch_stage {} {
+  set index [llength $::branch_cells]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_branch_delay$index]
+  $inst setLocation [expr {$::root_x + [um 2] * ($index + 1)}] [expr {$::trunk_y - [um 3]}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $::branch_net
+  set net [odb::dbNet_create $::block clk_branch_delay${index}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::branch_cells $inst
+  set ::branch_net $net
+}
+# A trunk stage goes between the root and the two repeaters, where the top's registers would
+# otherwise be clocked after the slices'.
+set trunk_feed $root_net
+set trunk_delay_cells {}
+proc add_trunk_stage {} {
+  set index [llength $::trunk_delay_cells]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_trunk_delay$index]
+  $inst setLocation [expr {$::root_x - [um 3] * ($index + 1)}] $::trunk_y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $::trunk_feed
+  set net [odb::dbNet_create $::block clk_trunk_delay${index}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_nets $net
+  lappend ::trunk_delay_cells $inst
+  set ::trunk_feed $net
+  foreach repeater $::repeaters {
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect $net
+  }
+}
+proc connect_branch {} {
+  $::tree_root disconnect
+  $::tree_root connect $::branch_net
+}
+connect_branch
+
+# MATCHING
+# The slice's registers are clocked at the slice pin's arrival plus the slice's insertion
+# delay, read from its timing view as the mean of the shortest and longest clock tree path.
+proc table_value {file type slew} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set arc_pattern [format {timing_type : %s;\s+cell_rise\((\w+)\)\s+\x7b\s+values\("([^"]+)"} $type]
+  if {![regexp $arc_pattern $text -> template values]} {
+    error "$file has no $type table"
+  }
+  set template_pattern [format {lu_table_template\(%s\)\s+\x7b[^\x7d]*?index_1\("([^"]+)"} $template]
+  if {![regexp $template_pattern $text -> index]} {
+    error "$file has no template $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $slew} {incr point} {}
+  set x0 [lindex $index [expr {$point - 1}]]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values [expr {$point - 1}]]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+# The rising edge's arrival at a pin at one corner, midway between its early and late arrivals.
+proc rise_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner} {
+        lappend found [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  # A corner whose arrivals the search keeps only as the earliest over all corners.
+  if {![llength $found]} {
+    set path [sta::vertex_worst_arrival_path $vertex min]
+    if {$path eq "NULL" || $path eq ""} {
+      error "no clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]]
+}
+proc slice_register_arrival {corner} {
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  set library [expr {$corner eq "slow" ? $::env(SLICE_LIB) : $::env(SLICE_FAST_LIB)}]
+  set total 0.0
+  set pins [get_pins u_slice*/clk_core]
+  foreach pin $pins {
+    set arrival [rise_arrival $pin $corner]
+    set slew [get_property $pin slew_$side]
+    set insertion [expr {([table_value $library min_clock_tree_path $slew] + [table_value $library max_clock_tree_path $slew]) / 2}]
+    set total [expr {$total + $arrival + $insertion}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc report_matching {label} {
+  set line $label
+  foreach corner {slow fast} {
+    lappend line $corner [format "slices %.1f top %.1f" [slice_register_arrival $corner] [mean_clock_arrival clk_core $corner]]
+  }
+  puts [join $line]
+  return $line
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_matching "branch without delay:"
+# Delay stages go on the branch, or on the trunk, until the top's registers and the slices' are
+# clocked within half a stage of each other at SS.
+while {[llength $branch_cells] + [llength $trunk_delay_cells] < 40} {
+  set gap [expr {[slice_register_arrival slow] - [mean_clock_arrival clk_core slow]}]
+  if {$gap > 20 && ![llength $trunk_delay_cells]} {
+    add_branch_stage
+    connect_branch
+  } elseif {$gap < -20 && ![llength $branch_cells]} {
+    add_trunk_stage
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# TRUNK WIRES
+# Double width and spacing on the routing layers of the trunk.
+create_ndr -name clock_trunk -width {M4:M5 0.048 M6 0.064 M7 0.064} -spacing {M4:M5 0.048 M6 0.064 M7 0.064}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+detailed_placement
+estimate_parasitics -placement
+set matching [report_matching "branch [llength $branch_cells] and trunk [llength $trunk_delay_cells] delay stages:"]
+set file [open $::env(REPORT_DIR)/cts_matching.rpt w]
+puts $file $matching
+close $file
+
+# CONSTRAINTS BEHIND THE TREE
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_built
+report_corners cts_built
+report_clock_skew > $::env(REPORT_DIR)/cts_skew.rpt
+report_clock_skew -hold >> $::env(REPORT_DIR)/cts_skew.rpt
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+report_corners cts
+report_clock_skew >> $::env(REPORT_DIR)/cts_skew.rpt
+report_matching "after repair:"
+
+# SAVE
+write_db $::env(OUTPUT_DB)
