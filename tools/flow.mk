@@ -20,6 +20,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -versio
 # CLOCKS_<level>       clock inputs, by default clk_core
 # SCAN_HELD_<level>    inputs held at 0 in proofs of scanned netlists, by default scan_en
 # SCAN_OUTPUTS_<level> outputs that the scan chains rewire, left out of those proofs, by default scan_out
+# ROUTED_NETLIST_<level> routed netlist without fillers, by default the views stage's
 # SIGNAL_LAYERS_<level>, CLOCK_LAYERS_<level>  routing layers of the congestion map, by default M2-M6 and M4-M6
 # EQ_WALL              seconds that one equivalence proof may take
 THREADS ?= 4
@@ -162,6 +163,7 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 	@echo "detailed route: $(1) on $$(ROUTE_THREADS) threads"
 	@$$(call layout_env,$(1),SS) THREADS=$$(ROUTE_THREADS) FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" FILL_CELLS="$$(FILL_CELLS)" \
 	INPUT_DB=build/$(1)/groute/$(1).odb OUTPUT_DB=$$@ OUTPUT_DEF=build/$(1)/route/$(1).def \
+	OUTPUT_NETLIST=build/$(1)/route/$(1).v OUTPUT_SPEF=build/$(1)/route/$(1).spef \
 	$$(ROUTE_LAYOUT) flow/$(1)/route.tcl > build/$(1)/route/route.log 2>&1 || { tail -30 build/$(1)/route/route.log; exit 1; }
 
 build/$(1)/route/$(1).def: build/$(1)/route/$(1).odb ;
@@ -169,7 +171,7 @@ build/$(1)/route/$(1).def: build/$(1)/route/$(1).odb ;
 # STREAM
 # The routed DEF is streamed with the platform's layer map and the cells' own layouts.
 build/$(1)/final/inputs.sha: build/$(1)/route/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/route/$(1).def scripts/stream_gds.py $$(GDS_LAYER_MAP),$$(TECH_LEF) $$(CELL_LEFS) $$(GDS_FILES) $$(GDS_ALLOW_EMPTY))
+	$$(call content_stamp,$$@,build/$(1)/route/$(1).def scripts/stream_gds.py $$(GDS_LAYER_MAP) $$(filter build/%,$$(GDS_FILES)),$$(TECH_LEF) $$(CELL_LEFS) $$(GDS_FILES) $$(GDS_ALLOW_EMPTY))
 
 build/$(1)/final/$(1).gds: build/$(1)/final/inputs.sha
 	@echo "stream: $(1)"
@@ -222,9 +224,11 @@ build/$(1)/eqcheck/place.pass: build/$(1)/place/$(1).odb
 	$$(call eqcheck_run,$(1),place,build/$(1)/place/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
 
-# The routed netlist is the one that the views stage writes, without fillers.
-build/$(1)/eqcheck/route.pass: build/$(1)/views/$(1).lef
-	$$(call eqcheck_run,$(1),route,build/$(1)/views/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
+# The routed netlist is written without fillers, by the views stage unless the level names another.
+ROUTED_NETLIST_$(1) ?= build/$(1)/views/$(1).v
+build/$(1)/views/$(1).v: build/$(1)/views/$(1).lef ;
+build/$(1)/eqcheck/route.pass: $$(ROUTED_NETLIST_$(1))
+	$$(call eqcheck_run,$(1),route,$$(ROUTED_NETLIST_$(1)),$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
 
 .PHONY: eqcheck-route-$(1)

@@ -6,26 +6,29 @@ CLOCKS_pou_top := clk_core clk_reg
 TOP_SLICE_VIEWS ?= build/pou_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pou_slice.lef
 
-build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LEF = $(TOP_SLICE_LEF)
-build/pou_top/floorplan/pou_top.odb build/pou_top/place/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib
+TOP_LAYOUT_STAGES := floorplan place cts groute route
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_LEF = $(TOP_SLICE_LEF)))
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib))
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_FAST_LIB = $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib))
 
 # The slice's views are hashed, not made: the top takes whatever views stand.
 build/pou_top/floorplan/slice_views.sha: FORCE
-	$(call content_stamp,$@,$(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib),$(TOP_SLICE_LEF))
+	$(call content_stamp,$@,$(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib),$(TOP_SLICE_LEF))
 
 build/pou_top/floorplan/pou_top.odb: build/pou_top/floorplan/slice_views.sha
 
 # The layout picture reads the slice's abstract beside the cells.
-picture-pou_top: CELL_LEFS += $(TOP_SLICE_LEF)
+picture-pou_top: private CELL_LEFS += $(TOP_SLICE_LEF)
 
-# GLOBAL ROUTE
-# A global route of the placed top judges the corridor; it leaves the placed database as it is.
-.PHONY: groute-pou_top
-groute-pou_top: export SLICE_LEF = $(TOP_SLICE_LEF)
-groute-pou_top: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib
-groute-pou_top: build/pou_top/place/pou_top.odb
-	@echo "global route: pou_top"
-	@$(call layout_env,pou_top,SS) INPUT_DB=build/pou_top/place/pou_top.odb \
-	$(LAYOUT) flow/pou_top/global_route.tcl > build/pou_top/place/global_route.log 2>&1 \
-	  || { tail -30 build/pou_top/place/global_route.log; exit 1; }
-	@grep -E "GRT-9010|GRT-0119|corridor cut" build/pou_top/place/global_route.log
+# ROUTED RESULTS
+build/pou_top/route/pou_top.v build/pou_top/route/pou_top.spef: build/pou_top/route/pou_top.odb ;
+
+# STREAM
+# The slice's layout is merged into the top's stream.
+TOP_SLICE_GDS ?= build/pou_slice/final/pou_slice.gds
+build/pou_top/final/inputs.sha build/pou_top/final/pou_top.gds: private GDS_FILES += $(TOP_SLICE_GDS)
+build/pou_top/final/inputs.sha build/pou_top/final/pou_top.gds: private CELL_LEFS += $(TOP_SLICE_LEF)
+build/pou_top/final/inputs.sha: $(TOP_SLICE_GDS)
+
+# The routed pictures read the slice's abstract beside the cells.
+picture-route-pou_top picture-congestion-pou_top: private CELL_LEFS += $(TOP_SLICE_LEF)
