@@ -50,6 +50,9 @@ foreach {corner side} $judged {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set paths $::env(PATHS)
   puts "flat: $mode $corner $check"
-  report_checks -path_delay $side -scenes $corner -group_path_count $paths -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 >> $::env(OUTPUT).paths
+  set heading [open $::env(OUTPUT).paths a]
+  puts $heading "WORST $check PATHS, $mode $corner"
+  close $heading
+  report_checks -path_delay $side -scenes $corner -group_path_count $paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $::env(OUTPUT).paths
 }
