@@ -115,6 +115,9 @@ def main():
                 continue
             wns, tns = summary["slack"][(corner, check)]
             verdict(wns >= 0, item, f"wns {wns:.2f} ps, tns {tns:.2f} ps", f"{args.design}:flat_timing:{item}")
+        for (corner, check), (wns, tns) in sorted(summary["slack"].items()):
+            if (corner, check) not in JUDGED:
+                lines.append(f"info  {mode}_{corner}_{check}: wns {wns:.2f} ps, tns {tns:.2f} ps, not judged")
 
     lines.append(f"check_flat_timing: {failures} failed")
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)

@@ -1,7 +1,8 @@
 source scripts/flat_load.tcl
 
 # SUMMARY
-# One line a judged check: setup at the slow and typical corners, hold at the fast and typical ones.
+# One line a corner and side. The judge takes setup at the slow and typical corners and hold at the fast
+# and typical ones, and lists the rest.
 set mode $::env(SIGNOFF_MODE)
 set report [open $::env(OUTPUT) w]
 puts $report "mode $mode"
@@ -36,11 +37,13 @@ set judged {SS max FF min TT max TT min}
 foreach scene [sta::scenes] {
   set scene_of([$scene name]) $scene
 }
-foreach {corner side} $judged {
-  set check [expr {$side eq "max" ? "setup" : "hold"}]
-  set wns [sta::time_sta_ui [sta::worst_slack_scene $scene_of($corner) $side]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_of($corner) $side]]
-  puts $report [format "slack %s_%s_%s wns %.2f tns %.2f" $mode $corner $check $wns $tns]
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $scene_of($corner) $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_of($corner) $side]]
+    puts $report [format "slack %s_%s_%s wns %.2f tns %.2f" $mode $corner $check $wns $tns]
+  }
 }
 close $report
 
