@@ -6,7 +6,19 @@ import re
 import sys
 
 JUDGED = [("SS", "setup"), ("FF", "hold"), ("TT", "setup"), ("TT", "hold")]
+GROUPS_SHOWN = 8
 SLACK = re.compile(r"^slack (\w+)_(\w+)_(setup|hold) wns (\S+) tns (\S+)$")
+
+
+def endpoint_groups(violators):
+    """{register bank: (endpoints, worst slack)}, over all slices, with bit indexes and the synthesized suffix taken off."""
+    groups = {}
+    for endpoint, slack in violators:
+        register = endpoint.rsplit("/", 1)[0].split("$")[0]
+        bank = re.sub(r"^u_slice\d+/", "u_slice*/", re.sub(r"\[\d+\]", "[*]", register))
+        count, worst = groups.get(bank, (0, 0.0))
+        groups[bank] = (count + 1, min(worst, slack))
+    return groups
 
 
 def read_pending(path):
@@ -31,7 +43,7 @@ def pending_reason(rows, key):
 
 
 def read_mode(path):
-    summary = {"slack": {}, "missing": [], "annotation": {}, "mode": None, "instances": []}
+    summary = {"slack": {}, "missing": [], "annotation": {}, "mode": None, "instances": [], "violators": {}}
     for line in open(path):
         line = line.rstrip("\n")
         words = line.split()
@@ -45,6 +57,8 @@ def read_mode(path):
             summary["missing"].append(" ".join(words[1:]))
         elif words[0] == "annotation" and len(words) == 3:
             summary["annotation"][words[1]] = int(words[2])
+        elif words[0] == "violator" and len(words) == 4:
+            summary["violators"].setdefault(words[1], []).append((words[2], float(words[3])))
         elif words[0] == "slack":
             found = SLACK.match(line)
             if not found:
@@ -114,7 +128,11 @@ def main():
                 verdict(False, item, "no figure in the summary")
                 continue
             wns, tns = summary["slack"][(corner, check)]
-            verdict(wns >= 0, item, f"wns {wns:.2f} ps, tns {tns:.2f} ps", f"{args.design}:flat_timing:{item}")
+            violators = summary["violators"].get(item, [])
+            verdict(wns >= 0, item, f"wns {wns:.2f} ps, tns {tns:.2f} ps" + (f", {len(violators)} endpoints" if violators else ""),
+                    f"{args.design}:flat_timing:{item}")
+            for group, (count, worst) in sorted(endpoint_groups(violators).items(), key=lambda entry: entry[1][1])[:GROUPS_SHOWN]:
+                lines.append(f"      {count:6} endpoint{'s' if count > 1 else ''} down to {worst:.2f} ps at {group}")
         for (corner, check), (wns, tns) in sorted(summary["slack"].items()):
             if (corner, check) not in JUDGED:
                 lines.append(f"info  {mode}_{corner}_{check}: wns {wns:.2f} ps, tns {tns:.2f} ps, not judged")

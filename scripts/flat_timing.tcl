@@ -43,6 +43,15 @@ foreach corner $::env(CORNERS) {
     set wns [sta::time_sta_ui [sta::worst_slack_scene $scene_of($corner) $side]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_of($corner) $side]]
     puts $report [format "slack %s_%s_%s wns %.2f tns %.2f" $mode $corner $check $wns $tns]
+    if {$wns < 0} {
+      with_output_to_variable ends {report_checks -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 1000000 -format end}
+      foreach line [split $ends "\n"] {
+        if {[regexp {^(\S+)\s.*\s(-[\d.]+) \(VIOLATED\)} $line -> endpoint slack]} {
+          puts $report "violator ${mode}_${corner}_$check $endpoint $slack"
+        }
+      }
+    }
   }
 }
 close $report
