@@ -51,7 +51,7 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# The SRAM models have a typical view only. The slice's own constraints derate them by 10% at every corner,
-# and the top's constraints never see them, so the flat session does the same.
+# The SRAM models have a typical view only, so the slice's constraints derate them by 10% at every corner.
+# The top's constraints do not, and the flat session adds the same derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
