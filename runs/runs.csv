@@ -28,3 +28,7 @@ slice_groute_1,2026-12-24,pou_slice,groute,5.08,0.00,6.60,0,,6573,,-1.67 ps befo
 slice_route_1,2026-12-24,pou_slice,route,3.93,0.00,8.02,,0,6573,43521,8 threads; 255250 um of wire; fillers after routing; extracted SS and FF in one session
 slice_signoff_1,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,sign-off on the routed DEF; layout checks 7 of 7 pass; full run 23 passed and failed on design coverage gatesim structure record
 slice_signoff_2,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,full run with --record after the unread inputs were listed; 23 passed; structure passes; design bench coverage gatesim fail on the bench and reference model
+slice_signoff_3,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,whole run on slice_route_1 with the committed bench and models; 27 passed; gatesim fails on the burst run from seed 3 (RTL too); coverage 100/100; mutants 100/85; IR 0.59%
+top_cts_1,2026-12-24,pou_top,cts,9.95,0.00,6.07,,,,,trunk to the eight slice pins and one trunk delay stage; top registers 414 ps against slices' 393 at SS; 2065 hold buffers
+top_groute_1,2026-12-24,pou_top,groute,29.99,0.00,8.18,58,,,,58 gcell edges over the adjusted capacity with free tracks; tightest gcell 103% at the centre's south-east corner; 629 nets across the corridor cut
+top_route_1,2026-12-24,pou_top,route,32.16,0.00,-5.54,,0,,37311,flow extraction; hold misses at FF on the bare descriptor nets into the slices, worst into slices 4 to 6 (TNS -613.8 ps); 1004473 fillers
