@@ -220,6 +220,14 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Repairs may resize or remove cells that were put in by hand, so the trunk and the delay stages are held.
+foreach inst [concat [get_cells clk_trunk_*] [get_cells -quiet clk_branch_delay*]] {
+  set_dont_touch $inst
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 set matching [report_matching "branch [llength $branch_cells] and trunk [llength $trunk_delay_cells] delay stages:"]
