@@ -187,8 +187,9 @@ def trace_chains(level, design, masters, report):
         return inst != "PIN" and pin in masters[master_of[inst]]["outputs"]
 
     def clock_port(inst):
+        # Behind the clock tree a flop of the top sits below the trunk, a branch and the leaves, more than twelve stages deep.
         net = net_of.get((inst, "CLK"))
-        for _ in range(12):
+        for _ in range(64):
             if net is None:
                 return None
             ports = [p for i, p in design["nets"][net] if i == "PIN"]
