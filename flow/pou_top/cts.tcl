@@ -79,6 +79,14 @@ foreach side {0 1} name {west east} {
   }
 }
 
+# TRUNK WIRES
+# Double width and spacing on the routing layers of the trunk. The rule goes on before the matching,
+# since the wider wires make the trunk faster.
+create_ndr -name clock_trunk -width {M4:M5 0.048 M6 0.064 M7 0.064} -spacing {M4:M5 0.048 M6 0.064 M7 0.064}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # BRANCH DELAY
 # The top's registers hang on a delay chain from the trunk root, so that they are clocked with
 # the slices' registers, that is after the trunk and the slice's own insertion delay.
@@ -110,6 +118,7 @@ proc add_trunk_stage {} {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lappend ::trunk_nets $net
+  assign_ndr -ndr clock_trunk -net [$net getName]
   lappend ::trunk_delay_cells $inst
   set ::trunk_feed $net
   foreach repeater $::repeaters {
@@ -122,6 +131,31 @@ proc connect_branch {} {
   $::tree_root connect $::branch_net
 }
 connect_branch
+
+# The last stage of either kind is taken out again where it made the matching worse.
+proc remove_last_stage {} {
+  if {[llength $::branch_cells]} {
+    set inst [lindex $::branch_cells end]
+    set ::branch_cells [lrange $::branch_cells 0 end-1]
+    set ::branch_net [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    connect_branch
+  } elseif {[llength $::trunk_delay_cells]} {
+    set inst [lindex $::trunk_delay_cells end]
+    set ::trunk_delay_cells [lrange $::trunk_delay_cells 0 end-1]
+    set ::trunk_feed [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    foreach repeater $::repeaters {
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm A] connect $::trunk_feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
 
 # MATCHING
 # The slice's registers are clocked at the slice pin's arrival plus the slice's insertion
@@ -196,28 +230,41 @@ proc report_matching {label} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Stages go on the branch where the slices' registers are clocked after the top's, and on the trunk
+# where they are clocked before, as long as the larger gap of the two corners shrinks. Each count
+# is judged on a legal placement.
+proc matching_gaps {} {
+  detailed_placement
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[slice_register_arrival $corner] - [mean_clock_arrival clk_core $corner]}]
+  }
+  return $gaps
+}
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+set gaps [matching_gaps]
 report_matching "branch without delay:"
-# Delay stages go on the branch, or on the trunk, until the top's registers and the slices' are
-# clocked within half a stage of each other at SS.
 while {[llength $branch_cells] + [llength $trunk_delay_cells] < 40} {
-  set gap [expr {[slice_register_arrival slow] - [mean_clock_arrival clk_core slow]}]
-  if {$gap > 20 && ![llength $trunk_delay_cells]} {
+  set mean [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2}]
+  if {$mean > 0 && ![llength $trunk_delay_cells]} {
     add_branch_stage
     connect_branch
-  } elseif {$gap < -20 && ![llength $branch_cells]} {
+  } elseif {$mean < 0 && ![llength $branch_cells]} {
     add_trunk_stage
   } else {
     break
   }
-  estimate_parasitics -placement
-}
-
-# TRUNK WIRES
-# Double width and spacing on the routing layers of the trunk.
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6 0.064 M7 0.064} -spacing {M4:M5 0.048 M6 0.064 M7 0.064}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set next [matching_gaps]
+  if {[worst_gap $next] >= [worst_gap $gaps]} {
+    remove_last_stage
+    set gaps [matching_gaps]
+    break
+  }
+  set gaps $next
 }
 
 # Repairs may resize or remove cells that were put in by hand, so the trunk and the delay stages are held.
