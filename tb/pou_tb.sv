@@ -963,7 +963,7 @@ module pou_tb;
   // One process checks the condition that a test waits for, so that a wait costs each caller
   // only a few statements once the simulator has inlined it.
   typedef enum int {AWAIT_QUEUES, AWAIT_DRAIN, AWAIT_SENT, AWAIT_FLUSH, AWAIT_COMMIT, AWAIT_STALLED,
-                    AWAIT_CREDITS, AWAIT_FLUSH_OPEN} await_t;
+                    AWAIT_CREDITS, AWAIT_FLUSH_OPEN, AWAIT_COMMITS_OPEN} await_t;
 
   bit     awaiting;
   await_t await_kind;
@@ -1015,6 +1015,14 @@ module pou_tb;
     return 0;
   endfunction
 
+  function automatic bit commits_open(logic [31:0] targets);
+    /* verilator unroll_disable */
+    for (int target = 0; target < TARGETS; target++)
+      if (targets[target] && !commit_open[target])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit answered(bit commit, int target);
     if (commit)
       return commit_log[target].size() > 0 && commit_log[target][commit_log[target].size() - 1].response >= 0;
@@ -1032,6 +1040,7 @@ module pou_tb;
       AWAIT_STALLED: return last_accept_cycle[await_argument] > await_start && cycle - last_accept_cycle[await_argument] >= 60 &&
                             desc_queue[await_argument].size() > 0;
       AWAIT_FLUSH_OPEN: return flush_open[await_argument];
+      AWAIT_COMMITS_OPEN: return commits_open(32'(await_argument));
       AWAIT_CREDITS: return u_fabric.to_return[0] == 0 && u_fabric.to_return[1] == 0 && u_fabric.started;
       default:       return 1;
     endcase
@@ -1068,6 +1077,7 @@ module pou_tb;
       AWAIT_COMMIT:  fail($sformatf("%s: no commit to target %0d answered", await_what, await_argument));
       AWAIT_STALLED: fail($sformatf("%s: slice %0d never stopped taking descriptors", await_what, await_argument));
       AWAIT_FLUSH_OPEN: fail($sformatf("%s: no flush to target %0d sent", await_what, await_argument));
+      AWAIT_COMMITS_OPEN: fail($sformatf("%s: commits to targets %08h not all sent", await_what, await_argument));
       AWAIT_CREDITS: fail("the fabric could not return its credits after reset (fab_rsp_ready never seen high)");
       default: ;
     endcase
@@ -1694,6 +1704,7 @@ module pou_tb;
   task automatic test_ordering();
     ordering_even_targets();
     ordering_barriers();
+    test_matrix_sweep();
   endtask
 
   task automatic test_ordering_rows();
@@ -1709,11 +1720,147 @@ module pou_tb;
     traffic_everywhere(10, 17, 0, 50, 25, 32'hffff_ffff);
     drain(4000, "mixed retry");
     u_fabric.retry_percent = 0;
+    test_closing();
+    test_row_sweep();
+  endtask
+
+  // A barrier on every stream-table entry empties the masks that earlier traffic left behind.
+  task automatic settle_streams();
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      /* verilator unroll_disable */
+      for (int entry = 0; entry < STREAM_ENTRIES; entry++)
+        push_barrier(stream_for(slice, entry, 0));
+    end
+    drain(2000, "settle streams");
+  endtask
+
+  // CLOSE RACE
+  // The pipeline model found a store linked to a row that closed in the same cycle. Each case below is
+  // repeated with the new descriptors arriving 0 to CLOSE_SWEEP - 1 cycles after the freeing commit answer is
+  // let go, on every slice at once, so that every slice sees them arrive in the closing cycle itself.
+  localparam int CLOSE_SWEEP = 20;
+
+  typedef enum int {CLOSE_NEWEST, CLOSE_BARRIER, CLOSE_OLDER, CLOSE_OTHER_STREAM} close_case_t;
+
+  // Slice k works on targets 4k to 4k + 3, so that no marker is merged across slices.
+  function automatic int close_target(int slice, int which);
+    return 4 * slice + which;
+  endfunction
+
+  task automatic close_race(close_case_t which, int offset);
+    logic [15:0] stream [SLICES];
+    logic [15:0] other [SLICES];
+    logic [31:0] freeing;
+    int          entry;
+
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 1;
+    freeing = '0;
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      entry         = (offset * 3 + slice * 8 + int'(which) * 21) % STREAM_ENTRIES;
+      stream[slice] = stream_for(slice, entry, 64 + offset);
+      other[slice]  = stream_for(slice, (entry + 32) % STREAM_ENTRIES, 64 + offset);
+      freeing[close_target(slice, 0)] = 1'b1;
+      u_fabric.hold_commit[close_target(slice, 0)] = 1;
+
+      // the row that will close: one passed store, its barrier, one held store
+      void'(push_store(stream[slice], close_target(slice, 0)));
+      push_barrier(stream[slice]);
+      case (which)
+        CLOSE_NEWEST:
+          void'(push_store(stream[slice], close_target(slice, 1)));
+        CLOSE_BARRIER: begin
+          // the new barrier's store is held in the closing row's own list
+          void'(push_store(stream[slice], close_target(slice, 1)));
+          void'(push_store(stream[slice], close_target(slice, 3)));
+        end
+        CLOSE_OLDER: begin
+          // a second barrier of the stream stays open, its flush answer held
+          u_fabric.hold_flush[close_target(slice, 2)] = 1;
+          void'(push_store(stream[slice], close_target(slice, 2)));
+          push_barrier(stream[slice]);
+          void'(push_store(stream[slice], close_target(slice, 1)));
+        end
+        CLOSE_OTHER_STREAM: begin
+          // another stream of the slice keeps its barrier open, its commit answer held
+          void'(push_store(stream[slice], close_target(slice, 2)));
+          u_fabric.hold_commit[close_target(slice, 1)] = 1;
+          freeing[close_target(slice, 1)] = 1'b1;
+          void'(push_store(other[slice], close_target(slice, 1)));
+          push_barrier(other[slice]);
+        end
+        default: ;
+      endcase
+    end
+    wait_queues(200, "close race");
+    await(AWAIT_COMMITS_OPEN, int'(freeing), 300, "close race");
+    cycles(2);
+
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      u_fabric.hold_commit[close_target(slice, 0)] = 0;
+    cycles(offset);
+
+    // a store, a barrier that takes a row for it, and a store held behind that barrier
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (which == CLOSE_OTHER_STREAM) begin
+        void'(push_store(other[slice], close_target(slice, 3)));
+        push_barrier(other[slice]);
+        void'(push_store(other[slice], close_target(slice, 0)));
+      end else if (which == CLOSE_BARRIER) begin
+        push_barrier(stream[slice]);
+        void'(push_store(stream[slice], close_target(slice, 0)));
+      end else begin
+        void'(push_store(stream[slice], close_target(slice, 3)));
+        push_barrier(stream[slice]);
+        void'(push_store(stream[slice], close_target(slice, 0)));
+      end
+    end
+
+    // the barriers still open must hold the new stores for a while
+    cycles(30);
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      u_fabric.hold_flush[close_target(slice, 2)]  = 0;
+      u_fabric.hold_commit[close_target(slice, 1)] = 0;
+    end
+    drain(1500, $sformatf("close race %s, offset %0d", which.name(), offset));
+  endtask
+
+  task automatic test_closing();
+    settle_streams();
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < CLOSE_SWEEP; offset++) begin
+      close_race(CLOSE_NEWEST, offset);
+      close_race(CLOSE_BARRIER, offset);
+      close_race(CLOSE_OLDER, offset);
+      close_race(CLOSE_OTHER_STREAM, offset);
+    end
+
+    // no row or held store is left behind
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'h0, "OPEN_COUNT after the close races");
+      expect_register(slice_address(slice, SLICE_HELD_COUNT), 32'h0, "HELD_COUNT after the close races");
+    end
   endtask
 
   // STATUSES
   function automatic void keep_after_first_barrier(logic [15:0] stream);
     kept_after[entry_key(stream)] = 0;
+  endfunction
+
+  // As above for a stream that may have had barriers before; its descriptors so far must all be accepted.
+  function automatic void keep_after_next_barrier(logic [15:0] stream);
+    int key;
+    key = entry_key(stream);
+    if (context_of.exists(key))
+      context_kept_after[context_of[key]] = context_barrier_count[context_of[key]];
+    else
+      kept_after[key] = 0;
   endfunction
 
   task automatic expect_error_bits(int slice, logic [31:0] bits, string what);
@@ -1842,6 +1989,165 @@ module pou_tb;
     traffic_everywhere(8, 20, 20, 30, 25, 32'hffff_ffff);
     drain(3000, "after reset");
     cycles(50);
+  endtask
+
+  // MATRIX SWEEP
+  // Every row of every slice takes a barrier over four targets while every flush answer is held, so no
+  // commit may leave. Over eight rounds each slice meets all 32 targets, and no two slices share a target
+  // within a round.
+  function automatic int sweep_target(int slice, int round, int index);
+    return (4 * (slice + round) + index) % TARGETS;
+  endfunction
+
+  task automatic test_matrix_sweep();
+    logic [15:0] stream;
+    int          commits [TARGETS];
+
+    read_params();
+    settle_streams();
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 1;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      /* verilator unroll_disable */
+      for (int target = 0; target < TARGETS; target++) begin
+        u_fabric.hold_flush[target] = 1;
+        commits[target] = commit_requests[target];
+      end
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++) begin
+        /* verilator unroll_disable */
+        for (int row = 0; row < open_barriers; row++) begin
+          stream = stream_for(slice, row, 90 + round);
+          /* verilator unroll_disable */
+          for (int index = 0; index < 4; index++)
+            void'(push_store(stream, sweep_target(slice, round, index)));
+          push_barrier(stream);
+        end
+
+        // a second barrier straight behind the last one takes no row, so the held stores behind it go in
+        push_barrier(stream);
+        void'(push_store(stream, sweep_target(slice, round, 0)));
+        void'(push_store(stream, sweep_target(slice, round, 1)));
+      end
+      wait_queues(800, "matrix sweep");
+      cycles(20);
+      if (round == 0) begin
+        /* verilator unroll_disable */
+        for (int slice = 0; slice < SLICES; slice++) begin
+          expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'(open_barriers), "OPEN_COUNT with a full table");
+          expect_register(slice_address(slice, SLICE_HELD_COUNT), 32'h2, "HELD_COUNT with a full table");
+        end
+      end
+      /* verilator unroll_disable */
+      for (int target = 0; target < TARGETS; target++) begin
+        if (commit_requests[target] != commits[target])
+          fail($sformatf("matrix sweep, round %0d: commit to target %0d sent before any flush to it was answered",
+                         round, target));
+        u_fabric.hold_flush[target] = 0;
+      end
+
+      // the last stream's mask restarts from its held stores
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++)
+        push_barrier(stream_for(slice, open_barriers - 1, 90 + round));
+      drain(2000, "matrix sweep");
+    end
+  endtask
+
+  // ROW SWEEP
+  // Each row of every slice in turn is walked while a store of its stream waits to be appended, closes, and
+  // then lets a later store of the stream pass. While it waits for its commit answer, an ERROR answer fails
+  // the barrier that takes the next row, which it must not touch. The failed rows fill the table from below
+  // and keep their stores until a core reset.
+  task automatic test_row_sweep();
+    logic [15:0] stream [SLICES];
+    logic [15:0] occupant;
+    logic [31:0] freeing;
+    int          after_close [SLICES];
+    bit   [SLICES-1:0] pushed;
+    int          rows;
+
+    read_params();
+    settle_streams();
+    rows = open_barriers - 1;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 1;
+    freeing = '0;
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      freeing[close_target(slice, 0)] = 1'b1;
+
+    /* verilator unroll_disable */
+    for (int row = 0; row < rows; row++) begin
+      // a barrier with six held stores, three of each parity, so that the walk never waits for a credit
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stream[slice] = stream_for(slice, 32 + row, 80);
+        u_fabric.hold_commit[close_target(slice, 0)] = 1;
+        void'(push_store(stream[slice], close_target(slice, 0)));
+        push_barrier(stream[slice]);
+        /* verilator unroll_disable */
+        for (int index = 0; index < 6; index++)
+          void'(push_store(stream[slice], close_target(slice, 1 + index % 2)));
+
+        // The failed barrier takes the next row while this one is still open. The row picked ahead for the
+        // next barrier then lies above both.
+        occupant = stream_for(slice, row, 81);
+        keep_after_next_barrier(occupant);
+        u_fabric.forced_flush[close_target(slice, 2)].push_back(STATUS_ERROR);
+        void'(push_store(occupant, close_target(slice, 2)));
+        push_barrier(occupant);
+        void'(push_store(occupant, close_target(slice, 1)));
+        void'(push_store(occupant, close_target(slice, 3)));
+      end
+      wait_queues(200, "row sweep");
+      await(AWAIT_COMMITS_OPEN, int'(freeing), 300, "row sweep");
+
+      // one more store reaches the append queue while the list is walked
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++)
+        u_fabric.hold_commit[close_target(slice, 0)] = 0;
+      pushed = '0;
+      while (pushed != '1) begin
+        @(posedge clk_core);
+        /* verilator unroll_disable */
+        for (int slice = 0; slice < SLICES; slice++) begin
+          if (!pushed[slice] && answered(1, close_target(slice, 0)) &&
+              cycle - commit_log[close_target(slice, 0)][commit_log[close_target(slice, 0)].size() - 1].response >=
+              row % 3) begin
+            void'(push_store(stream[slice], close_target(slice, 1)));
+            pushed[slice] = 1'b1;
+          end
+        end
+      end
+
+      // once the row has closed, the stream has no open barrier
+      cycles(30);
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++)
+        after_close[slice] = push_store(stream[slice], close_target(slice, 3));
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++)
+        wait_sent(after_close[slice], 200, $sformatf("row sweep, row %0d: store after the close", row));
+      cycles(10);
+    end
+
+    drain(1000, "row sweep");
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'(rows), "OPEN_COUNT with the failed rows");
+      expect_register(slice_address(slice, SLICE_HELD_COUNT), 32'(2 * rows), "HELD_COUNT with the failed rows");
+      expect_error_bits(slice, FLUSH_ERR, "row sweep errors");
+    end
+
+    core_reset(CORE_RESET_MIN);
+    wait_credits(200);
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'h0, "OPEN_COUNT after the row sweep's reset");
+    traffic_everywhere(8, 82, 0, 30, 25, 32'hffff_ffff);
+    drain(3000, "after the row sweep");
   endtask
 
   // LIMITS
@@ -2315,6 +2621,9 @@ module pou_tb;
       "resets":         test_resets();
       "reset_transfer": test_reset_transfer();
       "registers":      test_registers();
+      "closing":        test_closing();
+      "row_sweep":      test_row_sweep();
+      "matrix_sweep":   test_matrix_sweep();
       default:          $fatal(1, "unknown test %s", test_name);
     endcase
     finish_run();
