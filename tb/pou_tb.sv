@@ -10,6 +10,7 @@ module pou_tb;
   localparam int RSP_READY_RISE  = 4;
   localparam int DESC_READY_RISE = 5;
   localparam int REG_ACK_FALL    = 1;
+  localparam int SYNC_EDGES      = 2;    // skipped in test mode, where the reset pins bypass their synchronizers
   localparam int CORE_RESET_MIN   = 32;
   localparam int REG_RESET_MIN    = 4;
 
@@ -710,11 +711,15 @@ module pou_tb;
     core_resets      = 0;
   end
 
+  function automatic int bypass_edges();
+    return test_mode ? SYNC_EDGES : 0;
+  endfunction
+
   // The edge counts are those seen at this sample, which shows the values set at the edge before.
   function automatic bit core_logic_in_reset();
     if (!rst_core_n)
       return core_low_edges > DESC_READY_FALL;
-    return core_resets > 0 && core_high_edges <= RSP_READY_RISE;
+    return core_resets > 0 && core_high_edges <= RSP_READY_RISE - bypass_edges();
   endfunction
 
   // Sampled between the assertion and the point where the logic must be in reset.
@@ -758,17 +763,17 @@ module pou_tb;
 
     // ports in reset
     if (core_checks) begin
-      if (!rst_core_n ? core_low_edges > RSP_READY_FALL : core_high_edges <= RSP_READY_RISE)
+      if (!rst_core_n ? core_low_edges > RSP_READY_FALL : core_high_edges <= RSP_READY_RISE - bypass_edges())
         if (fab_rsp_ready)
           fail($sformatf("fab_rsp_ready high %0d edges after rst_core_n %s", rst_core_n ? core_high_edges : core_low_edges,
                          rst_core_n ? "rose" : "fell"));
-      if (!rst_core_n ? core_low_edges > DESC_READY_FALL : core_high_edges <= DESC_READY_RISE)
+      if (!rst_core_n ? core_low_edges > DESC_READY_FALL : core_high_edges <= DESC_READY_RISE - bypass_edges())
         if (desc_ready != '0)
           fail($sformatf("desc_ready %08b %0d edges after rst_core_n %s", desc_ready,
                          rst_core_n ? core_high_edges : core_low_edges, rst_core_n ? "rose" : "fell"));
       if (in_reset && (fab_req0_valid || fab_req1_valid))
         fail("fabric request while the core logic is in reset");
-      if (rst_core_n && core_high_edges > RSP_READY_RISE + 1 && !fab_rsp_ready)
+      if (rst_core_n && core_high_edges > RSP_READY_RISE + 1 - bypass_edges() && !fab_rsp_ready)
         fail($sformatf("fab_rsp_ready low %0d edges after the core reset ended", core_high_edges));
     end
 
@@ -2364,6 +2369,21 @@ module pou_tb;
     traffic_everywhere(4, 35, 0, 20, 20, 32'hffff_ffff);
     drain(2000, "repeated resets");
     check_counters_after_core_reset("repeated resets");
+
+    // In test mode both pins reach the logic directly, so the readies rise two edges sooner. The monitor
+    // above checks both bounds.
+    test_mode = 1;
+    fork
+      core_reset(CORE_RESET_MIN);
+      reg_reset(REG_RESET_MIN);
+    join
+    wait_credits(200);
+    register_reads(1, "test mode");
+    test_mode = 0;
+    core_reset(CORE_RESET_MIN);
+    wait_credits(200);
+    traffic_everywhere(4, 37, 0, 20, 20, 32'hffff_ffff);
+    drain(2000, "after test mode");
   endtask
 
   // A reset in each cycle of a register transfer between the clocks.
