@@ -89,6 +89,17 @@ if {$mode eq "shift"} {
   set_input_delay {*}$reg_at -min 0 $scan_reg_in
   set_output_delay {*}$reg_at -max [expr {0.3 * $reg_period}] $scan_reg_out
   set_output_delay {*}$reg_at -min 0 $scan_reg_out
+} elseif {$mode eq "flow"} {
+  # The flow runs at the functional clock. Scan ports keep shift's zero minimum delays, so that hold
+  # into the first flop of each chain is repaired, and the 10 ns shift period bounds them for setup.
+  set_input_delay {*}$core_at 0 $scan_core_in
+  set_output_delay {*}$core_at 0 $scan_core_out
+  set_input_delay {*}$reg_at 0 $scan_reg_in
+  set_output_delay {*}$reg_at 0 $scan_reg_out
+  # Bounded by the shift period, which the flow does not run at.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # Bounded by the shift period, as for scan_in.
+  set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 } else {
   # Outside shift the chains carry nothing to the tester, and the slices' scan outputs alone take
   # 300 ps from the clock. Their ports are bounded by the 10 ns shift period instead of clk_core.
