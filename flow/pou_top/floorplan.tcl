@@ -1,7 +1,7 @@
 source flow/pou_top/setup.tcl
 
 # STRIP SIZE
-# Eight slices in one row under the north edge, the centre between slices 3 and 4,
+# Eight slices in one row under the north edge's port band, the centre between slices 3 and 4,
 # and the corridor along the south edge under all of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,9 +15,12 @@ set centre 90.0
 set corridor 24.0
 set end_space 8.0
 set edge_space 1.08
+# The port band along the north edge holds the descriptor ports' buffers above each slice: the
+# 2 um halo and five rows.
+set port_band 3.51
 
 set core_width [expr {2 * $end_space + 8 * $slice_width + 6 * $channel + $centre}]
-set core_height [expr {$corridor + $slice_height}]
+set core_height [expr {$corridor + $slice_height + $port_band}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $edge_space
@@ -34,7 +37,7 @@ puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um" $die_width $d
 # SLICES
 # Slices 0 to 3 are placed as drawn and 4 to 7 mirrored, so that every slice has its SRAMs on
 # its outer side and the south pins of both halves mirror about the centre.
-set slice_y [expr {$core_top - $slice_height}]
+set slice_y [expr {$core_top - $port_band - $slice_height}]
 set centre_left [expr {$core_left + $end_space + 4 * $slice_width + 3 * $channel}]
 set centre_right [expr {$centre_left + $centre}]
 set slices [lsort -dictionary [lmap inst [get_cells u_slice*] {get_full_name $inst}]]
@@ -53,7 +56,7 @@ foreach name $slices {
 
 # ROWS AND TAPS
 # A 2 um halo keeps rows off the slice edges. The channels and the strip ends beside the
-# slices keep no rows, which leaves the centre and the corridor for cells.
+# slices keep no rows, which leaves the centre, the corridor and the port band for cells.
 set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
@@ -63,7 +66,7 @@ foreach name $slices {
   set x0 [expr {max(0.0, double([$box xMin]) / $dbu - $halo)}]
   set y0 [expr {double([$box yMin]) / $dbu - $halo}]
   set x1 [expr {double([$box xMax]) / $dbu + $halo}]
-  set y1 [expr {min($die_height, double([$box yMax]) / $dbu + $halo)}]
+  set y1 [expr {double([$box yMax]) / $dbu + $halo}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 

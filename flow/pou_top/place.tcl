@@ -7,11 +7,6 @@ global_placement -timing_driven -density 0.60
 source flow/pou_top/scan_stitch.tcl
 
 # PORT BUFFERS
-# Descriptor ports land on the slices' own input flops a micron below the north edge, where the
-# top has no rows. Their nets stay bare, so no port buffer is dragged down into the corridor.
-foreach port [get_ports {desc*_valid desc*_ready desc*_data[*]}] {
-  set_dont_touch [get_nets -of_objects $port]
-}
 buffer_ports
 
 # REPAIR
