@@ -10,6 +10,8 @@ ordering, ordering_rows, status, limits, resets, reset_transfer and
 registers. Counterexamples found by the message and pipeline models become
 ordering cases.
 
+Rows L1 to L5 come from the first full pass through layout and sign-off.
+
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
 the RTL settles an order of events differently from the models, or has a
 stage that the models leave out. None of them breaks an ordering rule, but
@@ -272,3 +274,52 @@ exercises it.
      - None: a later use of a freed resource only delays, and the merge is
        still taken at the grant.
      - ordering_rows run (row reuse); ordering run
+   * - L1
+     - moderate
+     - A walk of 48 held stores to random targets leaves on the fabric at
+       one per cycle only while the targets alternate in parity. A run of
+       one parity waits on that parity's four centre-queue credits, whose
+       round trip is longer than four cycles. From seed 3 the walk takes 54
+       cycles against the burst run's bound of 52, on the RTL and on both
+       netlists of both levels.
+     - None yet. Whether the walk's rate over a one-parity run is a
+       requirement is open, and the miss stays listed in sign-off's pending
+       list.
+     - burst run (fails from seed 3); runs/slice_signoff_3.rst
+   * - L2
+     - serious
+     - The descriptor ports fed the slice pins straight from the north edge,
+       with no buffer in the top, because the top had no rows above the
+       slices. Sign-off needs a buffer at every port and failed all 1,040,
+       and the bare nets missed hold at FF by up to 5.5 ps.
+     - A 3.51 um port band along the north edge with five rows for the port
+       buffers (plan, Placement).
+     - top_signoff_1 (fails), top_route_2
+   * - L3
+     - moderate
+     - The top's registers hang on the tree builder's tree, which is mostly
+       buffers, and the slices' registers sit behind the trunk, which is
+       mostly wire. No one delay chain matches both corners: the top's
+       registers are clocked 42 ps after the slices' at SS and 47 ps before
+       them at FF (R14).
+     - The chain length that makes the larger gap smallest, hold repair at
+       FF, and 30 ps of extra hold at the slice's descriptor pins, which have
+       no register in the top.
+     - cts_matching report of each top clock tree; flat skew check
+   * - L4
+     - moderate
+     - In the flow's constraints the top's scan inputs had no hold check, so
+       hold into the first flop of the top's own chains was never repaired.
+       Sign-off's shift mode missed by up to 55 ps at SS (scan_in[67]).
+     - The flow keeps shift's zero minimum delays on the scan ports.
+     - top_signoff_1 (fails), top_route_2
+   * - L5
+     - serious
+     - The stream named the slice's LEF by a relative path, which the GDS
+       reader takes from the DEF's folder, so the mirrored slices 4 to 7 were
+       streamed one slice width west of their places and overlapped slices
+       3 to 6. Sign-off's LVS found them.
+     - The stream names every LEF by its absolute path and stops when a
+       master of the DEF is in no LEF (seen to fail with the SRAMs' LEFs left
+       out).
+     - top_signoff_1 (fails), top_route_2

@@ -26,7 +26,8 @@ pins                                                        edge         layer  
 
 Each slice's 130 descriptor pins lie on the north edge within the slice's own
 width, each at the x position of the slice pin that it feeds, so the queue
-engine's wiring to slice k stays above slice k. The exact pin positions are
+engine's wiring to slice k stays above slice k. Each pin drives a buffer in
+the top's port band, 2 to 3.5 um inside the edge, which drives the slice pin. The exact pin positions are
 in the LEF. The register port's master and the scan controller must reach
 the west edge, and the east edge carries only scan.
 

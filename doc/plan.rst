@@ -683,6 +683,12 @@ Placement
   band, with the matrices between them, next to the SRAMs' pins.
 - Each slice's descriptor pins are on the north edge of the die directly above
   it, on M5. The slice's centre-facing pins are on its south edge on M5.
+- A port band of 3.51 um runs along the north edge above the slices. It holds
+  the 2 um halo and five rows for the descriptor ports' buffers, since every
+  port of the top needs a buffer. Each buffer sits between its pin and the
+  slice pin below it. The first routed top had none, and sign-off failed its
+  1,040 descriptor ports (run ``top_signoff_1``). The band makes the die
+  3.51 um taller than the outline above.
 - The fabric ports, ``clk_core`` and ``rst_core_n`` are at the centre of the
   south edge. The register port, ``clk_reg``, ``rst_reg_n``, ``scan_en``,
   ``test_mode`` and the top's own scan ports are on the west edge.
