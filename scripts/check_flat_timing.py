@@ -43,7 +43,7 @@ def pending_reason(rows, key):
 
 
 def read_mode(path):
-    summary = {"slack": {}, "missing": [], "annotation": {}, "mode": None, "instances": [], "violators": {}}
+    summary = {"slack": {}, "missing": [], "annotation": {}, "mode": None, "instances": [], "violators": {}, "unannotated": []}
     for line in open(path):
         line = line.rstrip("\n")
         words = line.split()
@@ -57,6 +57,8 @@ def read_mode(path):
             summary["missing"].append(" ".join(words[1:]))
         elif words[0] == "annotation" and len(words) == 3:
             summary["annotation"][words[1]] = int(words[2])
+        elif words[0] == "unannotated" and len(words) == 2:
+            summary["unannotated"].append(words[1])
         elif words[0] == "violator" and len(words) == 4:
             summary["violators"].setdefault(words[1], []).append((words[2], float(words[3])))
         elif words[0] == "slack":
@@ -121,7 +123,8 @@ def main():
         if summary["annotation"]:
             counts = summary["annotation"]
             lines.append(f"info  {mode} parasitics: drivers without parasitics {counts.get('unannotated_top', '?')} in the top "
-                         f"and {counts.get('unannotated_slices', '?')} in the slices, {counts.get('partial', '?')} joined in part")
+                         f"and {counts.get('unannotated_slices', '?')} in the slices, {counts.get('partial', '?')} joined in part"
+                         + (f"; in the top {', '.join(summary['unannotated'])}" if summary["unannotated"] else ""))
         for corner, check in JUDGED:
             item = f"{mode}_{corner}_{check}"
             if (corner, check) not in summary["slack"]:

@@ -26,6 +26,9 @@ foreach line [split $annotation "\n"] {
   } elseif {$listing eq "none" && [regexp {^\s+(\S+)$} $line -> pin]} {
     set level [expr {[lsearch -exact $slices [lindex [split $pin /] 0]] >= 0 ? "slices" : "top"}]
     incr unannotated($level)
+    if {$level eq "top" && $unannotated(top) <= 10} {
+      puts $report "unannotated $pin"
+    }
   }
 }
 puts $report "annotation unannotated_top $unannotated(top)"
