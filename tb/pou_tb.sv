@@ -2065,12 +2065,18 @@ module pou_tb;
   // then lets a later store of the stream pass. While it waits for its commit answer, an ERROR answer fails
   // the barrier that takes the next row, which it must not touch. The failed rows fill the table from below
   // and keep their stores until a core reset.
+
+  // The walk of six held stores and one appended store ends so many cycles after the freeing commit answer
+  // that a store sent then is decided in the cycle in which the row would close.
+  localparam int ROW_CLOSE_DELAY = 11;
+
   task automatic test_row_sweep();
     logic [15:0] stream [SLICES];
     logic [15:0] occupant;
     logic [31:0] freeing;
     int          after_close [SLICES];
     bit   [SLICES-1:0] pushed;
+    bit   [SLICES-1:0] closing;
     int          rows;
 
     read_params();
@@ -2109,12 +2115,14 @@ module pou_tb;
       wait_queues(200, "row sweep");
       await(AWAIT_COMMITS_OPEN, int'(freeing), 300, "row sweep");
 
-      // one more store reaches the append queue while the list is walked
+      // Two more stores: the first reaches the append queue while the list is walked, and the second is
+      // decoded in the cycle in which the row would otherwise close.
       /* verilator unroll_disable */
       for (int slice = 0; slice < SLICES; slice++)
         u_fabric.hold_commit[close_target(slice, 0)] = 0;
-      pushed = '0;
-      while (pushed != '1) begin
+      pushed  = '0;
+      closing = '0;
+      while (pushed != '1 || closing != '1) begin
         @(posedge clk_core);
         /* verilator unroll_disable */
         for (int slice = 0; slice < SLICES; slice++) begin
@@ -2124,14 +2132,21 @@ module pou_tb;
             void'(push_store(stream[slice], close_target(slice, 1)));
             pushed[slice] = 1'b1;
           end
+          if (!closing[slice] && answered(1, close_target(slice, 0)) &&
+              cycle - commit_log[close_target(slice, 0)][commit_log[close_target(slice, 0)].size() - 1].response >=
+              ROW_CLOSE_DELAY) begin
+            void'(push_store(stream[slice], close_target(slice, 2)));
+            closing[slice] = 1'b1;
+          end
         end
       end
 
-      // once the row has closed, the stream has no open barrier
+      // Once the row has closed, the stream has no open barrier. The store goes to the second store's
+      // target, so that it cannot overtake that store unseen.
       cycles(30);
       /* verilator unroll_disable */
       for (int slice = 0; slice < SLICES; slice++)
-        after_close[slice] = push_store(stream[slice], close_target(slice, 3));
+        after_close[slice] = push_store(stream[slice], close_target(slice, 2));
       /* verilator unroll_disable */
       for (int slice = 0; slice < SLICES; slice++)
         wait_sent(after_close[slice], 200, $sformatf("row sweep, row %0d: store after the close", row));
