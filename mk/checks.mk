@@ -125,5 +125,7 @@ check-tests:
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py --slice tests/cases/floorplan_bad_slice.def,^FAIL  pou_slice: keep-outs)
 	$(call expect_failure,ir_split,python3 scripts/check_ir_split.py --slice tests/cases/ir_split_slice.json \
 	  --top tests/cases/ir_split_top.json --output $(CHECK_DIR)/tests/ir_split.rpt,^FAIL  sum VDD)
+	$(call expect_failure,ir_split_estimated,python3 scripts/check_ir_split.py --slice tests/cases/ir_split_slice.json \
+	  --top tests/cases/ir_split_top_estimated.json --output $(CHECK_DIR)/tests/ir_split_estimated.rpt,is not that of its own run)
 	$(call expect_failure,ir_split_missing,python3 scripts/check_ir_split.py --slice tests/cases/ir_split_slice.json \
 	  --top $(CHECK_DIR)/tests/no_such_report.json --output $(CHECK_DIR)/tests/ir_split_missing.rpt,^FAIL  pou_top: no IR figure yet)

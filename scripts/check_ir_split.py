@@ -17,9 +17,14 @@ def level_limit(path):
     return float(limits["ir_drop_pct"])
 
 
-def read_drops(path, layout):
+def read_drops(path, layout, blocks):
     """{rail: percent} from the ir check of one sign-off report, or an error in words."""
     report = json.load(open(path))
+    # The drop holds only if each hardened block draws the power of its own full-load run.
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    for block in blocks:
+        if not any(note.startswith(f"each {block} counts with") for note in notes):
+            return None, f"{path}: the power of {block} is not that of its own run, so the drop is an estimate"
     check = report.get("checks", {}).get("ir")
     if check is None:
         return None, f"{path} holds no ir check (not run: {'ir' in report.get('not_run', [])})"
@@ -51,6 +56,7 @@ def main():
     parser.add_argument("--top-limits", default="signoff/pou_top.limits.toml")
     parser.add_argument("--slice-layout", default="", help="DEF that the slice's run must have judged")
     parser.add_argument("--top-layout", default="", help="DEF that the top's run must have judged")
+    parser.add_argument("--top-blocks", nargs="*", default=["pou_slice"], help="hardened blocks that must load the top with their own power")
     parser.add_argument("--rail-limit", type=float, default=3.0, help="largest summed drop of one rail, percent")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -64,8 +70,8 @@ def main():
         lines.append(f"{'pass' if ok else 'FAIL':5} {item}: {text}")
 
     drops = {}
-    for level, path, limits, layout in (("pou_slice", args.slice, args.slice_limits, args.slice_layout),
-                                        ("pou_top", args.top, args.top_limits, args.top_layout)):
+    for level, path, limits, layout, blocks in (("pou_slice", args.slice, args.slice_limits, args.slice_layout, []),
+                                                ("pou_top", args.top, args.top_limits, args.top_layout, args.top_blocks)):
         try:
             limit = level_limit(limits)
         except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
@@ -75,7 +81,7 @@ def main():
             verdict(False, level, f"no IR figure yet: {path} is missing")
             continue
         try:
-            found, error = read_drops(path, layout)
+            found, error = read_drops(path, layout, blocks)
         except (OSError, ValueError, KeyError) as error_text:
             found, error = None, f"{path} is unreadable: {error_text}"
         if error:
