@@ -2061,14 +2061,15 @@ module pou_tb;
   endtask
 
   // ROW SWEEP
-  // Each row of every slice in turn is walked while a store of its stream waits to be appended, closes, and
-  // then lets a later store of the stream pass. While it waits for its commit answer, an ERROR answer fails
-  // the barrier that takes the next row, which it must not touch. The failed rows fill the table from below
-  // and keep their stores until a core reset.
+  // Each row of every slice in turn completes, is walked and closes while stores of its stream keep
+  // arriving, and then lets a later store of the stream pass. While it waits for its commit answer, an ERROR
+  // answer fails the barrier that takes the next row, which it must not touch. The failed rows fill the
+  // table from below and keep their stores until a core reset.
 
-  // The walk of six held stores and one appended store ends so many cycles after the freeing commit answer
-  // that a store sent then is decided in the cycle in which the row would close.
-  localparam int ROW_CLOSE_DELAY = 11;
+  // Cycles from the freeing commit answer to the sending of a store, chosen so that the store waits in the
+  // append queue through the walk, or is decided in the cycle in which the row would close.
+  localparam int ROW_WALK_DELAY  = 1;
+  localparam int ROW_CLOSE_DELAY = 8;
 
   task automatic test_row_sweep();
     logic [15:0] stream [SLICES];
@@ -2091,16 +2092,14 @@ module pou_tb;
 
     /* verilator unroll_disable */
     for (int row = 0; row < rows; row++) begin
-      // a barrier with six held stores, three of each parity, so that the walk never waits for a credit
+      // a barrier with one held store
       /* verilator unroll_disable */
       for (int slice = 0; slice < SLICES; slice++) begin
         stream[slice] = stream_for(slice, 32 + row, 80);
         u_fabric.hold_commit[close_target(slice, 0)] = 1;
         void'(push_store(stream[slice], close_target(slice, 0)));
         push_barrier(stream[slice]);
-        /* verilator unroll_disable */
-        for (int index = 0; index < 6; index++)
-          void'(push_store(stream[slice], close_target(slice, 1 + index % 2)));
+        void'(push_store(stream[slice], close_target(slice, 1)));
 
         // The failed barrier takes the next row while this one is still open. The row picked ahead for the
         // next barrier then lies above both.
@@ -2115,20 +2114,24 @@ module pou_tb;
       wait_queues(200, "row sweep");
       await(AWAIT_COMMITS_OPEN, int'(freeing), 300, "row sweep");
 
-      // Two more stores: the first reaches the append queue while the list is walked, and the second is
-      // decoded in the cycle in which the row would otherwise close.
-      /* verilator unroll_disable */
-      for (int slice = 0; slice < SLICES; slice++)
-        u_fabric.hold_commit[close_target(slice, 0)] = 0;
+      // The commit answers are let go one slice per cycle, each with a store that is appended in the cycle
+      // before its row completes, while the walker must not take the row yet. Two more stores follow: the
+      // first waits in the append queue through the walk, and the second is decided in the cycle in which the
+      // row would otherwise close.
       pushed  = '0;
       closing = '0;
-      while (pushed != '1 || closing != '1) begin
+      /* verilator unroll_disable */
+      for (int step = 0; pushed != '1 || closing != '1; step++) begin
+        if (step < SLICES) begin
+          u_fabric.hold_commit[close_target(step, 0)] = 0;
+          void'(push_store(stream[step], close_target(step, 2)));
+        end
         @(posedge clk_core);
         /* verilator unroll_disable */
         for (int slice = 0; slice < SLICES; slice++) begin
           if (!pushed[slice] && answered(1, close_target(slice, 0)) &&
               cycle - commit_log[close_target(slice, 0)][commit_log[close_target(slice, 0)].size() - 1].response >=
-              row % 3) begin
+              ROW_WALK_DELAY) begin
             void'(push_store(stream[slice], close_target(slice, 1)));
             pushed[slice] = 1'b1;
           end
