@@ -32,3 +32,4 @@ slice_signoff_3,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,whole run 
 top_cts_1,2026-12-24,pou_top,cts,9.95,0.00,6.07,,,,,trunk to the eight slice pins and one trunk delay stage; top registers 414 ps against slices' 393 at SS; 2065 hold buffers
 top_groute_1,2026-12-24,pou_top,groute,29.99,0.00,8.18,58,,,,58 gcell edges over the adjusted capacity with free tracks; tightest gcell 103% at the centre's south-east corner; 629 nets across the corridor cut
 top_route_1,2026-12-24,pou_top,route,32.16,0.00,-5.54,,0,,37311,flow extraction; hold misses at FF on the bare descriptor nets into the slices, worst into slices 4 to 6 (TNS -613.8 ps); 1004473 fillers
+top_route_2,2026-12-24,pou_top,route,9.06,0.00,7.31,39,0,,41722,port band (die 1156.63 x 133.92 um); trunk with four delay stages; top registers 43 ps after the slices at SS and 52 ps before at FF; 7174 hold buffers
