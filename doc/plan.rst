@@ -828,3 +828,56 @@ acknowledgment against issue and allocation, the walk order, the SRAM port,
 the release-bus order and the sequencer's merge at the grant. Where the RTL
 chose differently from a model, the design review lists the difference with
 the reason why order still holds and the test that covers it.
+
+Own checks
+----------
+
+Sign-off judges each level alone, with the slices as macros at the top. The
+targets that span the hierarchy, and those that the command does not
+measure, are held by our own checks in ``mk/checks.mk`` and
+``mk/gatesim.mk``. Each reads the layouts, netlists, parasitics and sign-off
+reports that the flow left in ``build/``, builds nothing, and fails on a
+miss, on a missing input and on a figure that it cannot read. ``make
+check-tests`` runs each layout check on a bad case in ``tests/cases`` and
+expects it to fail for the reason the case was made for, and each gate-level
+run carries a case of its own that must fail.
+
+Flat timing links the top's routed netlist with the slice's netlist for all
+eight instances, reads the top's SPEF and the slice's SPEF once for each
+instance, and applies the top's constraints with propagated clocks, so the
+port budgets count from the mean clock arrival over every register of the
+design. A negative slack passes only while its key (for example
+``pou_top:flat_timing:func_FF_hold``) is listed in ``signoff/pending``. The
+skew is the spread of the rising-edge arrival at the clock pin of every
+``clk_core`` register, SRAMs included and clock gates left out, with the
+derates removed, because OCV is already in the timing checks. The IR split
+takes each level's drop from its sign-off run on the layout in place, and the
+top's figure counts only if every slice draws the power of its own run.
+
+The scan flush traces every chain from ``scan_out`` back to ``scan_in`` in
+the routed netlists, checks its length, clock and scan enable, and shifts a
+random pattern through all chains at once at the shift clock. The four-state
+reset run starts the top from all X, applies both resets for their minimum
+lengths, and requires every control output and slice handshake pin to be 0
+or 1 in each of the next 256 core cycles with the data inputs at X.
+
+=============  ==============================================  =========================
+check          measured                                        limit
+=============  ==============================================  =========================
+flat-timing    WNS and TNS in func and shift: setup at SS      no negative slack
+               and TT, hold at FF and TT
+flat-skew      clock arrival spread over every register,       120 ps
+               func, SS
+slvt-share     SLVT cells over all cells in the slice, the     28% at each
+               top and the flat design
+slice-fit      slice utilization at first placement and the    53 to 61% (plan 57%),
+               channels between slices                         channels 12 um
+pin-sides      pin edges at both levels, pin layers and the    slice M1 to M6,
+               slice abstract's pin layers                     top M1 to M7
+ir-split       static drop per rail from both levels'          slice 1%, top 2%,
+               sign-off runs                                   sum 3%
+scan-flush     every chain of both routed levels traced and    1,500 flops a chain
+               flushed
+reset-x        control outputs known after both resets from    no X or Z
+               an all-X start (RTL and netlists)
+=============  ==============================================  =========================
