@@ -33,3 +33,5 @@ top_cts_1,2026-12-24,pou_top,cts,9.95,0.00,6.07,,,,,trunk to the eight slice pin
 top_groute_1,2026-12-24,pou_top,groute,29.99,0.00,8.18,58,,,,58 gcell edges over the adjusted capacity with free tracks; tightest gcell 103% at the centre's south-east corner; 629 nets across the corridor cut
 top_route_1,2026-12-24,pou_top,route,32.16,0.00,-5.54,,0,,37311,flow extraction; hold misses at FF on the bare descriptor nets into the slices, worst into slices 4 to 6 (TNS -613.8 ps); 1004473 fillers
 top_route_2,2026-12-24,pou_top,route,9.06,0.00,7.31,39,0,,41722,port band (die 1156.63 x 133.92 um); trunk with four delay stages; top registers 43 ps after the slices at SS and 52 ps before at FF; 7174 hold buffers
+slice_route_2,2026-12-24,pou_slice,route,2.26,0.00,6.42,,0,,43587,30 ps extra hold at the descriptor pins; flow extraction
+slice_signoff_4,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,whole run on slice_route_2; 25 passed; setup misses 0.37 ps at ack_status[0] (pending); gatesim's burst miss pending; coverage 100/100; mutants 100/100; IR 0.59%
