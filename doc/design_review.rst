@@ -207,7 +207,8 @@ exercises it.
        so the store passes. A store is never linked to a row that closes
        (plan, rule 8 and Intake). The RTL adds a second way (M1).
      - pipeline model; ``test_store_in_the_closing_step_passes`` in
-       ``model/test_pou_ref.py``; testbench: none yet
+       ``model/test_pou_ref.py``; ordering_rows run (close race over 20
+       arrival cycles on every slice, and the row sweep)
    * - M1
      - moderate
      - The RTL's intake has a decide stage that the pipeline model lacks. A
