@@ -847,7 +847,7 @@ eight instances, reads the top's SPEF and the slice's SPEF once for each
 instance, and applies the top's constraints with propagated clocks, so the
 port budgets count from the mean clock arrival over every register of the
 design. A negative slack passes only while its key (for example
-``pou_top:flat_timing:func_FF_hold``) is listed in ``signoff/pending``. The
+``flat:flat_timing:func_FF_hold``) is listed in ``signoff/pending``. The
 skew is the spread of the rising-edge arrival at the clock pin of every
 ``clk_core`` register, SRAMs included and clock gates left out, with the
 derates removed, because OCV is already in the timing checks. The IR split

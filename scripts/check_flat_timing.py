@@ -74,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the flat timing of the design across its hierarchy.")
     parser.add_argument("reports", nargs="+", help="one summary a mode, written by flat_timing.tcl")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--design", default="pou_top")
+    parser.add_argument("--design", default="flat")
     parser.add_argument("--instances", type=int, default=8, help="slice instances expected in the top")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--output", required=True)
