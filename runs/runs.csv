@@ -36,3 +36,5 @@ top_route_2,2026-12-24,pou_top,route,9.06,0.00,7.31,39,0,,41722,port band (die 1
 slice_route_2,2026-12-24,pou_slice,route,2.26,0.00,6.42,,0,,43587,30 ps extra hold at the descriptor pins; flow extraction
 slice_signoff_4,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,whole run on slice_route_2; 25 passed; setup misses 0.37 ps at ack_status[0] (pending); gatesim's burst miss pending; coverage 100/100; mutants 100/100; IR 0.59%
 top_signoff_2,2026-12-24,pou_top,signoff,12.63,,7.36,,0,,38065,whole run on top_route_2; 27 passed; levels and record fail; slices counted 0 mW in power and IR
+top_ir_1,2026-12-24,pou_top,signoff,,,,,,,,power and IR only, after slice_signoff_5 (OPEN); each slice at 24.46 mW; 204.7 mW in all; IR 0.85% VDD 0.93% VSS; split with the slice 1.43% and 1.52%
+slice_signoff_5,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,whole run on slice_route_2 with the setup miss listed; OPEN: 26 passed; open gatesim and slack
