@@ -59,3 +59,7 @@ min = 1.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 155000
