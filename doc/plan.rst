@@ -27,7 +27,7 @@ name                value       meaning
 ``STREAM_ENTRIES``  64          stream-table entries per slice, index stream[5:0]
 ``SRAM_DEPTH``      256         entries of each slice SRAM
 ``APPEND_DEPTH``    8           append-queue entries in front of the SRAMs
-``CQ_DEPTH``        4           entries of each centre queue (one per slice and parity)
+``CQ_DEPTH``        8           entries of each centre queue (one per slice and parity)
 ``SLICE_CHAINS``    8           scan chains per slice
 ``TOP_CHAINS``      8           top's own chains, 7 on ``clk_core`` and 1 on ``clk_reg``
 ==================  ==========  ====================================================
@@ -172,6 +172,30 @@ cycle  step (each ends at a register)
 
 The four spare cycles allow one register station each way on the release and
 acknowledgment buses, should placed timing need them.
+
+Release credit round trip. Counted from the cycle in which the walk takes a
+credit, with the steps of the table above:
+
+=====  ==========================================================================
+cycle  step
+=====  ==========================================================================
+n      walk issue takes the parity's credit, one cycle ahead of its data
+n+1    record read (walk data valid)
+n+2    release register (``rel_valid``), the bus to the centre
+n+3    centre queue entry is the head; granted and popped
+n+4    top's ``rel_credit`` register
+n+5    slice's credit pin register; the counter takes the credit back
+n+6    walk permission (registered) counts the credit; the walk may use it
+=====  ==========================================================================
+
+The round trip is 6 cycles. The walk leaves the last credit of a parity to a
+queue entry that waits for it, so a walk of one parity at one store per cycle
+needs 6 + 1 = 7 credits. Each centre queue is 8 deep, the next power of two,
+since the queue's pointers wrap at a power of two; the slice's credit counter
+resets to 8. A register station each way on the release bus would make the
+round trip 8 and the need 9 credits, so it would take a depth of 16. The
+first full pass had a depth of 4, and a walk of one parity took 54 cycles for
+48 stores in the burst run (design review L1).
 
 Slice units
 -----------
