@@ -132,7 +132,7 @@ Kind is 00 STORE, 01 FLUSH, 10 COMMIT; 11 is never sent. Flush and commit
 entries are markers and carry record = 0. The entry goes into the slice's
 centre queue for parity target[0].
 
-Each slice holds one credit counter per parity, reset to 8 (the depth of each
+Each slice holds one credit counter per parity, reset to 6 (the depth of each
 centre queue). Sending an entry of parity p takes one credit. The top pulses
 ``rel_credit[p]`` for one cycle each time it pops an entry from that slice's
 parity-p queue, and both bits may pulse in one cycle. The slice sends at most
@@ -147,10 +147,8 @@ and is the head in n + 3, where it is granted and popped, the top's
 n + 5, and the walk's registered permission counts it for n + 6. The walk also
 leaves the last credit of a parity to a queue entry that waits for it, which
 costs one more credit while such an entry is held. The rule is: the depth of
-each centre queue is at least the round trip plus one, 6 + 1 = 7, so that a
-walk of one parity leaves at one store per cycle with no contention. The
-depth is 8, the next power of two, because the queue's pointers wrap at a
-power of two.
+each centre queue is at least the round trip, 6 cycles, so that a walk of one
+parity leaves at one store per cycle with no contention. The depth is 6.
 
 Acknowledgment (top to slice)
 -----------------------------
@@ -377,7 +375,7 @@ descriptor k           ``desck_ready`` from a flop. Falls when the slice cannot 
                        accepted behind a waiting one and wait in the skid queue; none
                        of them passes the waiting one. One per cycle in bursts; 0.5
                        per cycle sustained when every store is held.
-release bus            credits, 8 per parity per slice, returned on ``rel_credit``
+release bus            credits, 6 per parity per slice, returned on ``rel_credit``
 acknowledgment         none; the slice takes one per cycle
 fabric request c       credits from ``fab_reqc_credit``, 0 after reset, at most 32
 fabric response        ``fab_rsp_ready`` = 1 whenever the core domain is out of reset

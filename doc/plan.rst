@@ -27,7 +27,7 @@ name                value       meaning
 ``STREAM_ENTRIES``  64          stream-table entries per slice, index stream[5:0]
 ``SRAM_DEPTH``      256         entries of each slice SRAM
 ``APPEND_DEPTH``    8           append-queue entries in front of the SRAMs
-``CQ_DEPTH``        8           entries of each centre queue (one per slice and parity)
+``CQ_DEPTH``        6           entries of each centre queue (one per slice and parity)
 ``SLICE_CHAINS``    8           scan chains per slice
 ``TOP_CHAINS``      8           top's own chains, 7 on ``clk_core`` and 1 on ``clk_reg``
 ==================  ==========  ====================================================
@@ -188,14 +188,16 @@ n+5    slice's credit pin register; the counter takes the credit back
 n+6    walk permission (registered) counts the credit; the walk may use it
 =====  ==========================================================================
 
-The round trip is 6 cycles. The walk leaves the last credit of a parity to a
-queue entry that waits for it, so a walk of one parity at one store per cycle
-needs 6 + 1 = 7 credits. Each centre queue is 8 deep, the next power of two,
-since the queue's pointers wrap at a power of two; the slice's credit counter
-resets to 8. A register station each way on the release bus would make the
-round trip 8 and the need 9 credits, so it would take a depth of 16. The
-first full pass had a depth of 4, and a walk of one parity took 54 cycles for
-48 stores in the burst run (design review L1).
+The round trip is 6 cycles, so a walk of one parity at one store per cycle
+needs 6 credits, and each centre queue is 6 deep. The walk leaves the last
+credit of a parity to a queue entry that waits for it, which is contention
+and may cost a cycle. A depth of 8 would have made the pointers wrap by
+themselves, but it adds 4,500 flops to the top and takes its seven core scan
+chains past 1,500 flops, while 6 adds 2,300 and keeps them near 1,450. The
+pointers therefore wrap at 6. A register station each way on the release bus
+would make the round trip, and the depth, 8. The first full pass had a depth
+of 4, and a walk of one parity took 54 cycles for 48 stores in the burst run
+(design review L1).
 
 Slice units
 -----------

@@ -10,7 +10,7 @@ package pou_pkg;
   localparam int SRAM_DEPTH     = 256;
   localparam int SRAM_IDX_W     = 8;
   localparam int APPEND_DEPTH   = 8;
-  localparam int CQ_DEPTH       = 8;
+  localparam int CQ_DEPTH       = 6;
   localparam int SLICE_CHAINS   = 8;
   localparam int TOP_CHAINS     = 8;
   localparam int SCAN_PORTS     = NUM_SLICES * SLICE_CHAINS + TOP_CHAINS;

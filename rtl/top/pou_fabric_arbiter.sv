@@ -103,10 +103,10 @@ module pou_fabric_arbiter
           count         <= '0;
         end else begin
           if (push[QUEUE]) begin
-            write_pointer <= write_pointer + 1'b1;
+            write_pointer <= write_pointer == POINTER_W'(CQ_DEPTH - 1) ? '0 : write_pointer + 1'b1;
           end
           if (pop[QUEUE]) begin
-            read_pointer <= read_pointer + 1'b1;
+            read_pointer <= read_pointer == POINTER_W'(CQ_DEPTH - 1) ? '0 : read_pointer + 1'b1;
           end
           if (push[QUEUE] && !pop[QUEUE]) begin
             count <= count + 1'b1;
