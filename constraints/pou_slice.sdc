@@ -36,9 +36,10 @@ set outside [at_mean_arrival clk_core]
 
 # Descriptor pins keep the top's 340 ps plus 30 ps for the stub from the die edge and the clock offset.
 set_input_delay {*}$outside -max 370.0 $desc_inputs
-# The top has no buffer on these nets and clocks its own registers about 25 ps ahead of the slice's at
-# FF, so the slice keeps 30 ps of extra hold at the descriptor pins itself.
-set_input_delay {*}$outside -min -30.0 $desc_inputs
+# The top's clock puts its registers at most 20 ps from the slices' at either corner, and the port
+# buffer in the top's north band is the only cell on these nets, so the slice keeps 20 ps of extra hold
+# at the descriptor pins itself.
+set_input_delay {*}$outside -min -20.0 $desc_inputs
 set_output_delay {*}$outside -max 370.0 $desc_outputs
 set_output_delay {*}$outside -min 0.0 $desc_outputs
 
