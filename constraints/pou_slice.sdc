@@ -43,9 +43,11 @@ set_input_delay {*}$outside -min -20.0 $desc_inputs
 set_output_delay {*}$outside -max 370.0 $desc_outputs
 set_output_delay {*}$outside -min 0.0 $desc_outputs
 
-# Centre pins leave the slice 150 ps from pin to register and 200 ps from register to pin.
+# Centre pins leave the slice 150 ps from pin to register and 200 ps from register to pin. A centre
+# input comes from a register in the top across the corridor, at least 20 ps after the mean at FF, so
+# the slice puts no hold buffers on it for the OCV of the whole insertion delay.
 set_input_delay {*}$outside -max 672.0 $centre_inputs
-set_input_delay {*}$outside -min 0.0 $centre_inputs
+set_input_delay {*}$outside -min 20.0 $centre_inputs
 set_output_delay {*}$outside -max 622.0 $centre_outputs
 set_output_delay {*}$outside -min 0.0 $centre_outputs
 

@@ -583,9 +583,23 @@ budgets, and their wires are shorter (one slice pitch at most). The descriptor
 pins take the top's 340 ps port budget plus 30 ps for the stub from the die
 edge and the difference between the slice's mean clock arrival and the
 design's, so the slice's descriptor inputs and ``desc_ready`` are constrained
-at 370 ps, which leaves the slice 452 ps. Hold is constrained with zero
-minimum delay at every slice pin. Scan ports get 30% of the period in each
-mode.
+at 370 ps, which leaves the slice 452 ps. Scan ports get 30% of the period
+in each mode.
+
+Hold at a slice input is judged against the mean clock arrival, with no
+common clock path to credit, so the 5% OCV falls on the whole insertion delay
+at both ends. At FF that alone asks about 20 ps of a path from a pin to a
+register beside it, and a zero minimum delay made the slice put three hold
+buffers (about 100 ps at SS) on every centre input, which then missed setup
+by 0.4 ps (``ack_status[0]`` in the first pass, ``cfg_addr[0]`` after it). A
+centre input is launched by a register in the top and crosses the corridor,
+so its earliest arrival is the top register's clock-to-output at FF (about
+20 ps) and at least 20 ps of wire to the nearest slice, less the 20 ps by
+which the top's registers may lead the slices' at FF. The centre inputs
+therefore take a minimum delay of 20 ps. The descriptor inputs keep -20 ps,
+since only the north band's port buffer lies between them and the top's
+port. The top's own hold repair sees the slice's hold requirement at each
+pin in its timing view, and flat timing checks the assumption.
 
 We route the two outer slices' release and acknowledgment buses on M6, which
 takes 75 ps off their 300 ps. If placed timing still fails, every slice gets

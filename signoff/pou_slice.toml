@@ -30,9 +30,11 @@ name = "scan_*"
 input_pct = [0, 30]
 output_pct = [0, 30]
 
+# A centre input is launched by a register in the top across the corridor: its earliest arrival is
+# 20 ps after the mean at FF (plan, timing budgets). Flat timing checks it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.672]
+input_ns = [0.020, 0.672]
 output_ns = [0.0, 0.622]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -13,6 +13,21 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# CLOCK GATES IN ONE FLAVOUR
+# The tree is built of LVT buffers. A clock gate in SLVT or RVT scales differently between corners,
+# so a gated leaf that matches an ungated one at SS runs ahead of it at FF, and registers beside it
+# take hold buffers on setup-critical paths. Every gate is made LVT, and the sizer keeps it so.
+set_dont_use {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {^(ICG\w+)_ASAP7_75t_(R|SL)$} $name {\1_ASAP7_75t_L} lvt]} continue
+  set master [[ord::get_db] findMaster $lvt]
+  if {$master eq "NULL"} {
+    error "clock gate $name has no LVT twin"
+  }
+  $inst swapMaster $master
+}
+
 # CLOCK TREE
 # Skew is bounded so that the port registers stay near the mean arrival, and the slew aim at SS keeps
 # the clock pins well under the limit at the typical corner.
