@@ -526,9 +526,15 @@ Clocks
 ------
 
 ``clk_core`` (847 ps) enters at the south centre. The top builds a balanced
-trunk along the corridor on M6 with double width and spacing: from the pin to
-the middle of each half, then to the middle of each pair of slices, then to
-each slice's clock pin. The trunk takes about 170 ps. The top's own registers
+trunk along the corridor on M6 with double spacing: from the pin to the middle
+of each half, then to the middle of each pair of slices, then to each slice's
+clock pin, with repeaters at most 50 um apart on every leg. The kit's width
+tables allow no double width on M4 to M7, and the router draws a rule that
+asks for one at the least width and with no extra spacing. With repeaters
+that close, the trunk's delay is mostly cells, like the top's own tree and
+the slice's, so the two follow each other from SS to FF. A trunk made of
+four long legs was mostly wire, and the top's registers came 43 ps after the
+slices' at SS and 52 ps before them at FF. The top's own registers
 hang on branches whose delay matches the whole path from the pin to a slice's
 registers, that is the trunk plus the slice's insertion delay from its timing
 view, at every corner. The target is 120 ps of skew over every register of the
@@ -698,7 +704,7 @@ acknowledgment                                     9           36
 core reset stage                                   1           4
 configuration chain, forward (46) and return (33)              79
 scan enable, test mode, the top's core chains                  16
-clock trunk and branch, M6 at double width                     4
+clock trunk and branch, M6 at double spacing                    4
 total tracks                                                   435
 =================================================  ==========  =====
 

@@ -21,7 +21,7 @@ FLAT_TIMEOUT ?= 1800
 SKEW_LIMIT ?= 120
 SLVT_LIMIT ?= 28
 IR_RAIL_LIMIT ?= 3
-CHECKS := flat-timing flat-skew slvt-share slice-fit pin-sides ir-split
+CHECKS := flat-timing flat-skew slvt-share slice-fit pin-sides check-trunk ir-split
 
 # flat_env(corners, mode): the flat session's inputs, one library set per corner.
 flat_env = THREADS=$(THREADS) CORNERS="$(1)" $(foreach corner,$(1),LIB_FILES_$(corner)="$(call corner_libs,$(corner))") \
@@ -57,14 +57,29 @@ flat-timing:
 	  --modes $(FLAT_MODES) --pending signoff/pending --output $(CHECK_DIR)/flat_timing.rpt
 
 # SKEW
+# The limit is the specification's at SS; FF is measured against the same limit, since hold across the
+# levels follows the skew there.
+SKEW_CORNERS ?= SS FF
 flat-skew:
 	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_DIR)/flat_skew.tsv
-	@echo "flat skew: clk_core func SS"
-	@$(call flat_env,SS,func) CLOCK=clk_core OUTPUT=$(CHECK_DIR)/flat_skew.tsv \
-	  timeout $(FLAT_TIMEOUT) $(LAYOUT) scripts/flat_skew.tcl > $(CHECK_DIR)/flat_skew.log 2>&1 \
-	  || tail -20 $(CHECK_DIR)/flat_skew.log
-	@python3 scripts/check_flat_skew.py $(CHECK_DIR)/flat_skew.tsv --limit $(SKEW_LIMIT) --output $(CHECK_DIR)/flat_skew.rpt
+	@failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  rm -f $(CHECK_DIR)/flat_skew_$$corner.tsv; \
+	  echo "flat skew: clk_core func $$corner"; \
+	  $(call flat_env,$(SKEW_CORNERS),func) CORNERS=$$corner CLOCK=clk_core OUTPUT=$(CHECK_DIR)/flat_skew_$$corner.tsv \
+	    timeout $(FLAT_TIMEOUT) $(LAYOUT) scripts/flat_skew.tcl > $(CHECK_DIR)/flat_skew_$$corner.log 2>&1 \
+	    || tail -20 $(CHECK_DIR)/flat_skew_$$corner.log; \
+	  python3 scripts/check_flat_skew.py $(CHECK_DIR)/flat_skew_$$corner.tsv --limit $(SKEW_LIMIT) \
+	    --output $(CHECK_DIR)/flat_skew_$$corner.rpt || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# CLOCK TRUNK
+# The trunk's spacing rule, the share of its wire that keeps the rule, and its lengthwise layer, from
+# the routed layout.
+check-trunk:
+	@mkdir -p $(CHECK_DIR)
+	@$(call report_of,python3 scripts/check_trunk.py $(CHECK_TOP_DEF) --layer M6,$(CHECK_DIR)/trunk.rpt)
 
 # THRESHOLD VOLTAGES
 slvt-share:
@@ -116,6 +131,8 @@ check-tests:
 	  --modes func --output $(CHECK_DIR)/tests/flat_timing_inputs.rpt,^FAIL  func inputs: top_spef)
 	$(call expect_failure,flat_skew,python3 scripts/check_flat_skew.py tests/cases/flat_skew_bad.tsv \
 	  --output $(CHECK_DIR)/tests/flat_skew.rpt,^FAIL  skew)
+	$(call expect_failure,trunk,python3 scripts/check_trunk.py tests/cases/trunk_taper.def \
+	  --output $(CHECK_DIR)/tests/trunk.rpt,^FAIL  kept)
 	$(call expect_failure,slvt_share,python3 scripts/check_slvt_share.py --slice tests/cases/slvt_bad_slice.v \
 	  --top tests/cases/slvt_bad_top.v --output $(CHECK_DIR)/tests/slvt_share.rpt,^FAIL  slice SLVT share)
 	$(call expect_failure,slice_fit,python3 scripts/check_floorplan.py --only fit --slice tests/cases/floorplan_bad_slice.def \
