@@ -16,7 +16,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr -versio
 # PARAMETERS_<level>   top-module parameters as NAME=VALUE
 # BLACKBOXES_<level>   modules kept as boxes, such as a hardened level below
 # SDC_<level>          constraints, by default constraints/<level>.sdc
-# flow/<level>/*.tcl   one layout script a stage (floorplan, place, cts, groute, route, views), each sourcing setup.tcl
+# flow/<level>/*.tcl   one layout script a stage (floorplan, place, cts, groute, route, eco, views), each sourcing setup.tcl
 # CLOCKS_<level>       clock inputs, by default clk_core
 # SCAN_HELD_<level>    inputs held at 0 in proofs of scanned netlists, by default scan_en
 # SCAN_OUTPUTS_<level> outputs that the scan chains rewire, left out of those proofs, by default scan_out
@@ -168,49 +168,67 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 
 build/$(1)/route/$(1).def: build/$(1)/route/$(1).odb ;
 
+# ECO
+# The last violations are repaired on the routed database, and each round is routed again. The repair
+# itself is the router's own command, in a hook.
+ECO_REPAIR := tools/eco_repair.tcl
+build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/route/$(1).odb $$(call layout_inputs,$(1),eco) $$(ECO_REPAIR),$$(CELL_LEFS) $$(call corner_libs,SS) $$(call corner_libs,$$(HOLD_CORNER)) $$(DONT_USE) $$(FILL_CELLS) $$(ROUTE_THREADS) $$(TOOL_VERSIONS))
+
+build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
+	@mkdir -p build/$(1)/reports
+	@echo "eco: $(1) on $$(ROUTE_THREADS) threads"
+	@$$(call layout_env,$(1),SS) THREADS=$$(ROUTE_THREADS) FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" FILL_CELLS="$$(FILL_CELLS)" \
+	INPUT_DB=build/$(1)/route/$(1).odb OUTPUT_DB=$$@ OUTPUT_DEF=build/$(1)/eco/$(1).def ECO_REPAIR=$$(ECO_REPAIR) \
+	OUTPUT_NETLIST=build/$(1)/eco/$(1).v OUTPUT_SPEF=build/$(1)/eco/$(1).spef \
+	$$(ROUTE_LAYOUT) flow/$(1)/eco.tcl > build/$(1)/eco/eco.log 2>&1 || { tail -30 build/$(1)/eco/eco.log; exit 1; }
+
+build/$(1)/eco/$(1).def build/$(1)/eco/$(1).v build/$(1)/eco/$(1).spef: build/$(1)/eco/$(1).odb ;
+
 # STREAM
-# The routed DEF is streamed with the platform's layer map and the cells' own layouts.
-build/$(1)/final/inputs.sha: build/$(1)/route/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/route/$(1).def scripts/stream_gds.py $$(GDS_LAYER_MAP) $$(filter build/%,$$(GDS_FILES)),$$(TECH_LEF) $$(CELL_LEFS) $$(GDS_FILES) $$(GDS_ALLOW_EMPTY))
+# The DEF after the ECO is streamed with the platform's layer map and the cells' own layouts.
+build/$(1)/final/inputs.sha: build/$(1)/eco/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/eco/$(1).def scripts/stream_gds.py $$(GDS_LAYER_MAP) $$(filter build/%,$$(GDS_FILES)),$$(TECH_LEF) $$(CELL_LEFS) $$(GDS_FILES) $$(GDS_ALLOW_EMPTY))
 
 build/$(1)/final/$(1).gds: build/$(1)/final/inputs.sha
 	@echo "stream: $(1)"
-	@klayout -zz -r scripts/stream_gds.py -rd layer_map=$$(GDS_LAYER_MAP) -rd def_file=build/$(1)/route/$(1).def \
+	@klayout -zz -r scripts/stream_gds.py -rd layer_map=$$(GDS_LAYER_MAP) -rd def_file=build/$(1)/eco/$(1).def \
 	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS)" -rd cell_layouts="$$(GDS_FILES)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
 	  -rd top=$(1) -rd output=$$@ > build/$(1)/final/stream.log 2>&1 || { tail -30 build/$(1)/final/stream.log; exit 1; }
 
 # VIEWS
-# Each corner's timing view is written in a session of its own from the routed database, with constraints
+# Each corner's timing view is written in a session of its own from the database after the ECO, with constraints
 # that hold neither the driving cells, which the top supplies, nor the derates, which the top applies.
 # The SS session also writes the netlist and the extracted parasitics.
-build/$(1)/views/inputs.sha: build/$(1)/route/$(1).odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/route/$(1).odb $$(call layout_inputs,$(1),views),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
+build/$(1)/views/inputs.sha: build/$(1)/eco/$(1).odb FORCE
+	$$(call content_stamp,$$@,build/$(1)/eco/$(1).odb $$(call layout_inputs,$(1),views),$$(CELL_LEFS) $$(foreach corner,$$(CORNERS),$$(call corner_libs,$$(corner))) $$(TOOL_VERSIONS))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/inputs.sha
 	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $$(SDC_$(1)) > build/$(1)/views/$(1)_view.sdc
 	@echo "views: $(1) $$(CORNERS)"
 	@$$(foreach corner,$$(CORNERS),\
 	  $$(call layout_env,$(1),$$(corner)) SDC=build/$(1)/views/$(1)_view.sdc CORNER=$$(corner) \
-	  INPUT_DB=build/$(1)/route/$(1).odb OUTPUT_LIB=build/$(1)/views/$(1)_$$(corner).lib OUTPUT_LEF=$$@ \
+	  INPUT_DB=build/$(1)/eco/$(1).odb OUTPUT_LIB=build/$(1)/views/$(1)_$$(corner).lib OUTPUT_LEF=$$@ \
 	  OUTPUT_NETLIST=build/$(1)/views/$(1).v OUTPUT_SPEF=build/$(1)/views/$(1).spef \
 	  $$(LAYOUT) flow/$(1)/views.tcl > build/$(1)/views/views_$$(corner).log 2>&1 || { tail -30 build/$(1)/views/views_$$(corner).log; exit 1; };)
 
 # STAGE TARGETS
-.PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) picture-route-$(1) picture-congestion-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) gds-$(1) picture-route-$(1) picture-congestion-$(1)
 cts-$(1): build/$(1)/cts/$(1).odb
 groute-$(1): build/$(1)/groute/$(1).odb
 route-$(1): build/$(1)/route/$(1).odb
+eco-$(1): build/$(1)/eco/$(1).odb
 gds-$(1): build/$(1)/final/$(1).gds
 
 # The routed picture shows the signal wires over the cells.
-picture-route-$(1): build/$(1)/route/$(1).odb
-	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/route/$(1).def \
+picture-route-$(1): build/$(1)/eco/$(1).odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/eco/$(1).def \
 	OUTPUT_PNG=build/$(1)/route/$(1).png openroad -gui -no_splash scripts/routed_picture.tcl > build/$(1)/route/picture.log 2>&1
 	@test -s build/$(1)/route/$(1).png
 
 # The congestion map is drawn from a fresh global route of the routed DEF's placement.
-picture-congestion-$(1): build/$(1)/route/$(1).odb
-	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/route/$(1).def \
+picture-congestion-$(1): build/$(1)/eco/$(1).odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) CELL_LEFS="$$(CELL_LEFS)" INPUT_DEF=build/$(1)/eco/$(1).def \
 	SIGNAL_LAYERS=$$(SIGNAL_LAYERS_$(1)) CLOCK_LAYERS=$$(CLOCK_LAYERS_$(1)) LAYER_ADJUSTMENT=0.25 OUTPUT_PNG=build/$(1)/route/$(1)_congestion.png \
 	openroad -gui -no_splash scripts/congestion_picture.tcl > build/$(1)/route/congestion.log 2>&1
 	@test -s build/$(1)/route/$(1)_congestion.png

@@ -6,7 +6,7 @@ CLOCKS_pou_top := clk_core clk_reg
 TOP_SLICE_VIEWS ?= build/pou_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pou_slice.lef
 
-TOP_LAYOUT_STAGES := floorplan place cts groute route
+TOP_LAYOUT_STAGES := floorplan place cts groute route eco
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_LEF = $(TOP_SLICE_LEF)))
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib))
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_FAST_LIB = $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib))
@@ -22,6 +22,7 @@ picture-pou_top: private CELL_LEFS += $(TOP_SLICE_LEF)
 
 # ROUTED RESULTS
 build/pou_top/route/pou_top.v build/pou_top/route/pou_top.spef: build/pou_top/route/pou_top.odb ;
+build/pou_top/eco/pou_top.v build/pou_top/eco/pou_top.spef: build/pou_top/eco/pou_top.odb ;
 
 # STREAM
 # The slice's layout is merged into the top's stream.
