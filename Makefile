@@ -1,6 +1,6 @@
 LEVELS := pou_slice pou_top
 PARAMETERS_pou_slice := OPEN_BARRIERS=24
-ROUTED_NETLIST_pou_top := build/pou_top/route/pou_top.v
+ROUTED_NETLIST_pou_top := build/pou_top/eco/pou_top.v
 $(foreach level,$(LEVELS),$(eval PLACED_DEF_$(level) := build/$(level)/place/$(level).def))
 
 include mk/kit.mk

@@ -2,7 +2,7 @@
 # Each target reads what the flow and sign-off left and builds nothing. CHECK_TOP_STAGE=place points the
 # top's files at its placed layout, which has no clock tree and no parasitics.
 CHECK_DIR := build/checks
-CHECK_TOP_STAGE ?= route
+CHECK_TOP_STAGE ?= eco
 CHECK_TOP_NETLIST ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.v
 CHECK_TOP_SPEF ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.spef
 CHECK_TOP_DEF ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.def
@@ -11,7 +11,7 @@ CHECK_TOP_PLACED_NETLIST ?= build/pou_top/place/pou_top.v
 CHECK_SLICE_NETLIST ?= build/pou_slice/views/pou_slice.v
 CHECK_SLICE_SPEF ?= build/pou_slice/views/pou_slice.spef
 CHECK_SLICE_LEF ?= build/pou_slice/views/pou_slice.lef
-CHECK_SLICE_DEF ?= build/pou_slice/route/pou_slice.def
+CHECK_SLICE_DEF ?= build/pou_slice/eco/pou_slice.def
 CHECK_SLICE_PLACED_DEF ?= build/pou_slice/place/pou_slice.def
 CHECK_SLICE_SIGNOFF ?= build/signoff/pou_slice.full/report.json
 CHECK_TOP_SIGNOFF ?= build/signoff/pou_top.full/report.json

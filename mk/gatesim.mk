@@ -3,7 +3,7 @@
 # must fail. The simulator's command and options come from tools/gatesim.mk.
 GATESIM_DIR           ?= build/gatesim
 GATESIM_SLICE_NETLIST ?= build/pou_slice/views/pou_slice.v
-GATESIM_TOP_NETLIST   ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,views route groute cts place,build/pou_top/$(stage)/pou_top.v)) 2>/dev/null))
+GATESIM_TOP_NETLIST   ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,eco views route groute cts place,build/pou_top/$(stage)/pou_top.v)) 2>/dev/null))
 GATESIM_CELL_MODELS   ?= $(PLATFORM_DIR)/verilog/stdcell
 GATESIM_CELLS         := $(GATESIM_DIR)/cells/asap7_cells.v
 GATESIM_MEMORIES      := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv

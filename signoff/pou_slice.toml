@@ -3,7 +3,7 @@ design = "designs/pou_slice.json"
 
 [files]
 synth = "build/pou_slice/synth/pou_slice.v"
-def = "build/pou_slice/route/pou_slice.def"
+def = "build/pou_slice/eco/pou_slice.def"
 gds = "build/pou_slice/final/pou_slice.gds"
 
 [[macro]]

@@ -3,7 +3,7 @@ design = "designs/pou_top.json"
 
 [files]
 synth = "build/pou_top/synth/pou_top.v"
-def = "build/pou_top/route/pou_top.def"
+def = "build/pou_top/eco/pou_top.def"
 gds = "build/pou_top/final/pou_top.gds"
 
 [[macro]]
