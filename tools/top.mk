@@ -22,7 +22,6 @@ picture-pou_top: private CELL_LEFS += $(TOP_SLICE_LEF)
 
 # ROUTED RESULTS
 build/pou_top/route/pou_top.v build/pou_top/route/pou_top.spef: build/pou_top/route/pou_top.odb ;
-build/pou_top/eco/pou_top.v build/pou_top/eco/pou_top.spef: build/pou_top/eco/pou_top.odb ;
 
 # STREAM
 # The slice's layout is merged into the top's stream.
