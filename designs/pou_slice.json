@@ -41,6 +41,7 @@
       "+test=workload",
       "+test=latency",
       "+test=burst",
+      "+test=walk_parity",
       "+test=ordering",
       "+test=ordering_rows",
       "+test=status",

@@ -1,4 +1,4 @@
-// Top-level testbench of the persist-ordering unit, selected by +test=NAME.
+// Top-level testbench of the persist-ordering unit, selected by +test=NAME or a comma list of names.
 module pou_tb;
   import pou_tb_pkg::*;
 
@@ -270,7 +270,10 @@ module pou_tb;
   int           last_request_cycle;
   int           last_accept_cycle [SLICES];
 
-  initial begin
+  int           earlier_barriers;              // of the tests before this one in a list
+
+  // Stores, streams, barriers and markers, cleared again before each later test of a list.
+  function automatic void clear_scoreboard();
     /* verilator unroll_disable */
     for (int index = 0; index < MAX_STORES; index++) begin
       store_state[index]    = FREE;
@@ -302,30 +305,42 @@ module pou_tb;
     end
     /* verilator unroll_disable */
     for (int target = 0; target < TARGETS; target++) begin
+      flush_log[target].delete();
+      commit_log[target].delete();
       flush_open[target]      = 0;
       commit_open[target]     = 0;
       barriers_naming[target] = 0;
       flush_requests[target]  = 0;
       commit_requests[target] = 0;
     end
+    context_of.delete();
+    context_store_at.delete();
+    context_barrier_at.delete();
+    kept_after.delete();
+    last_in_order.delete();
+    next_store           = 1;
+    next_context         = 0;
+    next_barrier         = 0;
+    pending_stores       = 0;
+    kept_stores          = 0;
+    unexpected_allowed   = 0;
+    last_commit_response = -1;
+  endfunction
+
+  initial begin
+    clear_scoreboard();
     /* verilator unroll_disable */
     for (int slice = 0; slice < SLICES; slice++) begin
       accepted_count[slice]    = 0;
       bad_count[slice]         = 0;
       last_accept_cycle[slice] = -1;
     end
-    next_store           = 1;
-    next_context         = 0;
-    next_barrier         = 0;
-    pending_stores       = 0;
-    kept_stores          = 0;
-    lost_stores          = 0;
-    sent_stores          = 0;
-    request_count        = '{0, 0};
-    response_count       = 0;
-    unexpected_allowed   = 0;
-    last_commit_response = -1;
-    last_request_cycle   = 0;
+    lost_stores        = 0;
+    sent_stores        = 0;
+    request_count      = '{0, 0};
+    response_count     = 0;
+    last_request_cycle = 0;
+    earlier_barriers   = 0;
   end
 
   // CONTEXTS
@@ -1244,7 +1259,7 @@ module pou_tb;
     end
     $display("FIGURE cycles %0d", cycle);
     $display("summary: %0d stores left, %0d held by ERROR answers, %0d lost to resets, %0d barriers, %0d + %0d requests",
-             sent_stores, kept_stores, lost_stores, next_barrier, request_count[0], request_count[1]);
+             sent_stores, kept_stores, lost_stores, earlier_barriers + next_barrier, request_count[0], request_count[1]);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1560,6 +1575,63 @@ module pou_tb;
       fail("walk: the walk ended before the held burst began, so it was not exercised");
     u_fabric.hold_flush[28] = 0;
     drain(1500, "walk");
+  endtask
+
+  // ONE-PARITY WALKS
+  // A walk is timed from its first to its last store request on the fabric, as in the burst run.
+  // The first store's release latency falls outside that count, and every later store passes the
+  // same fixed pipeline. Eight release credits per parity cover the 6-cycle credit round trip and
+  // the one credit kept for a waiting queue entry, so the walk never waits for a credit and no
+  // start-up cycles are allowed beyond one cycle per store.
+  localparam int WALK_STORES = 48;
+
+  task automatic walk_one_parity(int parity, int slice, int gate, string name);
+    logic [15:0] stream;
+    int          serials [$];
+    int          first;
+    int          last;
+    int          walk_cycles;
+
+    // the gate's commit answer frees the whole list at once
+    stream = stream_for(slice, 45 + parity, 7);
+    u_fabric.hold_commit[gate] = 1;
+    void'(push_store(stream, gate));
+    push_barrier(stream);
+    /* verilator unroll_disable */
+    for (int count = 0; count < WALK_STORES; count++)
+      serials.push_back(push_store(stream, 2 * int'($urandom_range(TARGETS / 2 - 1)) + parity));
+    wait_queues(400, {name, " walk"});
+    wait_answered(0, gate, 200, {name, " walk"});
+    cycles(20);
+    u_fabric.hold_commit[gate] = 0;
+
+    /* verilator unroll_disable */
+    foreach (serials[index])
+      wait_sent(serials[index], 400, {name, " walk"});
+    first = store_sent[serials[0]];
+    last  = first;
+    /* verilator unroll_disable */
+    foreach (serials[index]) begin
+      if (store_sent[serials[index]] < first)
+        first = store_sent[serials[index]];
+      if (store_sent[serials[index]] > last)
+        last = store_sent[serials[index]];
+    end
+    walk_cycles = last - first + 1;
+    $display("walk_parity: %s walk of %0d held stores on slice %0d took %0d cycles on the fabric", name, WALK_STORES,
+             slice, walk_cycles);
+    $display("FIGURE walk_%s_cycles %0d", name, walk_cycles);
+    if (walk_cycles > WALK_STORES)
+      fail($sformatf("walk_parity: %s walk of %0d held stores took %0d cycles on the fabric, at most %0d allowed (one per cycle)",
+                     name, WALK_STORES, walk_cycles, WALK_STORES));
+    drain(600, {name, " walk"});
+  endtask
+
+  task automatic test_walk_parity();
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 2;
+    walk_one_parity(0, 0, 17, "even");
+    walk_one_parity(1, 7, 12, "odd");
   endtask
 
 
@@ -2644,14 +2716,28 @@ module pou_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    rst_core_n = 1;
-    rst_reg_n  = 1;
-    power_on();
-    case (test_name)
+  // +test takes one name or a comma list, run in order in one simulation.
+  string test_list [$];
+
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (index > start)
+          test_list.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":       test_workload();
       "latency":        test_latency();
       "burst":          test_burst();
+      "walk_parity":    test_walk_parity();
       "ordering":       test_ordering();
       "ordering_rows":  test_ordering_rows();
       "status":         test_status();
@@ -2662,15 +2748,69 @@ module pou_tb;
       "closing":        test_closing();
       "row_sweep":      test_row_sweep();
       "matrix_sweep":   test_matrix_sweep();
-      default:          $fatal(1, "unknown test %s", test_name);
+      default:          $fatal(1, "unknown test %s", name);
     endcase
+  endtask
+
+  // Each test of a list after the first starts from both resets at their minimum length, with
+  // the fabric and drivers as a single run finds them. A test must leave nothing held behind,
+  // since the reset would otherwise hide a store that never left.
+  task automatic next_test(string finished, string name);
+    if (pending_stores != 0) begin
+      fail($sformatf("%0d accepted stores of test %s never left", pending_stores, finished));
+      report_pending();
+    end
+    u_fabric.default_settings();
+    u_reg.timing_checks = 1;
+    desc_pause       = '0;
+    desc_gap_percent = 0;
+    test_mode        = 0;
+    scan_en          = 0;
+    scan_in          = '0;
+    fork
+      core_reset(CORE_RESET_MIN);
+      reg_reset(REG_RESET_MIN);
+    join
+
+    // Tests pick marker answers out by position and number their stores from 1, so each starts
+    // from an empty scoreboard. Everything from before the reset has left or was lost to it.
+    earlier_barriers += next_barrier;
+    clear_scoreboard();
+
+    wait_credits(200);
+    run_start = cycle;
+    $display("test %s from cycle %0d", name, cycle);
+  endtask
+
+  initial begin
+    rst_core_n = 1;
+    rst_reg_n  = 1;
+    power_on();
+    split_tests(test_name);
+    if (test_list.size() == 0)
+      $fatal(1, "unknown test %s", test_name);
+    /* verilator unroll_disable */
+    foreach (test_list[index]) begin
+      if (index > 0)
+        next_test(test_list[index - 1], test_list[index]);
+      run_test(test_list[index]);
+    end
     finish_run();
   end
 
-  // WATCHDOG
+  // WATCHDOG, 60 us for each test of the run
   initial begin
-    #60000;
-    $fatal(1, "watchdog: run %s did not finish in 60 us", test_name);
+    string names;
+    int    tests;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    tests = 1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < names.len(); index++)
+      if (names[index] == ",")
+        tests++;
+    #(60000.0 * tests);
+    $fatal(1, "watchdog: run %s did not finish in %0d us", names, 60 * tests);
   end
 
 endmodule

@@ -50,7 +50,8 @@ module pou_tb_fabric
   pending_t pending [$];
   bit       offering;
 
-  initial begin
+  // Settings as a test finds them; credit_total takes effect at the next reset.
+  function automatic void default_settings();
     credit_total = '{FABRIC_CREDITS, FABRIC_CREDITS};
     credit_hold  = '{0, 0};
     credit_gap   = '{0, 0};
@@ -61,6 +62,16 @@ module pou_tb_fabric
     hold_flush   = '0;
     hold_commit  = '0;
     retry_percent = 0;
+    /* verilator unroll_disable */
+    for (int target = 0; target < 32; target++) begin
+      forced_flush[target].delete();
+      forced_commit[target].delete();
+    end
+    extra.delete();
+  endfunction
+
+  initial begin
+    default_settings();
     unit_credits = '{0, 0};
     buffered     = '{0, 0};
     to_return    = '{0, 0};
