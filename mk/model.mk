@@ -2,7 +2,7 @@
 # Run outside CI. Each model must finish within MODEL_LIMIT seconds.
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := pou_messages pou_pipeline
+MODEL_NAMES   := pou_messages pou_messages_late pou_pipeline
 MODEL_LIMIT   := 300
 MODEL_THREADS := 4
 RUMUR         ?= rumur
@@ -15,6 +15,17 @@ model: $(addprefix model-,$(MODEL_NAMES))
 
 $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+# LATE REVISION
+# The message model with the re-sent commit switched on. The grep stops here if the switch was not found.
+$(MODEL_DIR)/pou_messages_late.m: model/pou_messages.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^\(  RESEND: *\)0;/\11;/' $< > $@.new
+	grep -q '^  RESEND: *1;' $@.new
+	mv $@.new $@
+
+$(MODEL_DIR)/pou_messages_late.c: $(MODEL_DIR)/pou_messages_late.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_DIR)/%.run: $(MODEL_DIR)/%.c

@@ -2,8 +2,14 @@
 -- target on its own ordered fabric channel. Slice internals are atomic steps
 -- here, and the pipeline model covers their timing. Each slice takes two
 -- stores on stream 0 and two barriers on stream 0 or 1, and both streams
--- share one stream-table entry. Each run returns at most one response that
--- is not OK.
+-- share one stream-table entry.
+--
+-- RESEND selects the revision. At 0 (base) a RETRY counts as OK and each run
+-- returns at most one response that is not OK. At 1 (late) a commit RETRY
+-- means the target did not commit, the slices keep their cells and the
+-- sequencer sends the commit again. That run answers every flush OK, since
+-- flushes behave as in the base run, and returns up to two commit responses
+-- that are not OK, so a RETRY can be followed by a second RETRY or an ERROR.
 --
 -- A channel hands requests to its target in grant order, so a granted request
 -- is taken by its target in the grant step. Fabric credits only delay grants,
@@ -23,6 +29,8 @@ const
   ENTRIES: 1;
   ROWS: 2;
   CQ_DEPTH: 2;
+  RESEND: 0;       -- make model runs 0 and 1
+  FAULTS: 1 + RESEND;
 
 type
   slice_t: scalarset(2);
@@ -91,7 +99,7 @@ var
   waiting: array [kind_t] of array [target_t] of array [slice_t] of boolean;
   in_flight: array [kind_t] of array [target_t] of array [slice_t] of boolean;
   response: array [kind_t] of array [target_t] of status_t;
-  faults: 0..1;            -- ERROR or RETRY responses so far
+  faults: 0..FAULTS;       -- ERROR or RETRY responses so far
 
 -- HELPERS
 
@@ -119,6 +127,12 @@ end;
 function any_in_flight(k: kind_t; t: target_t): boolean;
 begin
   return exists s: slice_t do in_flight[k][t][s] endexists;
+end;
+
+-- A RETRY counts as done except on a commit that is sent again.
+function carried_out(k: kind_t; st: status_t): boolean;
+begin
+  return st = STATUS_OK | (st = STATUS_RETRY & !(RESEND = 1 & k = COMMIT));
 end;
 
 function mask_empty(s: slice_t; e: entry_t): boolean;
@@ -322,20 +336,24 @@ end;
 -- SEQUENCER AND TARGETS
 
 -- The merged set is taken in the step in which the request wins its channel.
+-- A slice that waits on a re-sent commit goes with it like any other.
 ruleset k: kind_t; t: target_t; st: status_t do
   rule "merge and send"
-    any_waiting(k, t) & !any_in_flight(k, t) & (st = STATUS_OK | faults = 0)
+    any_waiting(k, t) & !any_in_flight(k, t) &
+    (st = STATUS_OK | (faults < FAULTS & (RESEND = 0 | k = COMMIT)))
   ==>
   begin
     assert isundefined(response[k][t]) "second request of one kind in flight";
     for s: slice_t do
+      if waiting[k][t][s] then
+        assert slice[s].outstanding[k][t] & column_issued(s, k, t) "request for a slice with no issued cell";
+      endif;
       in_flight[k][t][s] := waiting[k][t][s];
       waiting[k][t][s] := false;
     endfor;
-    if st != STATUS_OK then faults := 1; endif;
+    if st != STATUS_OK then faults := faults + 1; endif;
 
-    -- RETRY counts as done in the base revision
-    if st != STATUS_ERROR then
+    if carried_out(k, st) then
       for s: slice_t do
         for i: store_t do
           if i < slice[s].stores then
@@ -380,6 +398,18 @@ begin
   slice[s].outstanding[k][t] := false;
 end;
 
+-- A commit RETRY leaves the slice's cells issued and pending, and the slice
+-- keeps its marker. The sequencer puts the slice back into the waiting set,
+-- so the next request of that commit carries it with any slice that joined
+-- meanwhile.
+procedure take_retry(s: slice_t; t: target_t);
+begin
+  assert slice[s].outstanding[COMMIT][t] "retry without a marker";
+  assert column_issued(s, COMMIT, t) "retry finds no issued cell";
+  assert !waiting[COMMIT][t][s] "retried slice already waiting";
+  waiting[COMMIT][t][s] := true;
+end;
+
 -- RESPONSE
 
 ruleset k: kind_t; t: target_t do
@@ -390,7 +420,11 @@ ruleset k: kind_t; t: target_t do
     assert any_in_flight(k, t) "unexpected response";
     for s: slice_t do
       if in_flight[k][t][s] then
-        take_ack(s, k, t, response[k][t]);
+        if RESEND = 1 & k = COMMIT & response[k][t] = STATUS_RETRY then
+          take_retry(s, t);
+        else
+          take_ack(s, k, t, response[k][t]);
+        endif;
         in_flight[k][t][s] := false;
       endif;
     endfor;
