@@ -216,10 +216,8 @@ code  name      effect (base revision)
 ====  ========  =================================================================
 
 The response's status goes, unchanged except for 11, to every slice of the
-merged request and to no other slice. The first late change gives RETRY on a
-commit its own meaning: the slices leave their commit cells for that target
-issued and pending, and the sequencer sends the same commit again for the
-same set of slices. RETRY on a flush stays as OK.
+merged request and to no other slice. The late revision gives RETRY on a
+commit its own meaning (see Late-change revision).
 
 Register port
 -------------
@@ -290,8 +288,8 @@ cfg      name        access  reset       meaning
 0x03     HELD_COUNT  RO      0x00000000  held stores, in the SRAMs or the append queue
                                          (0 to 256)
 0x04     DESC_COUNT  RO      0x00000000  descriptors accepted, all opcodes, wraps at 2^32
-0x05     reserved    RO      0x00000000  reads 0, writes ignored (WATERMARK in the second
-                                         late change)
+0x05     reserved    RO      0x00000000  reads 0, writes ignored (WATERMARK in the late
+                                         revision)
 0x06     PARAMS      RO      see text    [7:0] OPEN_BARRIERS, [15:8] 64 (stream entries),
                                          [31:16] 0
 others   unmapped    RO      0           reads 0, writes ignored
@@ -300,12 +298,6 @@ others   unmapped    RO      0           reads 0, writes ignored
 PARAMS reads 0x00004018 with the delivered ``OPEN_BARRIERS`` of 24. Its bits
 23:16 would hold the slice number, which the slice does not know, so they
 read 0.
-
-The second late change makes register 0x05 WATERMARK: RW, bits 5:0, reset to
-OPEN_BARRIERS, other bits 0. While OPEN_COUNT is at or above WATERMARK, a
-barrier that needs a row is refused as if the table were full (it waits at
-the head of the intake, and ``desc_ready`` falls). Rows already open are not
-affected.
 
 Top registers
 -------------
@@ -337,10 +329,11 @@ ordering rules in the specification.
 - A store that arrives while its stream has an open barrier is held. It
   leaves only after every barrier of its stream that arrived before it has
   completed, that is, after each target in each such barrier's mask has had
-  its flush and then its commit answered with OK (or RETRY in the base
-  revision). A barrier's mask is the set of targets of every store of its
-  stream since the previous barrier, held stores included. Streams that
-  share a stream-table entry count as one stream here.
+  its flush and then its commit answered with OK (or RETRY, except on a
+  commit in the late revision). A barrier's mask is the set of targets of
+  every store of its stream since the previous barrier, held stores
+  included. Streams that share a stream-table entry count as one stream
+  here.
 - A barrier whose mask is empty has no effect.
 - The flush of target t for a barrier leaves on channel t[0] after every
   store to t that the barrier covers. Its commit leaves only after the
@@ -558,3 +551,107 @@ fabric's part: no credit until every response from before the reset has been
 received and discarded or can no longer arrive, and no credit before the
 fabric has seen ``fab_rsp_ready`` high. A response from before the reset that
 reaches the unit after it is dropped as unexpected and sets UNEXPECTED.
+
+Late-change revision
+--------------------
+
+The unit is delivered in two revisions. The rest of this note describes the
+base revision. The late revision is the base revision with the two changes
+below, and all that they do not change is the same in both. After a core
+reset, slice register 0x05 reads 0 in the base revision and
+``OPEN_BARRIERS`` in the late revision, so software can tell them apart.
+
+Slice registers of the late revision that differ from the base revision:
+
+=======  ==========  ======  ==========  ==================================================
+cfg      name        access  reset       meaning
+=======  ==========  ======  ==========  ==================================================
+0x01     STATUS      W1C     0x00000000  sticky bits 0 to 2 as in the base revision, and
+                                         3 COMMIT_RETRY: a commit acknowledgment with
+                                         RETRY reached the slice. Writing 1 clears a bit.
+0x05     WATERMARK   RW      0x00000018  [5:0] limit on open barrier-table rows, reset to
+                                         ``OPEN_BARRIERS`` (24). [31:6] read 0 and are
+                                         ignored on a write.
+=======  ==========  ======  ==========  ==================================================
+
+Commit retry
+~~~~~~~~~~~~
+
+In the late revision a RETRY response to a commit means that the target has
+not carried out the commit. The barriers that wait on it stay open and the
+unit sends the commit again.
+
+- The acknowledgment, with status 10, goes to every slice of the answered
+  request in the same cycles as any other status. The slice leaves each cell
+  of that commit column as it was, pending and issued, so no barrier that
+  waits on the commit completes and none is failed. Its later barriers that
+  need a commit to that target wait, as they do while any commit is in
+  flight. ``COMMIT_RETRY`` is set at the edge at which ``COMMIT_ERR`` would be
+  set for an ERROR, that is the one that ends the cycle after ``ack_valid``
+  at the slice pins.
+- At the top, the answered request is no longer in flight, and its slices
+  wait on that commit again together with any slice that has joined it since.
+  The sequencer sends the commit again as one request for every slice that
+  waits on it at the grant. A marker that joins before that grant goes with
+  it, and one that joins in the grant cycle or later waits for the next
+  request, as in the base revision.
+- The re-sent commit asks for its channel like any waiting request, with a
+  fabric credit and in round robin with the other waiting requests of the
+  channel. If a RETRY is accepted at ``fab_rsp`` in cycle r, the channel has
+  no other request waiting and a credit is held, ``fab_reqc_valid`` is 1 for
+  the re-sent commit in cycle r + 4. Otherwise it goes later, and its order
+  against the other requests is free.
+- Each RETRY to a commit is followed by exactly one new request for it, and
+  the unit sets no bound on the number of retries.
+- An OK or ERROR to a re-sent commit acts as in the base revision on every
+  slice of that request, whether or not the slice had a RETRY before.
+  ``COMMIT_RETRY`` stays set until software clears it.
+- From the RETRY until the re-sent commit's grant, no commit to that target
+  is in flight. A commit response for that target in this time is dropped and
+  sets ``UNEXPECTED``.
+- A RETRY to a flush acts as OK and sets no status bit.
+- The release latency counts from the response that completes the barrier,
+  which is the OK to the last re-sent commit.
+
+Barrier watermark
+~~~~~~~~~~~~~~~~~
+
+In the late revision ``WATERMARK`` limits the rows that new barriers may
+take. A barrier needs a row when its stream entry's mask is non-empty as it
+is decided, that is when a store of its stream entry has arrived since the
+entry's last barrier that took a row. Only such a barrier can be refused. A
+barrier with an empty mask, a store and a descriptor with a reserved opcode
+never are, though they wait behind a refused barrier.
+
+- A barrier that needs a row takes one in a cycle only if a row is free and
+  ``OPEN_COUNT`` is below ``WATERMARK``, both as they stand at the start of
+  the cycle. ``OPEN_COUNT`` counts every row taken and not yet closed, failed
+  rows included.
+- Otherwise the barrier is refused in that cycle, and it is tried again in
+  every later cycle. A refused barrier has already been accepted at the
+  descriptor port. It waits at the head of the slice's intake exactly as a
+  barrier that finds no free row, and every rule of this note for such a
+  barrier holds for it. ``desc_ready`` falls once up to three more
+  descriptors have been accepted behind it, and no later descriptor of the
+  slice passes it.
+- A close lowers ``OPEN_COUNT`` at the edge that ends the close's cycle, so a
+  barrier refused in that cycle may take a row in the next.
+- A ``WATERMARK`` at or below ``OPEN_COUNT`` leaves the open rows alone. They
+  complete, release their stores and close as in the base revision.
+- A write stores bits 5:0 of the write data as they are, and a read returns
+  them in bits 5:0 with 0 above. Values from ``OPEN_BARRIERS`` to 63 set no
+  limit beyond the table's size and read back as written. A value of 0
+  refuses every barrier that needs a row, until a larger value is written or
+  the core domain is reset. Because bits 31:6 are ignored, a write of 64 is a
+  write of 0.
+
+Timing of a write at the slice pins. If ``cfg_valid`` is 1 in cycle n for a
+write of ``WATERMARK``, the new value takes effect at the edge that ends cycle
+n + 1, by the rule of the configuration bus. A barrier is checked against the
+old value up to cycle n + 1 and against the new one from cycle n + 2. A
+barrier accepted at the descriptor port in cycle a is first checked in cycle
+a + 3 when nothing waits ahead of it in the slice, and otherwise in the
+cycle after the descriptor ahead of it leaves the intake. At the top, every
+barrier accepted after the register port has acknowledged the write is checked
+against the new value, and one accepted while the write is on its way may be
+checked against either value.

@@ -127,16 +127,13 @@ A response carries OK, ERROR or RETRY. In the base revision:
 - The reserved code 11 is treated as ERROR. The response unit forwards it as
   01.
 
-The first late change makes a RETRY on a commit leave the commit cells issued
-and pending in the slices, and has the sequencer send the same commit again
-for the same set of slices.
-
-Until then the base revision relies on a RETRY meaning that the target has
-carried out the flush or commit, and both models count a RETRY as done. If a
-target answers RETRY to a commit that it has not carried out, the base
-revision releases the barrier's stores before their data is persistent. This
-stays open until the status is approved and the late change is taken. The
-models do not cover the late change's re-sent commit.
+The base revision relies on a RETRY meaning that the target has carried out
+the flush or commit, and both models count a RETRY as done in their base
+setting. If a target answers RETRY to a commit that it has not carried out,
+the base revision releases the barrier's stores before their data is
+persistent. The late revision gives a RETRY on a commit its own meaning and
+sends the commit again (see Late changes). A RETRY on a flush acts as OK in
+both revisions.
 
 Rates and release latency
 -------------------------
@@ -796,22 +793,22 @@ Known limits
   the 12-cycle limit. A stream that keeps sending stores while its completed
   barrier is walked keeps that barrier open, and all of its stores then pass
   through the SRAMs at 0.5 per cycle.
-- The RETRY status acts as OK in the base revision (see Statuses).
+- The RETRY status acts as OK in the base revision, and on a flush in both
+  revisions (see Statuses).
+- In the late revision the unit re-sends a retried commit with no bound. A
+  target that keeps answering RETRY keeps the barriers behind that commit
+  open.
 
 Late changes
 ------------
 
-Two functional changes follow netlist freeze, and both revisions are
-delivered.
-
-#. A commit acknowledgment with RETRY leaves the commit cells issued and
-   pending in the slices, and the sequencer sends that commit again for the
-   same set. About 100 gates and a few flops in each slice and in the
-   sequencer.
-#. New barriers that need a row are refused once a slice's open rows reach a
-   6-bit watermark, reset to the full count and written at slice register
-   0x05 over the existing configuration bus. About 60 gates and 6 flops per
-   slice, and no new slice pins.
+Two functional changes follow netlist freeze. We deliver two revisions: the
+base revision keeps the behaviour described above, and the late revision is
+the base revision with both changes. Each change is an RTL patch, applied by
+make to a copy of the frozen RTL, and a script on the routed databases,
+proved equivalent to the patched RTL and signed off again. What the changes
+do at the ports and registers is given in the interface note, section
+Late-change revision. Here we give the design and its reasons.
 
 Frozen are the floorplan, slice pins, SRAM placement, power grid and clock
 tree. Each change adds or moves at most 300 cells per slice and 150 in the
@@ -820,9 +817,142 @@ and the sequencer, register 0x05 is decoded as reserved, and placement holds
 the local density below the slice average near the matrices' issue logic and
 near the sequencer, with room for 300 cells per slice and 150 in the top. New
 flops join existing clock leaves, so the leaf buffers there keep spare
-fan-out, and existing scan chains, which keep ten flops of room each. Each
-change is a script on the routed databases, proved equivalent to the changed
-RTL and signed off again.
+fan-out, and existing scan chains, which keep ten flops of room each.
+
+Commit retry
+~~~~~~~~~~~~
+
+In the late revision a RETRY on a commit means that the target has not
+carried out the commit. The barrier must not complete, and the same commit
+must go to the target again.
+
+- In the slice, the pending matrix's acknowledgment decode treats a commit
+  with status RETRY as a clear of nothing. The column's issued and pending
+  bits stay set, no row is failed, and the issue selection goes on seeing the
+  column in flight, so the slice sends no second marker. The same decode
+  gives a one-cycle event that sets the new sticky bit ``COMMIT_RETRY``.
+- In the sequencer, a commit response with RETRY clears the entry's
+  in-flight set as any response does, but leaves those slices in its joined
+  set. The entry is then eligible again in the next cycle, exactly as if its
+  slices had just joined, and the offer, the channel arbiter and the merge at
+  the grant need no change. The acknowledgment with status 10 goes to the
+  same slices as in the base revision.
+- A slice that joins the entry while the commit is being retried goes with
+  the next request, because the set is taken at the grant. This is safe for
+  the same reason as the base merge. A commit marker leaves its slice only
+  after that slice's flush for the target was answered, so any commit granted
+  after the marker joined covers the slice's data.
+- Every RETRY gives exactly one new request, offered in round robin with the
+  other waiting requests of the channel. We set no bound on the number of
+  retries, because a count would need state per target and an end that the
+  requirements do not define. A target that answers RETRY for ever holds the
+  barriers behind that commit open, and software sees it by ``COMMIT_RETRY``
+  and an ``OPEN_COUNT`` that does not fall. Other targets go on.
+- A RETRY on a flush still acts as OK, because the requirements change only
+  the commit. Should a target answer RETRY to a flush that it has not carried
+  out, the commit after it would be sent too early in both revisions. This
+  stays a known limit.
+
+We keep the re-send in the sequencer rather than in the slice. A slice that
+cleared its issued bits and kept the pending ones would issue a new marker,
+which goes through the release port and the centre queue behind any store
+released since, once per slice and retry, and the sequencer would merge the
+markers again. The sequencer's re-send is one request, reaches the channel
+four cycles after the response, and leaves the slice's one-in-flight rule and
+the marker path as they are.
+
+Barrier watermark
+~~~~~~~~~~~~~~~~~
+
+Software can limit the barrier-table rows that a slice uses. A barrier that
+needs a row, that is one whose stream entry has a non-empty mask (rule 2),
+takes a row only while ``OPEN_COUNT`` is below the slice's ``WATERMARK``.
+
+- The slice registers hold ``WATERMARK`` at 0x05, six flops reset to
+  ``OPEN_BARRIERS`` and loaded from bits 5:0 of the registered write data. The
+  configuration pin register keeps bits 5:0 of ``cfg_wdata`` in place of 2:0.
+- The intake's decide stage sees a row as available only when the barrier
+  table offers a free row and the registered ``OPEN_COUNT`` is below
+  ``WATERMARK``, compared over six bits. Both are registers, so the new term
+  is a comparator and one gate in front of the decide stage's accept.
+- A refused barrier waits at the decide stage like one that finds no free row.
+  The descriptor port has no way to refuse a transfer, and dropping the
+  barrier would break order. Every rule for a barrier that waits for a row
+  holds unchanged, among them the one for its older row closing meanwhile.
+- A value is stored as written, with no special case. Values from
+  ``OPEN_BARRIERS`` to 63 leave the table's size as the only limit, and 0
+  stops every barrier that needs a row until software writes a larger value.
+
+Cost
+~~~~
+
+The estimates in the requirements are about 100 gates and a few flops per
+slice and in the sequencer for the first change, and about 60 gates and 6
+flops per slice for the second. Counted from the design above, before
+synthesis:
+
+=============================================  ==========  =====  ========
+item                                           where       flops  gates
+=============================================  ==========  =====  ========
+commit RETRY decode and column mask            slice       0      about 10
+``COMMIT_RETRY`` sticky bit and its clear      slice       1      about 5
+write-data bits 3 to 5 at the pin register     slice       3      0
+``WATERMARK`` register and its write enable    slice       6      about 10
+six-bit compare and the decide stage's accept  slice       0      about 20
+joined set kept on a commit RETRY              sequencer   0      about 40
+=============================================  ==========  =====  ========
+
+The slice thus gains 10 flops and about 45 gates, against the estimates' 6
+and a few flops and 160 gates, because both changes need more of the write
+data at the pins. The sequencer gains no flop. Both stay far inside the
+cells that each change may add.
+
+Tests of the late revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs these directed cases on the late revision, as well as its
+base runs with every response OK or ERROR. R1 follows the trace that the
+message model's late setting gives when the slices treat a commit RETRY as a
+clear (see Model checking).
+
+#. R1, retry holds the barrier. Slice 0 sends a store of stream 0 to target
+   1, a barrier of stream 0 and a store of stream 0 to target 0, which is
+   held. The flush of target 1 is answered OK and its commit RETRY. The held
+   store must not reach the fabric. With no other traffic, the commit is sent
+   again four cycles after the RETRY was accepted. An OK to it releases the
+   store within the release-latency limit, and slice 0 reads ``COMMIT_RETRY``
+   = 1 and ``COMMIT_ERR`` = 0.
+#. R2, repeated retry. As R1 with RETRY, RETRY and then OK to the commit.
+   There are exactly three commit requests, and the store leaves only after
+   the OK.
+#. R3, error after retry. As R1 with RETRY and then ERROR. The store stays
+   held until a core reset, and both ``COMMIT_RETRY`` and ``COMMIT_ERR`` are
+   set.
+#. R4, a slice joins the retried commit. Slices 0 and 1 each hold a store
+   behind a barrier on target 1. Slice 1's commit marker joins while slice
+   0's commit is in flight. After a RETRY to slice 0's commit, one commit
+   request goes out for both, and its OK releases both stores. A marker that
+   joins only after the re-sent commit's grant waits for the next request.
+#. R5, stray response after a retry. With no fabric credit on the channel,
+   so that the re-sent commit cannot be granted, a further commit response
+   for the target is dropped and sets ``UNEXPECTED``.
+#. R6, RETRY on a flush acts as OK, and the commit follows.
+#. W1, the watermark refuses. ``WATERMARK`` reads 0x18 after reset. With 1
+   written, a barrier of stream 0 after a store of stream 0 takes a row, and
+   a barrier of stream 1 after a store of stream 1 waits, ``desc_ready`` falls after three more descriptors,
+   and ``OPEN_COUNT`` reads 1. After a write of 2 the second barrier takes its
+   row, its flush goes out and ``OPEN_COUNT`` reads 2. A barrier with an
+   empty mask passes while ``OPEN_COUNT`` = ``WATERMARK``.
+#. W2, a close lets the waiting barrier in. As W1 without the second write.
+   The first barrier's commit OK closes its row, and then the waiting barrier
+   takes a row and its flush goes out.
+#. W3, values out of range. Writes of 0, 0x3F, 0x40 and 0xFFFFFFC1 read back
+   0, 0x3F, 0 and 1. With 0 the first barrier that needs a row waits while
+   stores ahead of it pass. With 0x3F the slice takes all ``OPEN_BARRIERS``
+   rows and the next barrier waits for a free row.
+#. W4, lowering below ``OPEN_COUNT``. With several rows open, a write of 1
+   leaves them to complete, release and close, and a new barrier waits until
+   ``OPEN_COUNT`` is 0.
 
 Model checking
 --------------
@@ -837,29 +967,46 @@ model`` runs outside CI.
   append queue and the SRAM port sharing, and only the stalls and bypasses
   stated here.
 
+The message model's constant ``RESEND`` selects the revision, and ``make
+model`` runs it in both settings. In the late setting a commit RETRY leaves
+the slices' cells, the slices join the sequencer's waiting set again, and the
+target has not committed. Every flush there is answered OK, because flushes
+behave as in the base setting, and up to two commit responses per run are
+not OK, so a RETRY can be followed by a second RETRY or by an ERROR. The
+pipeline model needs no late setting. To the slice, a commit RETRY changes no
+cell, which is the same as an acknowledgment that has not yet come, and the
+model's free acknowledgment delay covers that. A barrier refused by the
+watermark waits at the intake like one that finds no free row, which the
+model has.
+
 Both check ownership (no cell or row is held by two owners, no entry is freed
 twice), data (every held store is released once with its own record), order
 (the rules above) and deadlock. Any counterexample becomes a testbench case.
-The table comes from one ``make model`` run on 4 threads (Rumur 2025.02.02).
+The table comes from one ``make model`` run on 4 threads (Rumur 2025.02.02)
+on a machine shared with other jobs, so the times vary between runs.
 
-=========  =========  ========  ======  =================================================
-model      states     run time  result  left out to stay under 5 minutes
-=========  =========  ========  ======  =================================================
-message    9,339,789  132 s     pass    stream entries of their own and a third store per
-                                        slice (the pipeline model has them), more than two
-                                        slices or targets, two targets on one channel,
-                                        centre queues deeper than two, fabric credits
-                                        (grant order is free), more than one response
-                                        that is not OK per run
-pipeline   2,516,388  131 s     pass    the descriptor skid queue, registered ready and
-                                        decide stage, stream aliasing, other slices, the
-                                        rates, the free list and links (one list of stores
-                                        per row), any size above three stores and three
-                                        barriers per run, two rows, two targets, two SRAM
-                                        entries, a two-entry append queue and two credits
-                                        per parity, more than one response that is not OK
-                                        per run
-=========  =========  ========  ======  =================================================
+============  ==========  ========  ======  =================================================
+model         states      run time  result  left out to stay under 5 minutes
+============  ==========  ========  ======  =================================================
+message       9,339,789   159 s     pass    stream entries of their own and a third store per
+                                            slice (the pipeline model has them), more than two
+                                            slices or targets, two targets on one channel,
+                                            centre queues deeper than two, fabric credits
+                                            (grant order is free), more than one response
+                                            that is not OK per run
+message late  11,701,263  196 s     pass    as the message model, and flush responses that
+                                            are not OK (the base setting has them), more
+                                            than two commit responses that are not OK per
+                                            run
+pipeline      2,516,388   145 s     pass    the descriptor skid queue, registered ready and
+                                            decide stage, stream aliasing, other slices, the
+                                            rates, the free list and links (one list of stores
+                                            per row), any size above three stores and three
+                                            barriers per run, two rows, two targets, two SRAM
+                                            entries, a two-entry append queue and two credits
+                                            per parity, more than one response that is not OK
+                                            per run
+============  ==========  ========  ======  =================================================
 
 The pipeline model found one counterexample, C1 (a store linked to a row in
 the cycle in which the row closed), and rule 8 with the intake's read through
@@ -867,13 +1014,26 @@ the close fixes it. After a failed row the pipeline model checks order only,
 not that other streams still drain, and the message model has a single stream
 entry.
 
+The late setting found no counterexample. To see that its checks can fail, we
+ran it twice with a fault put in by hand. With the slices treating a commit
+RETRY as a clear of the column, as the base revision does, it stops on a held
+store that reaches the fabric after the RETRY ("store passed an unfinished
+barrier"). Its trace is test R1 of the late changes: a store, a barrier, a
+held store, the flush answered OK and the commit RETRY, after which the
+held store was released. With the retried slices left out of the sequencer's waiting
+set, it finds a deadlock, because nothing sends the commit again. R1 covers
+that too, since it waits for the re-sent commit.
+
 The models had to settle the order of events that the rules leave open. The
 unit sections above state each of them: the intake against a close, a barrier
 waiting for a row, row allocation and close, issue selection, the
 acknowledgment against issue and allocation, the walk order, the SRAM port,
-the release-bus order and the sequencer's merge at the grant. Where the RTL
-chose differently from a model, the design review lists the difference with
-the reason why order still holds and the test that covers it.
+the release-bus order and the sequencer's merge at the grant. For the late
+revision the message model settled that retried slices join the waiting set
+again, so that a re-sent commit also takes the slices that joined meanwhile.
+Where the RTL chose differently from a model, the design review lists the
+difference with the reason why order still holds and the test that covers
+it.
 
 Own checks
 ----------
