@@ -518,7 +518,7 @@ release, ``fab_rsp_ready`` rises at the fourth rising edge after ``rst_core_n``
 rises and every ``desck_ready`` at the fifth, or one edge later each when the
 synchronizer takes one more. A core reset clears all held stores, barriers and
 queued entries, sets every fabric credit counter to 0 and every slice's
-release credits to 4, and resets every register of the maps above. The SRAM
+release credits to 6, and resets every register of the maps above. The SRAM
 contents are not cleared and are never read before being written again.
 
 A core reset in the middle of a register access:

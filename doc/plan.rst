@@ -344,7 +344,7 @@ and a passed store that waits there is never of the walked store's stream
 entry: it either came before the walked store's barrier, whose flush was
 answered only after the passed store had been granted, or it came after
 that barrier closed, which is after the walk. The port keeps the two credit
-counters, reset to 4.
+counters, reset to 6 (the depth of a centre queue).
 
 Slice registers (``pou_slice_regs``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +376,7 @@ eight slices.
 Fabric arbiter (``pou_fabric_arbiter``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It holds one 4-entry queue per slice and parity. A store at a queue head asks
+It holds one 6-entry queue per slice and parity. A store at a queue head asks
 its channel. A marker at a head moves to the sequencer's waiting set and pops.
 Every pop pulses the slice's ``rel_credit`` bit. Each channel has a
 round-robin arbiter over nine requesters (eight store heads and the
@@ -445,7 +445,7 @@ registers reset too.
 
 A core reset alone clears every slice and every top unit in the core domain:
 held stores, barriers, queues, the sequencer, the credits (fabric counters to
-0, release credits to 4) and every register of both maps. The fabric link is
+0, release credits to 6) and every register of both maps. The fabric link is
 reset with it (see the integration notes), so no response or credit from
 before the reset is matched after it. A register access pending at the time
 is carried out after the core domain leaves reset. The register side is not
