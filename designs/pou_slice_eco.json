@@ -1,0 +1,62 @@
+{
+  "top": "pou_slice",
+  "files": [
+    "build/eco/src/rtl/pou_pkg.sv",
+    "build/eco/src/rtl/lib/pou_clock_gate.sv",
+    "build/eco/src/rtl/lib/pou_sram_256x32.sv",
+    "build/eco/src/rtl/lib/pou_sram_256x64.sv",
+    "build/eco/src/rtl/slice/pou_pending_matrix.sv",
+    "build/eco/src/rtl/slice/pou_barrier_table.sv",
+    "build/eco/src/rtl/slice/pou_intake.sv",
+    "build/eco/src/rtl/slice/pou_waiter_list.sv",
+    "build/eco/src/rtl/slice/pou_release_walker.sv",
+    "build/eco/src/rtl/slice/pou_release_port.sv",
+    "build/eco/src/rtl/slice/pou_slice_regs.sv",
+    "build/eco/src/rtl/slice/pou_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.847, "target_ns": 0.847}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pou_tb",
+    "files": [
+      "build/eco/src/rtl/lib/pou_sync.sv",
+      "build/eco/src/rtl/lib/pou_reset_sync.sv",
+      "build/eco/src/rtl/top/pou_target_sequencer.sv",
+      "build/eco/src/rtl/top/pou_fabric_arbiter.sv",
+      "build/eco/src/rtl/top/pou_response.sv",
+      "build/eco/src/rtl/top/pou_reg_port.sv",
+      "build/eco/src/rtl/top/pou_config_master.sv",
+      "build/eco/src/rtl/top/pou_top.sv",
+      "build/eco/src/tb/pou_tb_pkg.sv",
+      "build/eco/src/tb/pou_tb_fabric.sv",
+      "build/eco/src/tb/pou_tb_reg_master.sv",
+      "build/eco/src/tb/pou_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=walk_parity",
+      "+test=ordering",
+      "+test=ordering_rows",
+      "+test=status",
+      "+test=limits",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_transfer,registers",
+      "+test=retry",
+      "+test=watermark"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/pou_ref.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pou_slice/setup.tcl", "sdc": ["constraints/pou_slice.sdc"]},
+  "goal": {"figure": "bench_fabric_requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
