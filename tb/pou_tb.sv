@@ -1751,6 +1751,48 @@ module pou_tb;
   endtask
 
   // R4: one stream opens more barriers than the table has rows, so rows come back to it.
+  // The issue pick goes round robin over the columns from above the last one issued. With the flush
+  // to 22 issued last, a row that opens flushes to 6 and 27 together sends 27 first. The two
+  // flushes take different channels, both idle, so their request cycles keep the issue order.
+  task automatic ordering_issue_turn();
+    logic [15:0] gate_stream;
+    logic [15:0] stream;
+    int          low_before;
+    int          high_before;
+    int          low_request;
+    int          high_request;
+
+    gate_stream = stream_for(4, 32, 17);
+    stream      = stream_for(4, 33, 17);
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 1;
+    u_fabric.hold_flush[22] = 1;
+    void'(push_store(gate_stream, 22));
+    push_barrier(gate_stream);
+    await(AWAIT_FLUSH_OPEN, 22, 200, "issue turn");
+    cycles(20);
+
+    low_before  = flush_log[6].size();
+    high_before = flush_log[27].size();
+    void'(push_store(stream, 6));
+    void'(push_store(stream, 27));
+    push_barrier(stream);
+    wait_queues(100, "issue turn");
+    cycles(60);
+    if (flush_log[6].size() != low_before + 1 || flush_log[27].size() != high_before + 1) begin
+      fail("issue turn: the flushes to targets 6 and 27 were not sent once each");
+    end else begin
+      low_request  = flush_log[6][low_before].request;
+      high_request = flush_log[27][high_before].request;
+      $display("issue turn: flush to 27 at cycle %0d, to 6 at cycle %0d", high_request, low_request);
+      if (high_request >= low_request)
+        fail($sformatf("issue turn: flush to 6 left at cycle %0d and to 27 at %0d; after the flush to 22 the pick goes above it first",
+                       low_request, high_request));
+    end
+    u_fabric.hold_flush[22] = 0;
+    drain(600, "issue turn");
+  endtask
+
   task automatic ordering_row_reuse();
     logic [15:0] stream;
     logic [15:0] other;
@@ -1788,6 +1830,7 @@ module pou_tb;
     ordering_shared_target(0, 0, 4, 14);
     ordering_shared_target(2, 5, 11, 15);
     ordering_shared_target(7, 7, 20, 16);
+    ordering_issue_turn();
     read_params();
     ordering_row_reuse();
     // random traffic with RETRY answers mixed in
@@ -2346,6 +2389,60 @@ module pou_tb;
       fail("append queue: held stores went in at one per cycle during a walk of the SRAMs");
     drain(3000, "waiter list");
     expect_register(slice_address(5, SLICE_HELD_COUNT), 0, "HELD_COUNT drained");
+    limits_parity_turns();
+  endtask
+
+  // Passed stores of both parities pile up in slice 6's release port while a walk owns every cycle:
+  // two even ones, then a long run of odd ones that waits at the intake. Once the walk ends, the
+  // port's two queue heads take turns, so the even stores leave early and never wait for the odd run.
+  task automatic limits_parity_turns();
+    logic [15:0] walk_stream;
+    logic [15:0] stream;
+    int          walk_serials [$];
+    int          even_serials [$];
+    int          odd_serials [$];
+    int          last_even;
+    int          odd_ahead;
+
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 2;
+    walk_stream = stream_for(6, 4, 24);
+    stream      = stream_for(6, 5, 24);
+    u_fabric.hold_commit[9] = 1;
+    void'(push_store(walk_stream, 9));
+    push_barrier(walk_stream);
+    /* verilator unroll_disable */
+    for (int index = 0; index < 48; index++)
+      walk_serials.push_back(push_store(walk_stream, index % TARGETS));
+    wait_queues(200, "parity turns");
+    cycles(40);
+    u_fabric.hold_commit[9] = 0;
+    wait_sent(walk_serials[0], 200, "parity turns");
+
+    /* verilator unroll_disable */
+    for (int index = 0; index < 2; index++)
+      even_serials.push_back(push_store(stream, 4 * index + 2));
+    /* verilator unroll_disable */
+    for (int index = 0; index < 40; index++)
+      odd_serials.push_back(push_store(stream, 2 * (index % 16) + 1));
+    drain(1000, "parity turns");
+
+    if (store_accepted[odd_serials[1]] >= store_sent[walk_serials[walk_serials.size() - 1]])
+      fail("parity turns: the passed stores came only after the walk, so the turns were not exercised");
+    last_even = 0;
+    /* verilator unroll_disable */
+    foreach (even_serials[index])
+      if (store_sent[even_serials[index]] > last_even)
+        last_even = store_sent[even_serials[index]];
+    odd_ahead = 0;
+    /* verilator unroll_disable */
+    foreach (odd_serials[index])
+      if (store_sent[odd_serials[index]] < last_even)
+        odd_ahead++;
+    $display("limits: %0d of %0d odd stores left before the last even store", odd_ahead, odd_serials.size());
+    if (odd_ahead > odd_serials.size() / 2)
+      fail($sformatf("parity turns: %0d of %0d odd stores left before the last even one; the release port's queue heads must take turns",
+                     odd_ahead, odd_serials.size()));
   endtask
 
 
