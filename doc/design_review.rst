@@ -6,9 +6,9 @@ cases through it: ordering, limits and mode changes, and the budgets. Rows R1
 to R17 come from the first review and S1 to S5 from the second. Each fault is
 fixed in the specification, and the last column names the testbench run, flow
 run or check that covers it. Testbench runs are workload, latency, burst,
-ordering, ordering_rows, status, limits, resets, reset_transfer and
-registers. Counterexamples found by the message and pipeline models become
-ordering cases.
+walk_parity, ordering, ordering_rows, status, limits, resets,
+reset_transfer and registers. Counterexamples found by the message and
+pipeline models become ordering cases.
 
 Rows L1 to L5 come from the first full pass through layout and sign-off.
 
@@ -283,10 +283,15 @@ exercises it.
        round trip is longer than four cycles. From seed 3 the walk takes 54
        cycles against the burst run's bound of 52, on the RTL and on both
        netlists of both levels.
-     - None yet. Whether the walk's rate over a one-parity run is a
-       requirement is open, and the miss stays listed in sign-off's pending
-       list.
-     - burst run (fails from seed 3); runs/slice_signoff_3.rst
+     - The centre queues are 8 deep and each slice's release credit
+       counters reset to 8 (specification, Rates and release latency). The
+       credit round trip is 6 cycles and the walk keeps one credit for a
+       queue entry that waits, so a walk of one parity needs 7 credits and
+       leaves at one store per cycle.
+     - burst run from seed 3 (48 stores in 48 cycles, 54 with 4-deep
+       queues in slice_signoff_3); walk_parity run from seed 1 (a walk of
+       48 stores to even targets and one of 48 to odd targets, each bound
+       to 48 cycles, take 48 cycles each, and 70 each with 4-deep queues)
    * - L2
      - serious
      - The descriptor ports fed the slice pins straight from the north edge,
