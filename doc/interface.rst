@@ -211,7 +211,8 @@ code  name      effect (base revision)
                 flushes or commits, never completes, and holds its stores and every
                 later store of its stream until a core reset. The slice's sticky
                 ``FLUSH_ERR`` or ``COMMIT_ERR`` bit is set.
-10    RETRY     Acts as OK.
+10    RETRY     Acts as OK. The late revision changes this for a commit only
+                (see Commit retry).
 11    reserved  Treated exactly as ERROR; the top forwards it to the slices as 01.
 ====  ========  =================================================================
 
@@ -363,18 +364,31 @@ descriptor k           ``desck_ready`` from a flop. Falls when the slice cannot 
                        waits for a free row, a held store for an SRAM entry or append-
                        queue slot, a passed store for the release port, or ENABLE = 0.
                        Descriptors are handled strictly in arrival order per slice, so a
-                       waiting descriptor holds back the ones behind it. Because
-                       ``desck_ready`` is registered, up to 3 more descriptors are
-                       accepted behind a waiting one and wait in the skid queue; none
-                       of them passes the waiting one. One per cycle in bursts; 0.5
-                       per cycle sustained when every store is held.
-release bus            credits, 6 per parity per slice, returned on ``rel_credit``
+                       waiting descriptor holds back the ones behind it. The exact rule
+                       follows the table. One per cycle in bursts, 0.5 per cycle
+                       sustained when every store is held.
+release bus            credits per parity per slice (see Release bus), returned on
+                       ``rel_credit``
 acknowledgment         none; the slice takes one per cycle
 fabric request c       credits from ``fab_reqc_credit``, 0 after reset, at most 32
 fabric response        ``fab_rsp_ready`` = 1 whenever the core domain is out of reset
 register port          four-phase handshake
 configuration bus      one access in flight; answer two cycles after ``cfg_valid``
 =====================  =====================================================================
+
+``desck_ready`` is registered and follows the room in the slice's
+three-entry skid queue, which holds the accepted descriptors behind the head
+of the intake, where a descriptor is decided. It does not count cycles. Let
+q(n) be the number of descriptors accepted at or before the edge that starts
+cycle n that have not moved to the head by the edge that ends cycle n. Then
+``desck_ready`` is 1 in cycle n + 1 exactly when ``CTRL.ENABLE`` is 1 in
+cycle n and q(n), plus 1 if ``desck_ready`` is 1 in cycle n, is at most 2.
+Behind a descriptor that waits at the head, ``desck_ready`` therefore stays 1
+while at most one descriptor waits behind it, and is 0 for good once three
+do. With exactly two waiting it alternates between 0 and 1 until a third is
+accepted. Offered back to back, three descriptors are accepted behind a
+waiting one and ``desck_ready`` is 0 from the cycle after the third. None of
+them passes the waiting one.
 
 The two channels together carry up to two requests per cycle. Because a
 target is tied to one channel, two per cycle needs traffic to both even and
@@ -477,9 +491,14 @@ Where requests meet
        behind it. Each walk read frees one entry for it.
    * - A response with no request in flight for its (kind, target)
      - Dropped. It sets UNEXPECTED and counts in RSP_COUNT.
-   * - A response and the grant of a new request for the same (kind, target)
-     - The response matches only a request already granted. A request is in
-       flight from its grant, and no new one is granted while one is in flight.
+   * - A response and a new request for the same (kind, target)
+     - A response accepted in cycle x is the answer to the request for its
+       (kind, target) that is valid at ``fab_reqc`` in cycle x + 1 or
+       earlier and not yet answered. With no such request it is dropped. No
+       new request for that (kind, target) is sent while one is unanswered.
+       Note that a response accepted in the cycle before its request is valid
+       can only be a stray one, since the fabric has not yet received the
+       request, and the unit takes it as the answer.
    * - A fabric credit and a request on one channel in one cycle
      - The counter is unchanged.
    * - Both ``rel_credit`` bits in one cycle
@@ -518,8 +537,9 @@ release, ``fab_rsp_ready`` rises at the fourth rising edge after ``rst_core_n``
 rises and every ``desck_ready`` at the fifth, or one edge later each when the
 synchronizer takes one more. A core reset clears all held stores, barriers and
 queued entries, sets every fabric credit counter to 0 and every slice's
-release credits to 6, and resets every register of the maps above. The SRAM
-contents are not cleared and are never read before being written again.
+release credits to their reset value (see Release bus), and resets every
+register of the maps above. The SRAM contents are not cleared and are never
+read before being written again.
 
 A core reset in the middle of a register access:
 
@@ -588,28 +608,36 @@ unit sends the commit again.
   need a commit to that target wait, as they do while any commit is in
   flight. ``COMMIT_RETRY`` is set at the edge at which ``COMMIT_ERR`` would be
   set for an ERROR, that is the one that ends the cycle after ``ack_valid``
-  at the slice pins.
+  at the slice pins. No other status bit is set.
 - At the top, the answered request is no longer in flight, and its slices
   wait on that commit again together with any slice that has joined it since.
-  The sequencer sends the commit again as one request for every slice that
-  waits on it at the grant. A marker that joins before that grant goes with
-  it, and one that joins in the grant cycle or later waits for the next
-  request, as in the base revision.
+  The unit sends the commit again as one request for every slice that waits
+  on it at the grant, by the base rule for a marker that arrives while a
+  merged request waits for its grant (Where requests meet).
+- Each RETRY to a commit is followed by exactly one new request for it,
+  whatever the failed bits of the barriers that wait on it, and the unit sets
+  no bound on the number of retries. A failed barrier issues no new flushes
+  or commits (Statuses), but a commit already in flight for it is sent again
+  after a RETRY like any other, and the answer to the re-sent commit clears
+  its cell.
 - The re-sent commit asks for its channel like any waiting request, with a
-  fabric credit and in round robin with the other waiting requests of the
-  channel. If a RETRY is accepted at ``fab_rsp`` in cycle r, the channel has
-  no other request waiting and a credit is held, ``fab_reqc_valid`` is 1 for
-  the re-sent commit in cycle r + 4. Otherwise it goes later, and its order
-  against the other requests is free.
-- Each RETRY to a commit is followed by exactly one new request for it, and
-  the unit sets no bound on the number of retries.
+  fabric credit and in round robin with the channel's other requests. If the
+  RETRY is accepted at ``fab_rsp`` in cycle r, ``fab_reqc_valid`` is 1 for
+  the re-sent commit in cycle r + 4 at the earliest. It is exactly r + 4 when
+  the channel's credit counter is above 0 in cycle r + 3 (a credit held, or
+  one returned by cycle r + 2) and no other request of the channel (a store
+  at a centre-queue head, or another flush or commit) waits in cycles r + 2
+  and r + 3. Otherwise it goes later, and its order against the other
+  requests is free.
+- Let v be the cycle in which the re-sent commit is valid at ``fab_reqc``. A
+  commit response for that target accepted in cycles r + 1 to v − 2 finds no
+  commit in flight, is dropped and sets ``UNEXPECTED``. One accepted in
+  v − 1 or later is the answer to the re-sent commit, by the base rule for a
+  response and a new request (Where requests meet).
 - An OK or ERROR to a re-sent commit acts as in the base revision on every
   slice of that request, whether or not the slice had a RETRY before.
   ``COMMIT_RETRY`` stays set until software clears it.
-- From the RETRY until the re-sent commit's grant, no commit to that target
-  is in flight. A commit response for that target in this time is dropped and
-  sets ``UNEXPECTED``.
-- A RETRY to a flush acts as OK and sets no status bit.
+- A RETRY to a flush keeps its base meaning (Statuses).
 - The release latency counts from the response that completes the barrier,
   which is the OK to the last re-sent commit.
 
@@ -623,27 +651,33 @@ entry's last barrier that took a row. Only such a barrier can be refused. A
 barrier with an empty mask, a store and a descriptor with a reserved opcode
 never are, though they wait behind a refused barrier.
 
-- A barrier that needs a row takes one in a cycle only if a row is free and
-  ``OPEN_COUNT`` is below ``WATERMARK``, both as they stand at the start of
-  the cycle. ``OPEN_COUNT`` counts every row taken and not yet closed, failed
-  rows included.
-- Otherwise the barrier is refused in that cycle, and it is tried again in
-  every later cycle. A refused barrier has already been accepted at the
-  descriptor port. It waits at the head of the slice's intake exactly as a
-  barrier that finds no free row, and every rule of this note for such a
-  barrier holds for it. ``desc_ready`` falls once up to three more
-  descriptors have been accepted behind it, and no later descriptor of the
-  slice passes it.
-- A close lowers ``OPEN_COUNT`` at the edge that ends the close's cycle, so a
-  barrier refused in that cycle may take a row in the next.
+- ``OPEN_COUNT`` counts every row taken and not yet closed, failed rows
+  included. A row taken in cycle c counts from cycle c + 1, and a row closed
+  in cycle c no longer counts from cycle c + 1. A close and an allocation in
+  one cycle leave it unchanged.
+- A row is available in cycle c when it was free at the start of cycle c − 1
+  and no barrier took it in c − 1. A row closed in cycle c is thus available
+  from c + 2, as in the base revision.
+- A barrier that needs a row is tried in every cycle in which it is at the
+  head of the slice's intake. It takes a row in exactly those cycles in which
+  a row is available and ``OPEN_COUNT``, as it stands at the start of the
+  cycle, is below ``WATERMARK``. In every other cycle it is refused and tried
+  again in the next. No allocation therefore takes ``OPEN_COUNT`` above the
+  ``WATERMARK`` in force in its cycle, even for back-to-back barriers.
+- A refused barrier has already been accepted at the descriptor port. It
+  waits at the head of the slice's intake exactly as a barrier that finds no
+  free row, and every rule of this note for such a barrier holds for it,
+  among them the rule for ``desck_ready`` (Flow control and rates). No later
+  descriptor of the slice passes it.
+- A close lowers ``OPEN_COUNT`` from the next cycle, so a barrier refused in
+  the cycle of a close takes a row in the next cycle if another row is
+  available then.
 - A ``WATERMARK`` at or below ``OPEN_COUNT`` leaves the open rows alone. They
   complete, release their stores and close as in the base revision.
-- A write stores bits 5:0 of the write data as they are, and a read returns
-  them in bits 5:0 with 0 above. Values from ``OPEN_BARRIERS`` to 63 set no
-  limit beyond the table's size and read back as written. A value of 0
-  refuses every barrier that needs a row, until a larger value is written or
-  the core domain is reset. Because bits 31:6 are ignored, a write of 64 is a
-  write of 0.
+- Every value is stored as written. Values from ``OPEN_BARRIERS`` to 63 set
+  no limit beyond the table's size. A value of 0 refuses every barrier that
+  needs a row, until a larger value is written or the core domain is reset.
+  A write of 64 stores 0, because bits 31:6 are ignored.
 
 Timing of a write at the slice pins. If ``cfg_valid`` is 1 in cycle n for a
 write of ``WATERMARK``, the new value takes effect at the edge that ends cycle

@@ -90,8 +90,8 @@ all follow them, and the message and pipeline models check them.
    append-queue slot, a passed store with the release port busy, or
    ``CTRL.ENABLE`` = 0.
 #. At the top, a marker leaves the head of its centre queue for the
-   sequencer's waiting set (kind, target, slice) only after every store ahead
-   of it in that queue has been granted. It takes no fabric credit. The
+   sequencer, where its slice then waits on (kind, target), only after every
+   store ahead of it in that queue has been granted. It takes no fabric credit. The
    sequencer merges all waiting slices of one (kind, target) while none is in
    flight into one fabric request on channel target[0]. The set of slices is
    taken at the grant. The response's acknowledgment, with its status, goes
@@ -132,8 +132,7 @@ the flush or commit, and both models count a RETRY as done in their base
 setting. If a target answers RETRY to a commit that it has not carried out,
 the base revision releases the barrier's stores before their data is
 persistent. The late revision gives a RETRY on a commit its own meaning and
-sends the commit again (see Late changes). A RETRY on a flush acts as OK in
-both revisions.
+sends the commit again (see Late changes).
 
 Rates and release latency
 -------------------------
@@ -344,7 +343,7 @@ and a passed store that waits there is never of the walked store's stream
 entry: it either came before the walked store's barrier, whose flush was
 answered only after the passed store had been granted, or it came after
 that barrier closed, which is after the walk. The port keeps the two credit
-counters, reset to 6 (the depth of a centre queue).
+counters, each reset to ``CQ_DEPTH``.
 
 Slice registers (``pou_slice_regs``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,6 +351,9 @@ Slice registers (``pou_slice_regs``)
 The configuration-bus target holds ``CTRL``, ``STATUS`` and the occupancy
 counters. It answers each access two cycles after ``cfg_valid`` at the pins.
 Register address 0x05 is kept free for the second late change's watermark.
+In the base revision it reads like an unmapped register, so the netlist has
+no decode for it. The pin register keeps only bits 2:0 of ``cfg_wdata``,
+which are all that ``CTRL`` and ``STATUS`` use.
 
 Top units
 ---------
@@ -359,25 +361,34 @@ Top units
 Target sequencer (``pou_target_sequencer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each target and kind it keeps the set of waiting slices, the set in
-flight and an in-flight flag. A marker joins the waiting set in the cycle
-after it reaches the head of its centre queue, which pops it at once. Each
-cycle, for each channel, it offers one (kind, target) whose waiting set is
-non-empty and that has nothing in flight to the channel arbiter, in round
+It keeps an entry for each (kind, target), 64 in all, and two sets of slices
+in each entry, as eight flops each:
+
+- The joined set holds a slice from the cycle after its marker reaches the
+  head of its centre queue, which pops it at once, until the response that
+  answers it.
+- The in-flight set is the part of the joined set that went with the request
+  in flight.
+
+The slices that wait are those joined and not in flight, and the sequencer
+keeps no waiting set or in-flight flag in flops. An entry is eligible when its joined
+set is non-empty and its in-flight set is empty. Each cycle, for each channel,
+the sequencer offers one eligible entry to the channel arbiter, in round
 robin. The offer is a register and stays until granted. At the grant the
-waiting set moves to the in-flight set, so a marker that joins before the
+in-flight set is loaded from the joined set, so a marker that joins before the
 grant goes with the request, and one that joins in the grant cycle waits for
 the next. A flush and a commit to one target are separate entries and may be
-in flight together. A decoded response clears the in-flight entry and loads the
-per-slice acknowledgment registers of the slices in the set, with the status.
-The hard part is this acknowledgment path, which fans from the centre to all
-eight slices.
+in flight together. A decoded response removes the in-flight slices from the
+joined set, empties the in-flight set, and loads the per-slice acknowledgment
+registers of those slices with the status. A slice that joined after the grant
+stays joined, and the entry is eligible again in the next cycle. The hard part
+is this acknowledgment path, which fans from the centre to all eight slices.
 
 Fabric arbiter (``pou_fabric_arbiter``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 It holds one 6-entry queue per slice and parity. A store at a queue head asks
-its channel. A marker at a head moves to the sequencer's waiting set and pops.
+its channel. A marker at a head joins its sequencer entry and pops.
 Every pop pulses the slice's ``rel_credit`` bit. Each channel has a
 round-robin arbiter over nine requesters (eight store heads and the
 sequencer), grants only with a fabric credit held, and registers the request
@@ -445,7 +456,7 @@ registers reset too.
 
 A core reset alone clears every slice and every top unit in the core domain:
 held stores, barriers, queues, the sequencer, the credits (fabric counters to
-0, release credits to 6) and every register of both maps. The fabric link is
+0, release credits to their reset value) and every register of both maps. The fabric link is
 reset with it (see the integration notes), so no response or credit from
 before the reset is matched after it. A register access pending at the time
 is carried out after the core domain leaves reset. The register side is not
@@ -793,11 +804,13 @@ Known limits
   the 12-cycle limit. A stream that keeps sending stores while its completed
   barrier is walked keeps that barrier open, and all of its stores then pass
   through the SRAMs at 0.5 per cycle.
-- The RETRY status acts as OK in the base revision, and on a flush in both
-  revisions (see Statuses).
-- In the late revision the unit re-sends a retried commit with no bound. A
-  target that keeps answering RETRY keeps the barriers behind that commit
-  open.
+- A RETRY is taken as done in the base revision, and on a flush in both
+  revisions. A target that answers RETRY to a flush that it has not carried
+  out therefore has the commit after it sent too early, in either revision
+  (interface note, Statuses).
+- In the late revision the unit sends a retried commit again with no bound
+  (interface note, Commit retry). A target that keeps answering RETRY keeps
+  the barriers behind that commit open.
 
 Late changes
 ------------
@@ -806,17 +819,34 @@ Two functional changes follow netlist freeze. We deliver two revisions: the
 base revision keeps the behaviour described above, and the late revision is
 the base revision with both changes. Each change is an RTL patch, applied by
 make to a copy of the frozen RTL, and a script on the routed databases,
-proved equivalent to the patched RTL and signed off again. What the changes
-do at the ports and registers is given in the interface note, section
-Late-change revision. Here we give the design and its reasons.
+proved equivalent to the patched RTL and signed off again. The retry patch
+applies first and the watermark patch on top of it, because both widen the
+slice's configuration pin register and extend the ``STATUS`` and read-mux
+code. What the changes do at the ports and registers is given in the
+interface note, section Late-change revision, and each rule stands there
+once. Here we give the design and its reasons.
 
 Frozen are the floorplan, slice pins, SRAM placement, power grid and clock
 tree. Each change adds or moves at most 300 cells per slice and 150 in the
-top. We keep room for them now: the status field already reaches the matrices
-and the sequencer, register 0x05 is decoded as reserved, and placement holds
-the local density below the slice average near the matrices' issue logic and
-near the sequencer, with room for 300 cells per slice and 150 in the top. New
-flops join existing clock leaves, so the leaf buffers there keep spare
+top. The frozen netlists keep less room than we planned:
+
+- The top registers both status bits for every slice, and the sequencer keeps
+  a joined set beside its in-flight set (Target sequencer), so the re-send
+  needs no new state there.
+- In the slice, synthesis removed the pin register of ``ack_status[1]``,
+  because in the base revision every slice output depends on bit 0 alone
+  (RETRY acts as OK, and 11 never reaches the slice). The routed slice has
+  ``ack_status_q[0]`` only.
+- Register 0x05 has no decode, because in the base revision it reads like an
+  unmapped register, and the pin register keeps ``cfg_wdata[2:0]`` only.
+- The slice's placement sets no local density limit beyond its global
+  density of 0.65. The new cells go beside what they change: the matrices'
+  acknowledgment decode, the slice registers and the configuration pin
+  registers at the south pins, and, for the watermark, the intake's decide
+  stage in the north band. In the top they go beside the sequencer in the
+  centre.
+
+New flops join existing clock leaves, so the leaf buffers there keep spare
 fan-out, and existing scan chains, which keep ten flops of room each.
 
 Commit retry
@@ -830,98 +860,126 @@ must go to the target again.
   with status RETRY as a clear of nothing. The column's issued and pending
   bits stay set, no row is failed, and the issue selection goes on seeing the
   column in flight, so the slice sends no second marker. The same decode
-  gives a one-cycle event that sets the new sticky bit ``COMMIT_RETRY``.
-- In the sequencer, a commit response with RETRY clears the entry's
-  in-flight set as any response does, but leaves those slices in its joined
-  set. The entry is then eligible again in the next cycle, exactly as if its
-  slices had just joined, and the offer, the channel arbiter and the merge at
-  the grant need no change. The acknowledgment with status 10 goes to the
-  same slices as in the base revision.
+  gives a one-cycle event that sets the new sticky bit ``COMMIT_RETRY``. The
+  decode needs ``ack_status[1]``, so its pin register comes back.
+- In the sequencer, a commit response with RETRY empties the entry's
+  in-flight set as any response does, but a new term (``released``) keeps the
+  answered slices in the joined set. They wait again, together with any slice
+  that joined after the grant, and the entry is eligible in the next cycle.
+  The offer, the channel arbiter and the merge at the grant are unchanged,
+  and no flop is added. The acknowledgment with status 10 goes to the same
+  slices as in the base revision.
 - A slice that joins the entry while the commit is being retried goes with
   the next request, because the set is taken at the grant. This is safe for
   the same reason as the base merge. A commit marker leaves its slice only
   after that slice's flush for the target was answered, so any commit granted
   after the marker joined covers the slice's data.
-- Every RETRY gives exactly one new request, offered in round robin with the
-  other waiting requests of the channel. We set no bound on the number of
-  retries, because a count would need state per target and an end that the
-  requirements do not define. A target that answers RETRY for ever holds the
-  barriers behind that commit open, and software sees it by ``COMMIT_RETRY``
-  and an ``OPEN_COUNT`` that does not fall. Other targets go on.
-- A RETRY on a flush still acts as OK, because the requirements change only
-  the commit. Should a target answer RETRY to a flush that it has not carried
-  out, the commit after it would be sent too early in both revisions. This
-  stays a known limit.
+- The sequencer does not see the rows' failed bits, so a commit in flight
+  for a row that an ERROR on another target has failed is sent again after a
+  RETRY like any other. The failed bit stops only new markers, and the answer
+  to the re-sent commit clears the cell as usual.
+- We set no bound on the number of retries, because a count would need state
+  per target and an end that the requirements do not define. Software sees a
+  target that answers RETRY for ever by ``COMMIT_RETRY`` and by an
+  ``OPEN_COUNT`` that does not fall. Other targets go on.
+- A RETRY on a flush keeps its base meaning, because the requirements change
+  only the commit. The consequence stays a known limit.
 
 We keep the re-send in the sequencer rather than in the slice. A slice that
 cleared its issued bits and kept the pending ones would issue a new marker,
 which goes through the release port and the centre queue behind any store
 released since, once per slice and retry, and the sequencer would merge the
-markers again. The sequencer's re-send is one request, reaches the channel
-four cycles after the response, and leaves the slice's one-in-flight rule and
-the marker path as they are.
+markers again. The sequencer's re-send is one request at the earliest time
+that the interface note gives, costs no flop because the joined set already
+holds the slices, and leaves the slice's one-in-flight rule and the marker
+path as they are. Had the frozen sequencer moved its waiting slices into the
+in-flight set at the grant, the re-send would have had to copy 256 commit
+bits back, which is more than the 150 cells that the top may take.
 
 Barrier watermark
 ~~~~~~~~~~~~~~~~~
 
 Software can limit the barrier-table rows that a slice uses. A barrier that
 needs a row, that is one whose stream entry has a non-empty mask (rule 2),
-takes a row only while ``OPEN_COUNT`` is below the slice's ``WATERMARK``.
+waits at the intake while ``OPEN_COUNT`` is not below ``WATERMARK``. The
+register's width, reset and stored values and the exact cycle rule are in the
+interface note, section Barrier watermark.
 
-- The slice registers hold ``WATERMARK`` at 0x05, six flops reset to
-  ``OPEN_BARRIERS`` and loaded from bits 5:0 of the registered write data. The
-  configuration pin register keeps bits 5:0 of ``cfg_wdata`` in place of 2:0.
-- The intake's decide stage sees a row as available only when the barrier
-  table offers a free row and the registered ``OPEN_COUNT`` is below
+- ``WATERMARK`` is six flops in the slice registers, reset to
+  ``OPEN_BARRIERS`` and loaded from bits 5:0 of the registered write data.
+  The configuration pin register keeps bits 5:0 of ``cfg_wdata`` in place of
+  2:0, of which the retry patch already added bit 3.
+- The intake's decide stage accepts a barrier that needs a row only when the
+  barrier table offers a free row and the registered ``OPEN_COUNT`` is below
   ``WATERMARK``, compared over six bits. Both are registers, so the new term
   is a comparator and one gate in front of the decide stage's accept.
+- ``OPEN_COUNT`` is a counter that adds an allocation and subtracts a close
+  at the edge that ends their cycle. A barrier decided in the cycle after an
+  allocation therefore already sees that row, and back-to-back barriers
+  cannot both pass the compare on one count.
 - A refused barrier waits at the decide stage like one that finds no free row.
   The descriptor port has no way to refuse a transfer, and dropping the
   barrier would break order. Every rule for a barrier that waits for a row
   holds unchanged, among them the one for its older row closing meanwhile.
-- A value is stored as written, with no special case. Values from
-  ``OPEN_BARRIERS`` to 63 leave the table's size as the only limit, and 0
-  stops every barrier that needs a row until software writes a larger value.
+- The compare has no special case for any value.
 
 Cost
 ~~~~
 
 The estimates in the requirements are about 100 gates and a few flops per
 slice and in the sequencer for the first change, and about 60 gates and 6
-flops per slice for the second. Counted from the design above, before
-synthesis:
+flops per slice for the second. Counted from the patches and the frozen
+netlists, before synthesis of the patched RTL:
 
-=============================================  ==========  =====  ========
-item                                           where       flops  gates
-=============================================  ==========  =====  ========
-commit RETRY decode and column mask            slice       0      about 10
-``COMMIT_RETRY`` sticky bit and its clear      slice       1      about 5
-write-data bits 3 to 5 at the pin register     slice       3      0
-``WATERMARK`` register and its write enable    slice       6      about 10
-six-bit compare and the decide stage's accept  slice       0      about 20
-joined set kept on a commit RETRY              sequencer   0      about 40
-=============================================  ==========  =====  ========
+=================================================  ======  =========  =====  ==========
+item                                               change  where      flops  gates
+=================================================  ======  =========  =====  ==========
+``ack_status[1]`` pin register, removed from the   1       slice      1      0
+frozen slice by synthesis
+commit RETRY decode and the column-clear mask      1       slice      0      about 10
+``COMMIT_RETRY`` sticky bit, its clear and         1       slice      1      about 7
+``STATUS[3]`` in the read mux
+``cfg_wdata[3]`` at the pin register               1       slice      1      0
+``released`` term, which keeps the joined set on   1       sequencer  0      35 to 70
+a commit RETRY
+``WATERMARK`` register, its write enable and the   2       slice      6      about 14
+0x05 decode
+``WATERMARK[5:0]`` in the read mux                 2       slice      0      about 6
+``cfg_wdata[5:4]`` at the pin register             2       slice      2      0
+six-bit compare and the decide stage's accept      2       slice      0      about 20
+=================================================  ======  =========  =====  ==========
 
-The slice thus gains 10 flops and about 45 gates, against the estimates' 6
-and a few flops and 160 gates, because both changes need more of the write
-data at the pins. The sequencer gains no flop. Both stay far inside the
-cells that each change may add.
+- Change 1 adds 3 flops and about 17 gates to the slice, and about 35 gates
+  to the sequencer: one gate for each of the 32 commit entries, the status
+  decode and buffers for its fan-out. It can take up to about 70 if the ECO
+  script cannot reuse each entry's answered net and must gate the joined
+  flops' inputs instead.
+- Change 2 adds 8 flops and about 40 gates to the slice, against the 6 flops
+  of the requirements' estimate. Every slice port goes straight into a flop,
+  so the write data must be registered at the pins, and the frozen pin
+  register keeps only bits 2:0. On its own, without change 1, the watermark
+  would need bit 3 as well, so 9 flops.
+- The slice gains 11 flops and about 57 gates in all. The eight chains keep
+  ten flops of room each, so they take the 11 flops, and both changes stay
+  far inside the cells that each may add.
 
 Tests of the late revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench runs these directed cases on the late revision, as well as its
-base runs with every response OK or ERROR. R1 follows the trace that the
-message model's late setting gives when the slices treat a commit RETRY as a
-clear (see Model checking).
+base runs with every response OK or ERROR. Each checks the rules of the
+interface note, section Late-change revision, which give the expected cycles.
+R1 follows the trace that the message model's late setting gives when the
+slices treat a commit RETRY as a clear (see Model checking).
 
 #. R1, retry holds the barrier. Slice 0 sends a store of stream 0 to target
    1, a barrier of stream 0 and a store of stream 0 to target 0, which is
    held. The flush of target 1 is answered OK and its commit RETRY. The held
-   store must not reach the fabric. With no other traffic, the commit is sent
-   again four cycles after the RETRY was accepted. An OK to it releases the
-   store within the release-latency limit, and slice 0 reads ``COMMIT_RETRY``
-   = 1 and ``COMMIT_ERR`` = 0.
+   store must not reach the fabric. With no other traffic and credits held,
+   the re-sent commit is checked against the earliest cycle of the
+   interface's rule. An OK to it releases the store within the
+   release-latency limit, and slice 0 reads ``COMMIT_RETRY`` = 1 and
+   ``COMMIT_ERR`` = 0.
 #. R2, repeated retry. As R1 with RETRY, RETRY and then OK to the commit.
    There are exactly three commit requests, and the store leaves only after
    the OK.
@@ -931,18 +989,27 @@ clear (see Model checking).
 #. R4, a slice joins the retried commit. Slices 0 and 1 each hold a store
    behind a barrier on target 1. Slice 1's commit marker joins while slice
    0's commit is in flight. After a RETRY to slice 0's commit, one commit
-   request goes out for both, and its OK releases both stores. A marker that
-   joins only after the re-sent commit's grant waits for the next request.
-#. R5, stray response after a retry. With no fabric credit on the channel,
-   so that the re-sent commit cannot be granted, a further commit response
-   for the target is dropped and sets ``UNEXPECTED``.
+   request goes out for both, and its OK releases both stores. A third slice
+   whose marker joins after that request's grant goes with the next one.
+#. R5, stray response after a retry. The channel's credit counter is 0 from
+   the RETRY until the stray response has been accepted, so the re-sent
+   commit cannot be granted. A commit ERROR for the target in that time is
+   dropped, sets ``UNEXPECTED`` and fails no barrier. When credits return,
+   the commit is sent again and its OK releases the store.
 #. R6, RETRY on a flush acts as OK, and the commit follows.
+#. R7, RETRY on a failed row. Slice 0 sends stores of stream 0 to targets 0
+   and 1, a barrier, and a store that is held. The flush of 1 is answered OK,
+   the flush of 0 ERROR once the commit of 1 has been sent, and that commit
+   RETRY. The commit of 1 is sent again, none of 0 is sent, the store stays
+   held, and ``STATUS`` reads ``FLUSH_ERR`` and ``COMMIT_RETRY``.
 #. W1, the watermark refuses. ``WATERMARK`` reads 0x18 after reset. With 1
-   written, a barrier of stream 0 after a store of stream 0 takes a row, and
-   a barrier of stream 1 after a store of stream 1 waits, ``desc_ready`` falls after three more descriptors,
-   and ``OPEN_COUNT`` reads 1. After a write of 2 the second barrier takes its
-   row, its flush goes out and ``OPEN_COUNT`` reads 2. A barrier with an
-   empty mask passes while ``OPEN_COUNT`` = ``WATERMARK``.
+   written and every commit answer held by the fabric, a barrier of stream 0
+   after a store of stream 0 takes a row, a barrier of stream 1 after a store
+   of stream 1 waits, and ``OPEN_COUNT`` reads 1. Descriptors offered back to
+   back behind it are accepted until three wait, and ``desc_ready`` then
+   stays 0. After a write of 2 the second barrier takes its row, its flush
+   goes out, and ``OPEN_COUNT`` reads 2 while both commits are unanswered.
+   A barrier with an empty mask passes while ``OPEN_COUNT`` = ``WATERMARK``.
 #. W2, a close lets the waiting barrier in. As W1 without the second write.
    The first barrier's commit OK closes its row, and then the waiting barrier
    takes a row and its flush goes out.
@@ -953,6 +1020,15 @@ clear (see Model checking).
 #. W4, lowering below ``OPEN_COUNT``. With several rows open, a write of 1
    leaves them to complete, release and close, and a new barrier waits until
    ``OPEN_COUNT`` is 0.
+#. W5, back-to-back barriers at the watermark. With ``WATERMARK`` = 1 and no
+   row open, stores of streams 0 and 1 and then barriers of streams 0 and 1
+   are accepted in four consecutive cycles. The first barrier takes a row,
+   the second waits, and ``OPEN_COUNT`` reads 1 until the first row closes.
+#. W6, ``desc_ready`` behind a refused barrier. With ``WATERMARK`` = 0 and
+   one barrier refused, descriptors offered with gaps between them follow
+   the interface's rule for ``desc_ready``: it stays 1 with one descriptor
+   waiting behind the barrier, alternates between 0 and 1 with two, and stays
+   0 once three wait.
 
 Model checking
 --------------
@@ -970,7 +1046,10 @@ model`` runs outside CI.
 The message model's constant ``RESEND`` selects the revision, and ``make
 model`` runs it in both settings. In the late setting a commit RETRY leaves
 the slices' cells, the slices join the sequencer's waiting set again, and the
-target has not committed. Every flush there is answered OK, because flushes
+target has not committed. The model keeps waiting and in-flight sets apart
+and moves the retried slices back. The RTL keeps them in its joined set and
+only empties the in-flight set, which gives the same waiting slices in the
+same step, so the order of events is the same. Every flush there is answered OK, because flushes
 behave as in the base setting, and up to two commit responses per run are
 not OK, so a RETRY can be followed by a second RETRY or by an ERROR. The
 pipeline model needs no late setting. To the slice, a commit RETRY changes no
@@ -1033,7 +1112,21 @@ revision the message model settled that retried slices join the waiting set
 again, so that a re-sent commit also takes the slices that joined meanwhile.
 Where the RTL chose differently from a model, the design review lists the
 difference with the reason why order still holds and the test that covers
-it.
+it. The late setting answers every flush OK, so a commit RETRY on a row that
+a flush ERROR has failed is not model-checked. Test R7 and the reference
+model's tests cover it.
+
+The reference model is a transaction-level Python model of the whole unit.
+Each of its steps takes the slices' acknowledgments, one walk step, one
+descriptor and the issue, in that order, so it settles no cycle timing. It
+is built with eight slices and 48 rows per slice unless a test asks for
+another size. 48 is the size planned before the first synthesis, not the
+delivered 24, and the model's ``WATERMARK`` resets to its own row count, so
+to 48. Tests that need a full table build it with two rows. Its late
+revision comes from the same patches as the RTL, with patches of its own for
+the late tests, which replace the base test in which a RETRY acts as OK.
+CI runs the base revision's tests (``python3 -m pytest -q model``), and the
+late revision's run on the patched copy from ``make eco-src``.
 
 Own checks
 ----------
