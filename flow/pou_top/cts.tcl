@@ -20,6 +20,21 @@ if {[llength $slice_pins] != 8} {
   error "expected eight slice clock pins, found [llength $slice_pins]"
 }
 
+# CLOCK GATES IN ONE FLAVOUR
+# The tree is built of LVT buffers. A clock gate in SLVT or RVT scales differently between corners,
+# so a gated leaf that matches an ungated one at SS runs ahead of it at FF, and registers beside it
+# take hold buffers on setup-critical paths. Every gate is made LVT, and the sizer keeps it so.
+set_dont_use {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {^(ICG\w+)_ASAP7_75t_(R|SL)$} $name {\1_ASAP7_75t_L} lvt]} continue
+  set master [[ord::get_db] findMaster $lvt]
+  if {$master eq "NULL"} {
+    error "clock gate $name has no LVT twin"
+  }
+  $inst swapMaster $master
+}
+
 # REGISTER TREES
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
@@ -27,9 +42,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
 report_cts -out_file $::env(REPORT_DIR)/cts_tree.rpt
 
 # TRUNK
-# Balanced by construction: the root at the middle of the slice pins, a repeater halfway to the
-# middle of each half, a buffer there, and one at the middle of each pair, which drives the two
-# slices' clock pins. Every slice pin sees the same buffers and about the same wire.
+# Balanced by construction: the root at the middle of the slice pins, a buffer at the middle of
+# each half, one at the middle of each pair, and a run of repeaters on every leg between them and
+# on to each slice's clock pin. Repeaters stand at most 50 um apart, so that the trunk's delay is
+# mostly cells, as in the top's own tree and the slice's, and follows them from corner to corner.
+# Every slice pin sees the same number of buffers over the same length of wire.
 set port_net [$block findNet clk_core]
 set tree_root ""
 foreach load [$port_net getITerms] {
@@ -62,27 +79,43 @@ proc trunk_buffer {name master x y input} {
   lappend ::trunk_nets $net
   return $net
 }
+set repeater_spacing [um 50]
+proc trunk_run {name input x0 x1 y} {
+  set count [expr {int(ceil(abs($x1 - $x0) / double($::repeater_spacing))) - 1}]
+  set net $input
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {round($x0 + ($x1 - $x0) * $step / double($count + 1))}]
+    set net [trunk_buffer ${name}_repeater$step BUFx12f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
 
 set root_net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $root_x $trunk_y $port_net]
 set repeaters {}
 foreach side {0 1} name {west east} {
   set half [lindex $half_x $side]
-  set repeater [trunk_buffer clk_trunk_${name}_repeater BUFx12f_ASAP7_75t_L \
-    [expr {($root_x + $half) / 2}] $trunk_y $root_net]
-  lappend repeaters [$::block findInst clk_trunk_${name}_repeater]
-  set half_net [trunk_buffer clk_trunk_${name} BUFx16f_ASAP7_75t_L $half $trunk_y $repeater]
+  set leg [trunk_run clk_trunk_${name} $root_net $root_x $half $trunk_y]
+  lappend repeaters [$::block findInst clk_trunk_${name}_repeater1]
+  set half_net [trunk_buffer clk_trunk_${name} BUFx16f_ASAP7_75t_L $half $trunk_y $leg]
   foreach pair [expr {$side == 0 ? {0 1} : {2 3}}] {
-    set pair_net [trunk_buffer clk_trunk_pair$pair BUFx12f_ASAP7_75t_L [lindex $pair_x $pair] $pair_y $half_net]
+    set leg [trunk_run clk_trunk_pair$pair $half_net $half [lindex $pair_x $pair] $trunk_y]
+    set pair_net [trunk_buffer clk_trunk_pair$pair BUFx12f_ASAP7_75t_L [lindex $pair_x $pair] $pair_y $leg]
     foreach slice [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-      [lindex $slice_pins $slice 2] connect $pair_net
+      set leg [trunk_run clk_trunk_slice$slice $pair_net [lindex $pair_x $pair] [lindex $slice_pins $slice 0] $pair_y]
+      [lindex $slice_pins $slice 2] connect $leg
     }
   }
 }
+if {[lsearch $repeaters NULL] >= 0} {
+  error "a trunk half has no repeater between the root and its buffer"
+}
+puts "trunk: [llength $trunk_nets] buffers"
 
 # TRUNK WIRES
-# Double width and spacing on the routing layers of the trunk. The rule goes on before the matching,
-# since the wider wires make the trunk faster.
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6 0.064 M7 0.064} -spacing {M4:M5 0.048 M6 0.064 M7 0.064}
+# Double spacing on the routing layers of the trunk. The kit's width tables allow no double width on
+# M4 to M7 (M6 goes from 0.032 to 0.16 um), and the router draws such a rule at the least width with
+# no extra spacing at all, so the rule keeps the default width. It goes on before the matching.
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -181,29 +214,16 @@ proc table_value {file type slew} {
   set y1 [lindex $values $point]
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
-# The rising edge's arrival at a pin at one corner, midway between its early and late arrivals.
+# The rising edge's arrival at a pin at one corner, midway between its early and late arrivals, read
+# as the sign-off helper reads the registers' own.
 proc rise_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $corner} {
-        lappend found [$path arrival]
-      }
-    }
-    $paths finish
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk_core ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin] at $corner"
   }
-  # A corner whose arrivals the search keeps only as the earliest over all corners.
-  if {![llength $found]} {
-    set path [sta::vertex_worst_arrival_path $vertex min]
-    if {$path eq "NULL" || $path eq ""} {
-      error "no clock arrival at [get_full_name $pin] at $corner"
-    }
-    return [sta::time_sta_ui [$path arrival]]
-  }
-  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]]
+  return [expr {($early + $late) / 2}]
 }
 proc slice_register_arrival {corner} {
   set side [expr {$corner eq "slow" ? "max" : "min"}]
@@ -274,6 +294,11 @@ foreach inst [concat [get_cells clk_trunk_*] [get_cells -quiet clk_branch_delay*
 foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
+
+# SCAN ORDER
+set scan_chain_bits {64 65 66 67 68 69 70 71}
+set scan_window 40
+source scripts/scan_order.tcl
 
 detailed_placement
 estimate_parasitics -placement
