@@ -1,9 +1,9 @@
-# Each chain in scan_chain_bits is put in order of falling clock arrival once the tree stands, a window
-# of scan_window registers at a time, so that within a window no shift path launches from a register
-# that is clocked before the one that captures it. The windows follow the chain's order by location,
-# which keeps the chain's wire short; only a step from one window to the next may still need a hold
-# buffer. The chains keep their registers, their first and last register and their ports.
-# Buffers that fed a scan input and feed nothing afterwards are removed.
+# Each chain in scan_chain_bits is regrouped once the tree stands, so that the registers of one clock
+# leaf follow each other. A shift path between two registers of one leaf shares the whole clock path,
+# so reconvergence takes the OCV off it and it needs no hold buffer; only a step from one leaf to the
+# next may. The leaves follow each other by the mean place of their registers in the chain as stitched
+# by location, which keeps the chain's wire short. The chains keep their registers, their first and last
+# register and their ports. Buffers that fed a scan input and feed nothing afterwards are removed.
 set block [ord::get_db_block]
 
 proc scan_input_behind {net} {
@@ -29,15 +29,6 @@ proc scan_input_behind {net} {
   return $found
 }
 
-proc earliest_arrival {inst} {
-  set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex min]
-  if {$path eq "NULL" || $path eq ""} {
-    error "scan order: no clock arrival at [$inst getName]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
 set removed 0
 set moved 0
 foreach bit $scan_chain_bits {
@@ -57,17 +48,22 @@ foreach bit $scan_chain_bits {
     error "scan order: chain $bit has [llength $members] registers"
   }
 
-  # Arrivals within 2 ps count as equal, and keep the chain's order by location.
+  set leaves [dict create]
+  set rank [dict create]
+  set index 0
+  foreach flop [lrange $members 1 end-1] {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $flop
+    dict lappend rank $leaf $index
+    incr index
+  }
+  set keyed {}
+  dict for {leaf indices} $rank {
+    lappend keyed [list $leaf [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]]
+  }
   set middle {}
-  set inner [lrange $members 1 end-1]
-  for {set first 0} {$first < [llength $inner]} {incr first $scan_window} {
-    set keyed {}
-    set index 0
-    foreach flop [lrange $inner $first [expr {$first + $scan_window - 1}]] {
-      lappend keyed [list $flop [expr {-round([earliest_arrival $flop] / 2.0)}] $index]
-      incr index
-    }
-    lappend middle {*}[lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+  foreach entry [lsort -real -index 1 $keyed] {
+    lappend middle {*}[dict get $leaves [lindex $entry 0]]
   }
   set order [concat [lrange $members 0 0] $middle [lrange $members end end]]
 
@@ -80,7 +76,7 @@ foreach bit $scan_chain_bits {
     incr moved
     set previous [$flop findITerm QN]
   }
-  puts "scan order: chain $bit, [llength $members] registers"
+  puts "scan order: chain $bit, [llength $members] registers on [dict size $leaves] clock leaves"
 }
 
 # Buffers left without loads

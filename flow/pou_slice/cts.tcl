@@ -75,7 +75,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set scan_chain_bits {0 1 2 3 4 5 6 7}
-set scan_window 40
 source scripts/scan_order.tcl
 
 # CONSTRAINTS BEHIND THE TREE

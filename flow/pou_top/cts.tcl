@@ -252,8 +252,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Stages go on the branch where the slices' registers are clocked after the top's, and on the trunk
-# where they are clocked before, as long as the larger gap of the two corners shrinks. Each count
-# is judged on a legal placement.
+# where they are clocked before. Every count up to eight is tried, each on a legal placement, and the
+# count whose larger gap of the two corners is smallest is kept.
 proc matching_gaps {} {
   detailed_placement
   estimate_parasitics -placement
@@ -268,23 +268,22 @@ proc worst_gap {gaps} {
 }
 set gaps [matching_gaps]
 report_matching "branch without delay:"
-while {[llength $branch_cells] + [llength $trunk_delay_cells] < 40} {
-  set mean [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2}]
-  if {$mean > 0 && ![llength $trunk_delay_cells]} {
+set tried [list [list 0 [worst_gap $gaps]]]
+set mean [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2}]
+for {set count 1} {$count <= 8} {incr count} {
+  if {$mean > 0} {
     add_branch_stage
     connect_branch
-  } elseif {$mean < 0 && ![llength $branch_cells]} {
-    add_trunk_stage
   } else {
-    break
+    add_trunk_stage
   }
-  set next [matching_gaps]
-  if {[worst_gap $next] >= [worst_gap $gaps]} {
-    remove_last_stage
-    set gaps [matching_gaps]
-    break
-  }
-  set gaps $next
+  set gaps [matching_gaps]
+  puts [format "matching: %d stages, gaps %.1f ps at SS and %.1f ps at FF" $count {*}$gaps]
+  lappend tried [list $count [worst_gap $gaps]]
+}
+set best [lindex [lsort -real -index 1 $tried] 0 0]
+while {[llength $branch_cells] + [llength $trunk_delay_cells] > $best} {
+  remove_last_stage
 }
 
 # Repairs may resize or remove cells that were put in by hand, so the trunk and the delay stages are held.
@@ -297,7 +296,6 @@ foreach net $trunk_nets {
 
 # SCAN ORDER
 set scan_chain_bits {64 65 66 67 68 69 70 71}
-set scan_window 40
 source scripts/scan_order.tcl
 
 detailed_placement

@@ -1,7 +1,10 @@
 source flow/pou_top/setup.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+# The top is short of lengthwise tracks near the centre, not of rows: its cells take about 13% of the
+# rows. A low target density and the placer's routability mode spread the centre's logic over the
+# centre's rows instead of packing it against the corridor where the buses converge.
+global_placement -timing_driven -routability_driven -density 0.45
 
 # SCAN CHAINS
 source flow/pou_top/scan_stitch.tcl
