@@ -2,9 +2,13 @@
 # make eco-src copies the committed RTL, model, testbench and design files to ECO_SRC and applies the
 # patches of eco/ in ECO_PATCH_ORDER. The RTL patches must exist. A testbench patch that does not exist
 # yet is left out and named, and any patch that does not apply exactly stops the target.
+# make eco-src-retry does the same for the retry change alone in ECO_RETRY_SRC, which the layout of the
+# first change is synthesized from.
 ECO_DIR         := build/eco
 ECO_SRC         := $(ECO_DIR)/src
 ECO_PATCH_ORDER := retry.rtl watermark.rtl retry.tb watermark.tb
+ECO_RETRY_SRC   := $(ECO_DIR)/src_retry
+ECO_RETRY_ORDER := retry.rtl retry.tb
 ECO_REQUIRED    := retry.rtl watermark.rtl
 ECO_COPIED_DIRS := rtl model tb designs
 ECO_PATCHES     := $(wildcard $(foreach name,$(ECO_PATCH_ORDER),eco/$(name).patch))
@@ -13,32 +17,68 @@ ECO_PATCHES     := $(wildcard $(foreach name,$(ECO_PATCH_ORDER),eco/$(name).patc
 # revision. The commit's tree of each folder stands for its content in the stamp.
 ECO_TREES := $(shell git rev-parse $(addprefix HEAD:,$(ECO_COPIED_DIRS)) 2>/dev/null)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-src-retry
 
 eco-src: $(ECO_DIR)/applied.txt
+	@cat $<
+
+eco-src-retry: $(ECO_DIR)/applied_retry.txt
 	@cat $<
 
 $(ECO_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,mk/eco.mk $(ECO_PATCHES),$(ECO_PATCH_ORDER) $(ECO_TREES))
 
+$(ECO_DIR)/inputs_retry.sha: FORCE
+	$(call content_stamp,$@,mk/eco.mk $(ECO_PATCHES),$(ECO_RETRY_ORDER) $(ECO_TREES))
+
+# eco_copy(source folder, patch order, record): the committed folders, patched in order.
 # A hunk may apply at an offset but never with fuzz, so a patch whose context has changed must be rewritten.
-$(ECO_DIR)/applied.txt: $(ECO_DIR)/inputs.sha
+define eco_copy
 	@test $(words $(ECO_TREES)) -eq $(words $(ECO_COPIED_DIRS)) || \
 	  { echo "eco-src: the last commit lacks one of $(ECO_COPIED_DIRS)"; exit 1; }
-	@rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)
-	@git archive HEAD $(ECO_COPIED_DIRS) > $(ECO_DIR)/committed.tar
-	@tar -x -f $(ECO_DIR)/committed.tar -C $(ECO_SRC) && rm $(ECO_DIR)/committed.tar
+	@rm -rf $(1) $(3) && mkdir -p $(1)
+	@git archive HEAD $(ECO_COPIED_DIRS) > $(1).tar
+	@tar -x -f $(1).tar -C $(1) && rm $(1).tar
 	@applied=; missing=; \
-	for name in $(ECO_PATCH_ORDER); do \
+	for name in $(2); do \
 	  if [ ! -f eco/$$name.patch ]; then \
 	    if echo " $(ECO_REQUIRED) " | grep -q " $$name "; then echo "eco-src: eco/$$name.patch is missing"; exit 1; fi; \
 	    missing="$$missing $$name"; continue; \
 	  fi; \
-	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
-	    < eco/$$name.patch > $(ECO_DIR)/$$name.log 2>&1 || \
-	    { cat $(ECO_DIR)/$$name.log; echo "eco-src: eco/$$name.patch does not apply"; exit 1; }; \
+	  patch -p1 -d $(1) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	    < eco/$$name.patch > $(1).$$name.log 2>&1 || \
+	    { cat $(1).$$name.log; echo "eco-src: eco/$$name.patch does not apply"; exit 1; }; \
 	  applied="$$applied $$name"; \
 	done; \
-	{ echo "eco-src: applied$${applied:- none}"; \
-	  echo "eco-src: not yet written$${missing:- none}"; } > $@.new
-	@mv $@.new $@
+	{ echo "eco-src: $(1) applied$${applied:- none}"; \
+	  echo "eco-src: $(1) not yet written$${missing:- none}"; } > $(3).new
+	@mv $(3).new $(3)
+endef
+
+$(ECO_DIR)/applied.txt: $(ECO_DIR)/inputs.sha
+	$(call eco_copy,$(ECO_SRC),$(ECO_PATCH_ORDER),$@)
+
+$(ECO_DIR)/applied_retry.txt: $(ECO_DIR)/inputs_retry.sha
+	$(call eco_copy,$(ECO_RETRY_SRC),$(ECO_RETRY_ORDER),$@)
+
+# LATE LAYOUT COUNTS
+# Each late change may add, resize or move at most 300 cells of a slice and 150 of the top, counted
+# between the DEF that it starts from and the one that it writes. Fillers are left out.
+ECO_COUNTS := pou_slice:retry:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/retry/pou_slice.def:300 \
+              pou_slice:watermark:build/pou_slice_eco/retry/pou_slice.def:build/pou_slice_eco/eco/pou_slice.def:300 \
+              pou_top:retry:build/pou_top/eco/pou_top.def:build/pou_top_eco/eco/pou_top.def:150
+
+.PHONY: count-eco count-eco-case
+count-eco:
+	@status=0; for entry in $(ECO_COUNTS); do \
+	  set -- $$(echo $$entry | tr ':' ' '); \
+	  python3 scripts/count_eco.py $$3 $$4 --limit $$5 --name "$$1 $$2" || status=1; \
+	done; exit $$status
+
+# The check must refuse a change of three cells against a limit of two, and a shortened supply rail.
+count-eco-case:
+	@! python3 scripts/count_eco.py tests/cases/count_eco_start.def tests/cases/count_eco_bad.def --limit 2 --name cells \
+	  || { echo "count-eco-case: the case of three cells passed"; exit 1; }
+	@! python3 scripts/count_eco.py tests/cases/count_eco_start.def tests/cases/count_eco_grid.def --limit 2 --name grid \
+	  || { echo "count-eco-case: the case of a shortened rail passed"; exit 1; }
+	@echo "count-eco-case: both bad cases fail as they must"
