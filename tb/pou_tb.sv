@@ -1754,7 +1754,7 @@ module pou_tb;
   // The issue pick goes round robin over the columns from above the last one issued. With the flush
   // to 22 issued last, a row that opens flushes to 6 and 27 together sends 27 first. The two
   // flushes take different channels, both idle, so their request cycles keep the issue order.
-  task automatic ordering_issue_turn();
+  task automatic ordering_issue_turn(int slice);
     logic [15:0] gate_stream;
     logic [15:0] stream;
     int          low_before;
@@ -1762,8 +1762,8 @@ module pou_tb;
     int          low_request;
     int          high_request;
 
-    gate_stream = stream_for(4, 32, 17);
-    stream      = stream_for(4, 33, 17);
+    gate_stream = stream_for(slice, 32, 17);
+    stream      = stream_for(slice, 33, 17);
     u_fabric.delay_min = 1;
     u_fabric.delay_max = 1;
     u_fabric.hold_flush[22] = 1;
@@ -1780,14 +1780,15 @@ module pou_tb;
     wait_queues(100, "issue turn");
     cycles(60);
     if (flush_log[6].size() != low_before + 1 || flush_log[27].size() != high_before + 1) begin
-      fail("issue turn: the flushes to targets 6 and 27 were not sent once each");
+      fail($sformatf("issue turn: the flushes of slice %0d to targets 6 and 27 were not sent once each", slice));
     end else begin
       low_request  = flush_log[6][low_before].request;
       high_request = flush_log[27][high_before].request;
-      $display("issue turn: flush to 27 at cycle %0d, to 6 at cycle %0d", high_request, low_request);
+      $display("issue turn: slice %0d sent its flush to 27 at cycle %0d, to 6 at cycle %0d", slice, high_request,
+               low_request);
       if (high_request >= low_request)
-        fail($sformatf("issue turn: flush to 6 left at cycle %0d and to 27 at %0d; after the flush to 22 the pick goes above it first",
-                       low_request, high_request));
+        fail($sformatf("issue turn: slice %0d sent its flush to 6 at cycle %0d and to 27 at %0d; after the flush to 22 the pick goes above it first",
+                       slice, low_request, high_request));
     end
     u_fabric.hold_flush[22] = 0;
     drain(600, "issue turn");
@@ -1830,7 +1831,9 @@ module pou_tb;
     ordering_shared_target(0, 0, 4, 14);
     ordering_shared_target(2, 5, 11, 15);
     ordering_shared_target(7, 7, 20, 16);
-    ordering_issue_turn();
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      ordering_issue_turn(slice);
     read_params();
     ordering_row_reuse();
     // random traffic with RETRY answers mixed in
@@ -2389,13 +2392,15 @@ module pou_tb;
       fail("append queue: held stores went in at one per cycle during a walk of the SRAMs");
     drain(3000, "waiter list");
     expect_register(slice_address(5, SLICE_HELD_COUNT), 0, "HELD_COUNT drained");
-    limits_parity_turns();
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      limits_parity_turns(slice);
   endtask
 
-  // Passed stores of both parities pile up in slice 6's release port while a walk owns every cycle:
+  // Passed stores of both parities pile up in a slice's release port while a walk owns every cycle:
   // two even ones, then a long run of odd ones that waits at the intake. Once the walk ends, the
   // port's two queue heads take turns, so the even stores leave early and never wait for the odd run.
-  task automatic limits_parity_turns();
+  task automatic limits_parity_turns(int slice);
     logic [15:0] walk_stream;
     logic [15:0] stream;
     int          walk_serials [$];
@@ -2406,8 +2411,8 @@ module pou_tb;
 
     u_fabric.delay_min = 2;
     u_fabric.delay_max = 2;
-    walk_stream = stream_for(6, 4, 24);
-    stream      = stream_for(6, 5, 24);
+    walk_stream = stream_for(slice, 4, 24);
+    stream      = stream_for(slice, 5, 24);
     u_fabric.hold_commit[9] = 1;
     void'(push_store(walk_stream, 9));
     push_barrier(walk_stream);
@@ -2428,7 +2433,8 @@ module pou_tb;
     drain(1000, "parity turns");
 
     if (store_accepted[odd_serials[1]] >= store_sent[walk_serials[walk_serials.size() - 1]])
-      fail("parity turns: the passed stores came only after the walk, so the turns were not exercised");
+      fail($sformatf("parity turns: the passed stores of slice %0d came only after the walk, so the turns were not exercised",
+                     slice));
     last_even = 0;
     /* verilator unroll_disable */
     foreach (even_serials[index])
@@ -2439,10 +2445,11 @@ module pou_tb;
     foreach (odd_serials[index])
       if (store_sent[odd_serials[index]] < last_even)
         odd_ahead++;
-    $display("limits: %0d of %0d odd stores left before the last even store", odd_ahead, odd_serials.size());
+    $display("limits: on slice %0d, %0d of %0d odd stores left before the last even store", slice, odd_ahead,
+             odd_serials.size());
     if (odd_ahead > odd_serials.size() / 2)
-      fail($sformatf("parity turns: %0d of %0d odd stores left before the last even one; the release port's queue heads must take turns",
-                     odd_ahead, odd_serials.size()));
+      fail($sformatf("parity turns: on slice %0d, %0d of %0d odd stores left before the last even one; the release port's queue heads must take turns",
+                     slice, odd_ahead, odd_serials.size()));
   endtask
 
 
