@@ -283,11 +283,10 @@ exercises it.
        round trip is longer than four cycles. From seed 3 the walk takes 54
        cycles against the burst run's bound of 52, on the RTL and on both
        netlists of both levels.
-     - The centre queues are 8 deep and each slice's release credit
-       counters reset to 8 (specification, Rates and release latency). The
-       credit round trip is 6 cycles and the walk keeps one credit for a
-       queue entry that waits, so a walk of one parity needs 7 credits and
-       leaves at one store per cycle.
+     - The centre queues are 6 deep and each slice's release credit
+       counters reset to 6 (specification, Rates and release latency). The
+       credit round trip is 6 cycles, so a walk of one parity with no
+       contention needs 6 credits and leaves at one store per cycle.
      - burst run from seed 3 (48 stores in 48 cycles, 54 with 4-deep
        queues in slice_signoff_3); walk_parity run from seed 1 (a walk of
        48 stores to even targets and one of 48 to odd targets, each bound
