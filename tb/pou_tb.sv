@@ -1580,9 +1580,9 @@ module pou_tb;
   // ONE-PARITY WALKS
   // A walk is timed from its first to its last store request on the fabric, as in the burst run.
   // The first store's release latency falls outside that count, and every later store passes the
-  // same fixed pipeline. Eight release credits per parity cover the 6-cycle credit round trip and
-  // the one credit kept for a waiting queue entry, so the walk never waits for a credit and no
-  // start-up cycles are allowed beyond one cycle per store.
+  // same fixed pipeline. With no other entry waiting, the release credits of a parity, as many as
+  // a centre queue holds, cover the 6-cycle credit round trip, so the walk never waits for a credit
+  // and no start-up cycles are allowed beyond one cycle per store.
   localparam int WALK_STORES = 48;
 
   task automatic walk_one_parity(int parity, int slice, int gate, string name);
