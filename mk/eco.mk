@@ -1,15 +1,15 @@
 # LATE REVISION SOURCES
 # make eco-src copies the committed RTL, model, testbench and design files to ECO_SRC and applies the
-# patches of eco/ in ECO_PATCH_ORDER. The RTL patches must exist. A testbench patch that does not exist
-# yet is left out and named, and any patch that does not apply exactly stops the target.
+# patches of eco/ in ECO_PATCH_ORDER. The RTL and model patches must exist. A testbench patch that does not
+# exist yet is left out and named, and any patch that does not apply exactly stops the target.
 # make eco-src-retry does the same for the retry change alone in ECO_RETRY_SRC, which the layout of the
 # first change is synthesized from.
 ECO_DIR         := build/eco
 ECO_SRC         := $(ECO_DIR)/src
-ECO_PATCH_ORDER := retry.rtl watermark.rtl retry.tb watermark.tb
+ECO_PATCH_ORDER := retry.rtl watermark.rtl retry.model watermark.model retry.tb watermark.tb
 ECO_RETRY_SRC   := $(ECO_DIR)/src_retry
-ECO_RETRY_ORDER := retry.rtl retry.tb
-ECO_REQUIRED    := retry.rtl watermark.rtl
+ECO_RETRY_ORDER := retry.rtl retry.model retry.tb
+ECO_REQUIRED    := retry.rtl watermark.rtl retry.model watermark.model
 ECO_COPIED_DIRS := rtl model tb designs
 ECO_PATCHES     := $(wildcard $(foreach name,$(ECO_PATCH_ORDER),eco/$(name).patch))
 
