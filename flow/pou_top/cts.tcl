@@ -41,6 +41,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -max_skew 30 -max_slew 60 -apply_ndr root_only
 report_cts -out_file $::env(REPORT_DIR)/cts_tree.rpt
 
+# SCAN ORDER
+# The chains follow the leaves of the register trees, before the trunk and the matching, so that the
+# matching sees the netlist that stays.
+set scan_chain_bits {64 65 66 67 68 69 70 71}
+set scan_chain_groups {{64 65 66 67 68 69 70} {71}}
+source scripts/scan_order.tcl
+
 # TRUNK
 # Balanced by construction: the root at the middle of the slice pins, a buffer at the middle of
 # each half, one at the middle of each pair, and a run of repeaters on every leg between them and
@@ -294,10 +301,6 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# SCAN ORDER
-set scan_chain_bits {64 65 66 67 68 69 70 71}
-source scripts/scan_order.tcl
-
 detailed_placement
 estimate_parasitics -placement
 set matching [report_matching "branch [llength $branch_cells] and trunk [llength $trunk_delay_cells] delay stages:"]
@@ -317,7 +320,9 @@ report_clock_skew -hold >> $::env(REPORT_DIR)/cts_skew.rpt
 # TIMING REPAIR
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# The top keeps 3 ps of hold in hand, not the slice's 6: flat timing reads the top's own paths as
+# the top does, and only the slice's inner paths worse.
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
 

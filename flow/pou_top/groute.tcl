@@ -14,7 +14,9 @@ report_corners groute_built
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# The top keeps 3 ps of hold in hand, not the slice's 6: flat timing reads the top's own paths as
+# the top does, and only the slice's inner paths worse.
+repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
