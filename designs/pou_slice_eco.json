@@ -34,6 +34,7 @@
       "build/eco/src/tb/pou_tb.sv"
     ],
     "inc": [],
+    "defines": ["POU_LATE_REVISION"],
     "instance": "dut.u_slice0",
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -49,6 +49,7 @@
       "build/eco/src/tb/pou_tb.sv"
     ],
     "inc": [],
+    "defines": ["POU_LATE_REVISION"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
