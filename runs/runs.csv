@@ -1,40 +1,45 @@
-run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-slice_sweep_24,2026-12-24,pou_slice,synth,,,,,,5361.9,40258,OPEN_BARRIERS=24; 8273 flops; SLVT 4.3%
-slice_sweep_32,2026-12-24,pou_slice,synth,,,,,,6387.5,48370,OPEN_BARRIERS=32; 9674 flops; SLVT 6.0%
-slice_sweep_40,2026-12-24,pou_slice,synth,,,,,,7476.8,56421,OPEN_BARRIERS=40; 11190 flops; SLVT 5.7%
-slice_sweep_48,2026-12-24,pou_slice,synth,,,,,,8397.1,62466,OPEN_BARRIERS=48; 12598 flops; SLVT 9.3%
-slice_sweep_56,2026-12-24,pou_slice,synth,,,,,,9416.2,70596,OPEN_BARRIERS=56; 14006 flops; SLVT 7.5%
-slice_synth_1,2026-12-24,pou_slice,synth,,,,,,5362.2,39772,OPEN_BARRIERS=24 with zero clock latency for synthesis; SLVT 3.9%
-slice_place_1,2026-12-24,pou_slice,place,-90.21,-1487.85,-6.76,,,6221,42132,placement repair_design only; 80 failing endpoints
-slice_place_2,2026-12-24,pou_slice,place,16.71,0.00,-7.68,,,6212,42131,repair_timing added at placement; 9:1 strip aspect; 121.66 x 102.60 um; SLVT 6.4%
-top_place_dev_1,2026-12-24,pou_top,place,73.41,0.00,18.52,,,,,development slice abstract without timing; SI tied low at repair: 6909 tie buffers
-top_place_dev_2,2026-12-24,pou_top,place,2.83,0.00,18.61,,,,,development slice abstract; chains in one serpentine end far from their ports
-top_place_dev_3,2026-12-24,pou_top,place,50.48,0.00,18.68,,,,,development slice abstract; chains out and back from the west edge
-top_place_1,2026-12-24,pou_top,place,-344.77,-10733.30,-6.97,,,,,slice views; scan ports at 30% of clk_core; core reset stage at the west end
-top_place_2,2026-12-24,pou_top,place,42.23,0.00,-7.22,,,4407,23388,scan ports and scan_en bounded by the shift period; core reset group at the south centre; 1141.51 x 128.79 um
-top_groute_1,2026-12-24,pou_top,groute,-29.93,-368.58,-7.19,0,,4407,23388,global route of top_place_2; 550 nets across the corridor beside the centre
-slice_sweep2_24,2026-12-24,pou_slice,synth,,,,,,5534.6,40279,pipelined RTL 0043429; OPEN_BARRIERS=24; 8853 flops; SLVT 2.6%
-slice_sweep2_32,2026-12-24,pou_slice,synth,,,,,,6513.5,48437,pipelined RTL; OPEN_BARRIERS=32; 10270 flops; SLVT 2.5%
-slice_sweep2_40,2026-12-24,pou_slice,synth,,,,,,7516.9,55574,pipelined RTL; OPEN_BARRIERS=40; 11802 flops; SLVT 3.6%
-slice_sweep2_48,2026-12-24,pou_slice,synth,,,,,,8454.5,62152,pipelined RTL; OPEN_BARRIERS=48; 13226 flops; SLVT 2.9%
-slice_sweep2_56,2026-12-24,pou_slice,synth,,,,,,9529.5,71091,pipelined RTL; OPEN_BARRIERS=56; 14650 flops; SLVT 3.1%
-slice_place_3,2026-12-24,pou_slice,place,13.72,0.00,-6.72,,,6418,42505,pipelined RTL at OPEN_BARRIERS=24; 123.50 x 104.22 um; 60.4% after repair; SLVT 3.2%; -11.4 ps before repair_timing
-slice_place_4,2026-12-24,pou_slice,place,38.71,0.00,-6.72,,,6458,42691,10 fF output load and scan pins at 30% of the period; 123.55 x 104.22 um; SLVT 2.3%; early sign-off PARTIAL
-top_place_3,2026-12-24,pou_top,place,32.93,0.00,-7.39,,,,24159,slice views of slice_place_4 (123.55 x 104.22 um); die 1156.63 x 130.41 um; 72.6% of the corridor and centre rows
-top_place_4,2026-12-24,pou_top,place,43.99,0.00,-7.39,,,,,south-centre pin region 1 um inside the centre; check_floorplan passes
-slice_place_5,2026-12-24,pou_slice,place,37.60,0.00,-6.89,,,6405,,placement rerun on the routing scripts' setup (clock wires estimated on M5); ideal clocks
-slice_cts_1,2026-12-24,pou_slice,cts,0.04,0.00,6.05,,,6534,,197 LVT clock buffers; skew 14 ps by the tree builder; SRAM clocks on the nearest leaf; 629 hold buffers at 6 ps margin; hold at FF; setup at SS
-slice_groute_1,2026-12-24,pou_slice,groute,5.08,0.00,6.60,0,,6573,,-1.67 ps before incremental repair; busiest layers M3 and M4 at 34%; tightest gcell 89%
-slice_route_1,2026-12-24,pou_slice,route,3.93,0.00,8.02,,0,6573,43521,8 threads; 255250 um of wire; fillers after routing; extracted SS and FF in one session
-slice_signoff_1,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,sign-off on the routed DEF; layout checks 7 of 7 pass; full run 23 passed and failed on design coverage gatesim structure record
-slice_signoff_2,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,full run with --record after the unread inputs were listed; 23 passed; structure passes; design bench coverage gatesim fail on the bench and reference model
-slice_signoff_3,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,whole run on slice_route_1 with the committed bench and models; 27 passed; gatesim fails on the burst run from seed 3 (RTL too); coverage 100/100; mutants 100/85; IR 0.59%
-top_cts_1,2026-12-24,pou_top,cts,9.95,0.00,6.07,,,,,trunk to the eight slice pins and one trunk delay stage; top registers 414 ps against slices' 393 at SS; 2065 hold buffers
-top_groute_1,2026-12-24,pou_top,groute,29.99,0.00,8.18,58,,,,58 gcell edges over the adjusted capacity with free tracks; tightest gcell 103% at the centre's south-east corner; 629 nets across the corridor cut
-top_route_1,2026-12-24,pou_top,route,32.16,0.00,-5.54,,0,,37311,flow extraction; hold misses at FF on the bare descriptor nets into the slices, worst into slices 4 to 6 (TNS -613.8 ps); 1004473 fillers
-top_route_2,2026-12-24,pou_top,route,9.06,0.00,7.31,39,0,,41722,port band (die 1156.63 x 133.92 um); trunk with four delay stages; top registers 43 ps after the slices at SS and 52 ps before at FF; 7174 hold buffers
-slice_route_2,2026-12-24,pou_slice,route,2.26,0.00,6.42,,0,,43587,30 ps extra hold at the descriptor pins; flow extraction
-slice_signoff_4,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,whole run on slice_route_2; 25 passed; setup misses 0.37 ps at ack_status[0] (pending); gatesim's burst miss pending; coverage 100/100; mutants 100/100; IR 0.59%
-top_signoff_2,2026-12-24,pou_top,signoff,12.63,,7.36,,0,,38065,whole run on top_route_2; 27 passed; levels and record fail; slices counted 0 mW in power and IR
-top_ir_1,2026-12-24,pou_top,signoff,,,,,,,,power and IR only, after slice_signoff_5 (OPEN); each slice at 24.46 mW; 204.7 mW in all; IR 0.85% VDD 0.93% VSS; split with the slice 1.43% and 1.52%
-slice_signoff_5,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,whole run on slice_route_2 with the setup miss listed; OPEN: 26 passed; open gatesim and slack
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,note
+slice_sweep_24,2026-12-24,pou_slice,synth,,,,,,5361.9,40258,,OPEN_BARRIERS=24; 8273 flops; SLVT 4.3%
+slice_sweep_32,2026-12-24,pou_slice,synth,,,,,,6387.5,48370,,OPEN_BARRIERS=32; 9674 flops; SLVT 6.0%
+slice_sweep_40,2026-12-24,pou_slice,synth,,,,,,7476.8,56421,,OPEN_BARRIERS=40; 11190 flops; SLVT 5.7%
+slice_sweep_48,2026-12-24,pou_slice,synth,,,,,,8397.1,62466,,OPEN_BARRIERS=48; 12598 flops; SLVT 9.3%
+slice_sweep_56,2026-12-24,pou_slice,synth,,,,,,9416.2,70596,,OPEN_BARRIERS=56; 14006 flops; SLVT 7.5%
+slice_synth_1,2026-12-24,pou_slice,synth,,,,,,5362.2,39772,,OPEN_BARRIERS=24 with zero clock latency for synthesis; SLVT 3.9%
+slice_place_1,2026-12-24,pou_slice,place,-90.21,-1487.85,-6.76,,,6221,42132,,placement repair_design only; 80 failing endpoints
+slice_place_2,2026-12-24,pou_slice,place,16.71,0.00,-7.68,,,6212,42131,,repair_timing added at placement; 9:1 strip aspect; 121.66 x 102.60 um; SLVT 6.4%
+top_place_dev_1,2026-12-24,pou_top,place,73.41,0.00,18.52,,,,,,development slice abstract without timing; SI tied low at repair: 6909 tie buffers
+top_place_dev_2,2026-12-24,pou_top,place,2.83,0.00,18.61,,,,,,development slice abstract; chains in one serpentine end far from their ports
+top_place_dev_3,2026-12-24,pou_top,place,50.48,0.00,18.68,,,,,,development slice abstract; chains out and back from the west edge
+top_place_1,2026-12-24,pou_top,place,-344.77,-10733.30,-6.97,,,,,,slice views; scan ports at 30% of clk_core; core reset stage at the west end
+top_place_2,2026-12-24,pou_top,place,42.23,0.00,-7.22,,,4407,23388,,scan ports and scan_en bounded by the shift period; core reset group at the south centre; 1141.51 x 128.79 um
+top_groute_1,2026-12-24,pou_top,groute,-29.93,-368.58,-7.19,0,,4407,23388,,global route of top_place_2; 550 nets across the corridor beside the centre
+slice_sweep2_24,2026-12-24,pou_slice,synth,,,,,,5534.6,40279,,pipelined RTL 0043429; OPEN_BARRIERS=24; 8853 flops; SLVT 2.6%
+slice_sweep2_32,2026-12-24,pou_slice,synth,,,,,,6513.5,48437,,pipelined RTL; OPEN_BARRIERS=32; 10270 flops; SLVT 2.5%
+slice_sweep2_40,2026-12-24,pou_slice,synth,,,,,,7516.9,55574,,pipelined RTL; OPEN_BARRIERS=40; 11802 flops; SLVT 3.6%
+slice_sweep2_48,2026-12-24,pou_slice,synth,,,,,,8454.5,62152,,pipelined RTL; OPEN_BARRIERS=48; 13226 flops; SLVT 2.9%
+slice_sweep2_56,2026-12-24,pou_slice,synth,,,,,,9529.5,71091,,pipelined RTL; OPEN_BARRIERS=56; 14650 flops; SLVT 3.1%
+slice_place_3,2026-12-24,pou_slice,place,13.72,0.00,-6.72,,,6418,42505,,pipelined RTL at OPEN_BARRIERS=24; 123.50 x 104.22 um; 60.4% after repair; SLVT 3.2%; -11.4 ps before repair_timing
+slice_place_4,2026-12-24,pou_slice,place,38.71,0.00,-6.72,,,6458,42691,,10 fF output load and scan pins at 30% of the period; 123.55 x 104.22 um; SLVT 2.3%; early sign-off PARTIAL
+top_place_3,2026-12-24,pou_top,place,32.93,0.00,-7.39,,,,24159,,slice views of slice_place_4 (123.55 x 104.22 um); die 1156.63 x 130.41 um; 72.6% of the corridor and centre rows
+top_place_4,2026-12-24,pou_top,place,43.99,0.00,-7.39,,,,,,south-centre pin region 1 um inside the centre; check_floorplan passes
+slice_place_5,2026-12-24,pou_slice,place,37.60,0.00,-6.89,,,6405,,,placement rerun on the routing scripts' setup (clock wires estimated on M5); ideal clocks
+slice_cts_1,2026-12-24,pou_slice,cts,0.04,0.00,6.05,,,6534,,629,197 LVT clock buffers; skew 14 ps by the tree builder; SRAM clocks on the nearest leaf; 629 hold buffers at 6 ps margin; hold at FF; setup at SS
+slice_groute_1,2026-12-24,pou_slice,groute,5.08,0.00,6.60,0,,6573,,,-1.67 ps before incremental repair; busiest layers M3 and M4 at 34%; tightest gcell 89%
+slice_route_1,2026-12-24,pou_slice,route,3.93,0.00,8.02,,0,6573,43521,,8 threads; 255250 um of wire; fillers after routing; extracted SS and FF in one session
+slice_signoff_1,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,,sign-off on the routed DEF; layout checks 7 of 7 pass; full run 23 passed and failed on design coverage gatesim structure record
+slice_signoff_2,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,,full run with --record after the unread inputs were listed; 23 passed; structure passes; design bench coverage gatesim fail on the bench and reference model
+slice_signoff_3,2026-12-24,pou_slice,signoff,6.97,,6.50,,0,6529,43521,,whole run on slice_route_1 with the committed bench and models; 27 passed; gatesim fails on the burst run from seed 3 (RTL too); coverage 100/100; mutants 100/85; IR 0.59%
+top_cts_1,2026-12-24,pou_top,cts,9.95,0.00,6.07,,,,,2065,trunk to the eight slice pins and one trunk delay stage; top registers 414 ps against slices' 393 at SS; 2065 hold buffers
+top_groute_1,2026-12-24,pou_top,groute,29.99,0.00,8.18,58,,,,,58 gcell edges over the adjusted capacity with free tracks; tightest gcell 103% at the centre's south-east corner; 629 nets across the corridor cut
+top_route_1,2026-12-24,pou_top,route,32.16,0.00,-5.54,,0,,37311,,flow extraction; hold misses at FF on the bare descriptor nets into the slices, worst into slices 4 to 6 (TNS -613.8 ps); 1004473 fillers
+top_route_2,2026-12-24,pou_top,route,9.06,0.00,7.31,39,0,,41722,7174,port band (die 1156.63 x 133.92 um); trunk with four delay stages; top registers 43 ps after the slices at SS and 52 ps before at FF; 7174 hold buffers
+slice_route_2,2026-12-24,pou_slice,route,2.26,0.00,6.42,,0,,43587,,30 ps extra hold at the descriptor pins; flow extraction
+slice_signoff_4,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,,whole run on slice_route_2; 25 passed; setup misses 0.37 ps at ack_status[0] (pending); gatesim's burst miss pending; coverage 100/100; mutants 100/100; IR 0.59%
+top_signoff_2,2026-12-24,pou_top,signoff,12.63,,7.36,,0,,38065,7174,whole run on top_route_2; 27 passed; levels and record fail; slices counted 0 mW in power and IR
+top_ir_1,2026-12-24,pou_top,signoff,,,,,,,,,power and IR only, after slice_signoff_5 (OPEN); each slice at 24.46 mW; 204.7 mW in all; IR 0.85% VDD 0.93% VSS; split with the slice 1.43% and 1.52%
+slice_signoff_5,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,,whole run on slice_route_2 with the setup miss listed; OPEN: 26 passed; open gatesim and slack
+slice_route_3,2026-12-25,pou_slice,eco,12.30,0.00,8.30,,0,6547.5,42983,711,6-deep centre queues (credit counters 3 bits); centre inputs with a 20 ps minimum delay; LVT clock gates; chains regrouped by clock leaf; ECO stage; flow extraction
+top_route_3a,2026-12-24,pou_top,groute,,,,12044,,,,,"regions for the queues, the sequencer and the register path: cells piled at the regions edges, 12,044 nets across the centre edge; global route failed (stopped)"
+top_route_3b,2026-12-24,pou_top,place,,,,,,,,,30% partial blockage of the corridor beside the centre: legalization moved cells up to 176 um (HPWL +66%) and taps under it failed the placement check (stopped)
+top_route_3,2026-12-25,pou_top,eco,7.32,0.00,7.17,846,0,,39956,4375,"trunk of repeaters 50 um apart; clocks matched -9 ps SS -11 ps FF; density 0.45 with routability; chains by clock leaf within each chain; 846 gcell edges over the adjusted capacity, all with free tracks"
+top_route_4,2026-12-25,pou_top,eco,6.61,0.00,6.74,2105,0,,,1638,"core chains share whole clock leaves; hold repaired to 3 ps; clocks matched -9.0 ps SS -11.3 ps FF; 2,105 gcell edges over the adjusted capacity, all with free tracks, tightest 106%; flat setup +6.61 SS hold +6.74 FF; flat skew 53.5 ps SS 46.5 ps FF"
