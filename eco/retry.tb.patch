@@ -124,7 +124,7 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
      expect_error_bits(7, 0, "no traffic");
      expect_register(slice_address(1, SLICE_HELD_COUNT), 5, "held by a flush error");
      expect_register(slice_address(1, SLICE_OPEN_COUNT), 3, "rows of a failed stream");
-@@ -2819,6 +2849,418 @@
+@@ -2819,6 +2849,430 @@
        expect_register(slice_address(slice, SLICE_STATUS), 32'h0, "STATUS after strays");
    endtask
  
@@ -344,6 +344,7 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
 +    int          held;
 +    int          commits;
 +    int          waited;
++    int          credit_cycle;
 +
 +    // Channel 1 gets three credits, for the store, the flush and the commit, so that the re-sent
 +    // commit cannot be granted.
@@ -386,11 +387,22 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
 +    if (store_state[held] == SENT)
 +      fail("R5: the held store left before the re-sent commit was answered");
 +
-+    // credits back: the commit goes again and its OK frees the store
++    // credits back: the commit goes again two cycles after the first credit, and its OK frees the store
 +    u_fabric.credit_hold[1] = 0;
++    credit_cycle = -1;
++    waited       = 0;
++    while (credit_cycle < 0 && waited < 100) begin
++      waited++;
++      @(posedge clk_core);
++      if (fab_req1_credit)
++        credit_cycle = cycle;
++    end
 +    wait_sent(held, 300, "R5");
 +    if (marker_count(1, 1, 0) != commits + 2)
 +      fail($sformatf("R5: %0d commits to target 1, 2 expected", marker_count(1, 1, 0) - commits));
++    else if (commit_log[1][commits + 1].request != credit_cycle + 2)
++      fail($sformatf("R5: the first credit came back in cycle %0d and the commit went again in %0d, 2 cycles later expected",
++                     credit_cycle, commit_log[1][commits + 1].request));
 +    write_register(top_address(TOP_STATUS), UNEXPECTED);
 +    drain(400, "R5");
 +  endtask
@@ -543,7 +555,7 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
    // TEST SELECTION
    // +test takes one name or a comma list, run in order in one simulation.
    string test_list [$];
-@@ -2849,6 +3291,7 @@
+@@ -2849,6 +3303,7 @@
        "resets":         test_resets();
        "reset_transfer": test_reset_transfer();
        "registers":      test_registers();

@@ -27,7 +27,7 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
      expect_register(slice_address(3, SLICE_PARAMS), params_value, "PARAMS after a write");
      expect_register(top_address(TOP_CREDIT0), FABRIC_CREDITS, "CREDIT0 after a write");
      expect_register(top_address(TOP_RSP_COUNT), 32'h0, "RSP_COUNT after a write");
-@@ -3261,6 +3262,510 @@
+@@ -3273,6 +3274,510 @@
      retry_mixed();
    endtask
  
@@ -538,7 +538,7 @@ diff -ruN a/tb/pou_tb.sv b/tb/pou_tb.sv
    // TEST SELECTION
    // +test takes one name or a comma list, run in order in one simulation.
    string test_list [$];
-@@ -3292,6 +3797,7 @@
+@@ -3304,6 +3809,7 @@
        "reset_transfer": test_reset_transfer();
        "registers":      test_registers();
        "retry":          test_retry();
