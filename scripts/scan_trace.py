@@ -9,7 +9,7 @@ from gate_netlist import read_netlist, read_port_directions
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d")
 BUFFER = re.compile(r"(BUFx\d+f?|HB\dxp67)_ASAP7")
-INVERTER = re.compile(r"INVx\d+_ASAP7")
+INVERTER = re.compile(r"(INVx\d+|CKINVDCx\d+)_ASAP7")
 CLOCK_GATE = re.compile(r"ICGx\w+_ASAP7")
 BIT = re.compile(r"(.+)\[(\d+)\]$")
 
