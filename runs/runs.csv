@@ -41,5 +41,5 @@ slice_signoff_5,2026-12-24,pou_slice,signoff,-0.37,,4.04,,0,,43587,,whole run on
 slice_route_3,2026-12-25,pou_slice,eco,12.30,0.00,8.30,,0,6547.5,42983,711,6-deep centre queues (credit counters 3 bits); centre inputs with a 20 ps minimum delay; LVT clock gates; chains regrouped by clock leaf; ECO stage; flow extraction
 top_route_3a,2026-12-24,pou_top,groute,,,,12044,,,,,"regions for the queues, the sequencer and the register path: cells piled at the regions edges, 12,044 nets across the centre edge; global route failed (stopped)"
 top_route_3b,2026-12-24,pou_top,place,,,,,,,,,30% partial blockage of the corridor beside the centre: legalization moved cells up to 176 um (HPWL +66%) and taps under it failed the placement check (stopped)
-top_route_3,2026-12-25,pou_top,eco,7.32,0.00,7.17,846,0,,39956,4375,"trunk of repeaters 50 um apart; clocks matched -9 ps SS -11 ps FF; density 0.45 with routability; chains by clock leaf within each chain; 846 gcell edges over the adjusted capacity, all with free tracks"
-top_route_4,2026-12-25,pou_top,eco,6.61,0.00,6.74,2105,0,,,1638,"core chains share whole clock leaves; hold repaired to 3 ps; clocks matched -9.0 ps SS -11.3 ps FF; 2,105 gcell edges over the adjusted capacity, all with free tracks, tightest 106%; flat setup +6.61 SS hold +6.74 FF; flat skew 53.5 ps SS 46.5 ps FF"
+top_route_3,2026-12-25,pou_top,eco,7.32,0.00,7.17,846,0,,39956,4375,"trunk of repeaters 50 um apart; slices minus top -9.0 ps SS -11.3 ps FF; density 0.45 with routability; chains by clock leaf within each chain; 846 gcell edges over the adjusted capacity, all with free tracks"
+top_route_4,2026-12-25,pou_top,eco,6.61,0.00,6.74,2105,0,,,1638,"core chains share whole clock leaves; hold repaired to 3 ps; slices minus top +9.0 ps SS -1.3 ps FF; 2,105 gcell edges over the adjusted capacity, all with free tracks, tightest 106%; flat setup +6.61 SS hold +6.74 FF; flat skew 53.5 ps SS 46.5 ps FF"
