@@ -1,5 +1,5 @@
 Closure pass: clocks across corners, hold buffers, the trunk rule and the centre
-===============================================================================
+================================================================================
 
 This pass takes both levels from the first full pass (``slice_route_2``,
 ``top_route_2``) to the layouts that the whole runs ``slice_signoff_6`` and
@@ -117,15 +117,15 @@ the corridor beside slices 3 and 4, where the release buses arrive.
 Figures
 -------
 
-==============================  ============  ============  =============  ============
-figure                          slice_route_2 slice_route_3 top_route_2    top_route_4
-==============================  ============  ============  =============  ============
-setup at SS (flow extraction)   +2.26 ps      +12.30 ps     +9.06 ps       +6.61 ps
-hold at FF (flow extraction)    +6.42 ps      +8.30 ps      +7.31 ps       +6.74 ps
-hold buffers                    not counted   711           7,174          1,638
-router violations               0             0             0              0
-cells, fillers aside           43,587        42,983        41,722         38,485
-==============================  ============  ============  =============  ============
+==============================  ==============  ==============  ==============  ==============
+figure                          slice_route_2   slice_route_3   top_route_2     top_route_4
+==============================  ==============  ==============  ==============  ==============
+setup at SS (flow extraction)   +2.26 ps        +12.30 ps       +9.06 ps        +6.61 ps
+hold at FF (flow extraction)    +6.42 ps        +8.30 ps        +7.31 ps        +6.74 ps
+hold buffers                    not counted     711             7,174           1,638
+router violations               0               0               0               0
+cells, fillers aside            43,587          42,983          41,722          38,485
+==============================  ==============  ==============  ==============  ==============
 
 Own checks on these layouts (``make checks`` without the IR split, then the
 split after ``top_signoff_3``): flat setup at SS +6.61 ps, flat hold at FF
