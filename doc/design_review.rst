@@ -10,7 +10,8 @@ walk_parity, ordering, ordering_rows, status, limits, resets,
 reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
-Rows L1 to L5 come from the first full pass through layout and sign-off.
+Rows L1 to L5 come from the first full pass through layout and sign-off, and
+L6 to L11 from the closure pass that followed it.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
 the RTL settles an order of events differently from the models, or has a
@@ -328,3 +329,66 @@ exercises it.
        master of the DEF is in no LEF (seen to fail with the SRAMs' LEFs left
        out).
      - top_signoff_1 (fails), top_route_2
+   * - L6
+     - moderate
+     - The top's trunk was four long legs of wire and the top's own tree was
+       buffers, so they scaled differently between corners, and the matching
+       read the slice pin's FF arrival about 100 ps late. The top's registers
+       were clocked 43 ps after the slices' at SS and 52 ps before them at FF.
+     - Repeaters at most 50 um apart on every trunk leg, the slice pin's
+       arrival read as sign-off reads a register's, every count of delay
+       stages tried. The gap is +9.0 ps at SS and -1.3 ps at FF.
+     - cts_matching report of top_route_4; flat-skew at SS (53.5 ps) and FF
+       (46.5 ps)
+   * - L7
+     - moderate
+     - The trunk's rule of double width and spacing was never drawn: the
+       kit's width tables allow no double width on M4 to M7, and the router
+       wrote all 1,810 um of trunk wire as taper at the default width and
+       spacing.
+     - The rule doubles the spacing at the default width; 99.9% of the
+       trunk's wire keeps it and 92.3% of its lengthwise wire is on M6.
+     - check-trunk (fails on top_route_2 and on its bad case), top_route_4
+   * - L8
+     - moderate
+     - 7,174 hold buffers in the top, 3,211 chains of them on the scan inputs
+       of the centre queues' gated entries: chains stitched by height before
+       the tree stepped between clock leaves at almost every register, and a
+       shift path with no logic fails hold at FF under OCV wherever the two
+       clock paths part early.
+     - After the tree, the chains take whole clock leaves (the top's core
+       chains share their registers), and the top repairs hold to 3 ps.
+       1,638 hold buffers in the top, 711 in the slice.
+     - top_route_4 (hold buffer count in runs.csv); scan-flush of both
+       routed netlists; flat-timing hold at FF in func and shift
+   * - L9
+     - moderate
+     - The slice missed setup at SS by 0.37 ps at ``ack_status[0]`` through
+       three hold buffers. A zero minimum delay at the centre inputs, judged
+       against the mean clock arrival with no common path, asked the OCV of
+       the whole insertion delay of every centre input, and SLVT clock gates
+       made gated leaves early at FF and late at SS.
+     - Centre inputs take a 20 ps minimum delay (the top register's earliest
+       arrival less the clock gap), clock gates stay LVT, and an ECO stage
+       on the routed database repairs what is left.
+     - slice_signoff_6 (slack passes, setup +12.3 ps in the flow);
+       flat-timing
+   * - L10
+     - moderate
+     - The top's centre logic packs into the corridor beside slices 3 and 4,
+       where the release buses arrive, and the north of the centre stays
+       nearly empty. Global routing ends with gcell edges over the adjusted
+       capacity.
+     - Three attempts (regions by data flow, a partial blockage of the
+       corridor, a lower target density with the placer's routability mode)
+       are recorded in top_route_4. None meets the target; the last ends with
+       2,105 edges over the adjusted capacity and none over the real one.
+     - open: top_route_4 (0 router violations)
+   * - L11
+     - low
+     - A walk of one parity could not leave at one store per cycle with
+       8-deep queues without taking the top's core scan chains past 1,500
+       flops (4,500 more entry flops).
+     - The queues are 6 deep with pointers that wrap at 6, which is the
+       credit round trip; 2,300 more flops, chains of at most 1,322.
+     - check-floorplan, scan-flush-pou_top, walk_parity run
