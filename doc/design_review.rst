@@ -392,3 +392,163 @@ exercises it.
      - The queues are 6 deep with pointers that wrap at 6, which is the
        credit round trip; 2,300 more flops, chains of at most 1,322.
      - check-floorplan, scan-flush-pou_top, walk_parity run
+
+Late changes
+------------
+
+The two changes after netlist freeze, commit retry and the barrier
+watermark, were reviewed in the same way from the requirements and the
+specification alone. Rows F1 to F6 are faults shown with a failing case, and
+A1 to A8 are rules that were missing or could be read two ways. The runs
+named here are the late revision's, on the patched copy that ``make
+eco-src`` builds: the base runs, and the retry and watermark runs with cases
+R1 to R8 and W1 to W6 of the specification. The model tests named are the
+reference model's tests on the same copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - serious
+     - The re-send was costed at about 40 gates for a joined set that the
+       specified sequencer did not have. As written, the waiting set moved to
+       the in-flight set at the grant, so a RETRY would have to copy the
+       in-flight slices back into 256 commit bits, at least about 290 cells
+       against the top's 150.
+     - The frozen sequencer does keep a joined set (512 joined and 512
+       in-flight flops in the routed top), and the specification now
+       describes it, with the waiting slices as those joined and not in
+       flight. A RETRY empties the in-flight set and a new term keeps the
+       slices joined, with no flop and 35 to 70 gates.
+     - retry run (R1, R2, R4); message model, late setting;
+       ``test_slice_joins_the_retried_commit``
+   * - F2
+     - moderate
+     - Release credits reset to 6 in the release bus rule but to 4 in both
+       reset sections and the release port, and the arbiter still had
+       4-entry queues. A testbench built from one place fails on a design
+       built to the other, and 4 credits slow a one-parity walk.
+     - Every section says 6 (``CQ_DEPTH``). The value stands once, in the
+       interface's release bus section, and the other sections refer to it.
+     - walk_parity run; burst run from seed 3
+   * - F3
+     - moderate
+     - At ``WATERMARK`` = 1, barriers of two streams are decided in
+       consecutive cycles. With ``OPEN_COUNT`` built a cycle late from the
+       rows' valid bits the second also takes a row, and the text allowed
+       that design.
+     - A row taken in cycle c counts from c + 1, a close and an allocation
+       in one cycle leave the count unchanged, and no allocation takes it
+       above the ``WATERMARK`` in force. The RTL's counter already does so.
+       New case W5.
+     - watermark run (W5, which fails on a count one cycle late);
+       ``test_back_to_back_barriers_at_one_below_the_watermark``. The close
+       and allocation in one cycle is not aimed at.
+   * - F4
+     - minor
+     - In the base revision every slice output depends on ``ack_status[0]``
+       alone and register 0x05 reads like an unmapped one, so synthesis could
+       remove the room that the cost relied on.
+     - It did. The routed slice has ``ack_status_q[0]`` only, keeps
+       ``cfg_wdata[2:0]`` only and has no 0x05 decode. The cost table now
+       counts them, and the read-mux terms for ``STATUS[3]`` and
+       ``WATERMARK``.
+     - open: the late layouts' cell counts against the table
+   * - F5
+     - minor
+     - The watermark needs 8 or 9 flops, not 6. The cost was not split by
+       change, and neither the patch order nor the owner of
+       ``cfg_wdata[3]`` was stated.
+     - The cost table is split by change: 3 slice flops for the retry and 8
+       for the watermark, because every slice port goes straight into a
+       flop. The retry patch applies first and owns ``cfg_wdata[3]``.
+     - ``make eco-src`` (patches in that order, no fuzz); open: the late
+       layouts' flop counts
+   * - F6
+     - minor
+     - The room kept near the matrices and the sequencer does not cover
+       where the watermark lands: the intake's decide stage, the slice
+       registers and the south configuration pin registers.
+     - The specification names those places. The slice's placement set no
+       local density limit beyond its global 0.65, so the room is only the
+       slice's free sites there.
+     - open: the watermark's layout on the routed slice
+   * - A1
+     - minor
+     - A flush ERROR fails a barrier while its commit to another target is
+       in flight, and that commit is answered RETRY. "A failed barrier issues
+       no further commits" and "each RETRY is followed by one new request"
+       disagree.
+     - The re-send follows every commit RETRY, whatever the failed bits, and
+       a failed barrier issues no new markers. The message model's late
+       setting answers every flush OK, so this is not model-checked. New
+       case R7.
+     - retry run (R7, which fails when the failed row issues its commit);
+       ``test_retry_on_a_failed_row_sends_the_commit_again``
+   * - A2
+     - minor
+     - "A credit is held" for the r + 4 re-send named no cycle, and
+       "otherwise it goes later" was false when round robin still grants
+       the sequencer in r + 3.
+     - r + 4 at the earliest, and exactly r + 4 when the credit counter is
+       above 0 in r + 3 (a credit returned by r + 2) and no other request of
+       the channel waits in r + 2 and r + 3.
+     - retry run (every re-send checked against r + 4; R5 two cycles after
+       the first returned credit, which fails on an arbiter that ignores a
+       credit returned in the cycle before)
+   * - A3
+     - minor
+     - The window in which a stray commit response is dropped ended at the
+       re-sent commit's grant, which the ports do not show. A response
+       accepted one cycle before the request is valid is already matched.
+     - In port terms: dropped if accepted in r + 1 to v − 2, taken as the
+       answer from v − 1, where v is the cycle in which the re-sent commit is
+       valid. The base rule for a response and a new request says the same.
+     - retry run (R5 with the channel's credits at 0; R8 with answers in
+       r + 1 to r + 3)
+   * - A4
+     - minor
+     - ``desc_ready`` behind a refused barrier could fall when the skid
+       queue is full or a fixed number of cycles after the refusal. With gaps
+       in the offers the two give different waveforms.
+     - It follows the skid queue's room, given as an exact rule in the
+       interface's flow control section. With two descriptors waiting it
+       alternates between 0 and 1. New case W6.
+     - watermark run (W1 back to back; W6 with gaps, checked in every cycle,
+       which fails on a ready that stays 0 with two waiting)
+   * - A5
+     - minor
+     - The watermark rule gave only a necessary condition, so a design that
+       refused a barrier for longer than needed met it.
+     - A barrier takes a row in exactly those cycles in which a row is
+       available and ``OPEN_COUNT`` is below ``WATERMARK``, and a row closed
+       in cycle c is available from c + 2.
+     - watermark run (W1, W2 and W5 let the barrier in and check the
+       order); ``test_close_lets_the_waiting_barrier_in``. The exact cycle
+       is not seen at the ports and is not checked.
+   * - A6
+     - minor
+     - The joined set of the cost table was defined nowhere (part of F1).
+     - Defined in the specification's sequencer section.
+     - as F1
+   * - A7
+     - minor
+     - Five rules stood in two to five places each: RETRY on a flush, the
+       four-cycle re-send, the watermark's values, a marker joining at the
+       grant, and unbounded retries. F2 shows how a repeated number drifts.
+     - Each stands once in the interface note, and the plan and the test
+       list refer to it.
+     - none needed
+   * - A8
+     - minor
+     - R5's stray response needs the channel's credit counter at 0 from the
+       RETRY until the stray is accepted, and the case did not say so.
+     - R5 holds the channel's credits at 0 from before the RETRY until the
+       stray ERROR has been accepted, then returns them.
+     - retry run (R5)

@@ -931,23 +931,23 @@ slice and in the sequencer for the first change, and about 60 gates and 6
 flops per slice for the second. Counted from the patches and the frozen
 netlists, before synthesis of the patched RTL:
 
-=================================================  ======  =========  =====  ==========
-item                                               change  where      flops  gates
-=================================================  ======  =========  =====  ==========
-``ack_status[1]`` pin register, removed from the   1       slice      1      0
-frozen slice by synthesis
-commit RETRY decode and the column-clear mask      1       slice      0      about 10
-``COMMIT_RETRY`` sticky bit, its clear and         1       slice      1      about 7
-``STATUS[3]`` in the read mux
-``cfg_wdata[3]`` at the pin register               1       slice      1      0
-``released`` term, which keeps the joined set on   1       sequencer  0      35 to 70
-a commit RETRY
-``WATERMARK`` register, its write enable and the   2       slice      6      about 14
-0x05 decode
-``WATERMARK[5:0]`` in the read mux                 2       slice      0      about 6
-``cfg_wdata[5:4]`` at the pin register             2       slice      2      0
-six-bit compare and the decide stage's accept      2       slice      0      about 20
-=================================================  ======  =========  =====  ==========
+======  =========  =====  ==========  ==================================================
+change  where      flops  gates       item
+======  =========  =====  ==========  ==================================================
+1       slice      1      0           ``ack_status[1]`` pin register, which synthesis
+                                      removed from the frozen slice
+1       slice      0      about 10    commit RETRY decode and the column-clear mask
+1       slice      1      about 7     ``COMMIT_RETRY`` sticky bit, its clear and
+                                      ``STATUS[3]`` in the read mux
+1       slice      1      0           ``cfg_wdata[3]`` at the pin register
+1       sequencer  0      35 to 70    ``released`` term, which keeps the joined set on a
+                                      commit RETRY
+2       slice      6      about 14    ``WATERMARK`` register, its write enable and the
+                                      0x05 decode
+2       slice      0      about 6     ``WATERMARK[5:0]`` in the read mux
+2       slice      2      0           ``cfg_wdata[5:4]`` at the pin register
+2       slice      0      about 20    six-bit compare and the decide stage's accept
+======  =========  =====  ==========  ==================================================
 
 - Change 1 adds 3 flops and about 17 gates to the slice, and about 35 gates
   to the sequencer: one gate for each of the 32 commit entries, the status
@@ -995,13 +995,18 @@ slices treat a commit RETRY as a clear (see Model checking).
    the RETRY until the stray response has been accepted, so the re-sent
    commit cannot be granted. A commit ERROR for the target in that time is
    dropped, sets ``UNEXPECTED`` and fails no barrier. When credits return,
-   the commit is sent again and its OK releases the store.
+   the commit is sent again two cycles after the first returned credit, and
+   its OK releases the store.
 #. R6, RETRY on a flush acts as OK, and the commit follows.
 #. R7, RETRY on a failed row. Slice 0 sends stores of stream 0 to targets 0
    and 1, a barrier, and a store that is held. The flush of 1 is answered OK,
    the flush of 0 ERROR once the commit of 1 has been sent, and that commit
    RETRY. The commit of 1 is sent again, none of 0 is sent, the store stays
    held, and ``STATUS`` reads ``FLUSH_ERR`` and ``COMMIT_RETRY``.
+#. R8, answer window. The fabric answers a commit RETRY in cycle r, ERROR in
+   r + 1 and r + 2 and OK in r + 3, with the re-sent commit valid in
+   r + 4. Both ERROR answers are dropped and set ``UNEXPECTED``, and the OK
+   in r + 3 is taken as the answer to the re-sent commit.
 #. W1, the watermark refuses. ``WATERMARK`` reads 0x18 after reset. With 1
    written and every commit answer held by the fabric, a barrier of stream 0
    after a store of stream 0 takes a row, a barrier of stream 1 after a store
