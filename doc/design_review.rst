@@ -465,8 +465,8 @@ reference model's tests on the same copy.
      - The watermark needs 8 or 9 flops, not 6. The cost was not split by
        change, and neither the patch order nor the owner of
        ``cfg_wdata[3]`` was stated.
-     - The cost table is split by change: 3 slice flops for the retry and 8
-       for the watermark, because every slice port goes straight into a
+     - The cost table is split by change, with 3 slice flops for the retry
+       and 8 for the watermark, because every slice port goes straight into a
        flop. The retry patch applies first and owns ``cfg_wdata[3]``.
      - ``make eco-src`` (patches in that order, no fuzz); open: the late
        layouts' flop counts
@@ -507,9 +507,10 @@ reference model's tests on the same copy.
      - The window in which a stray commit response is dropped ended at the
        re-sent commit's grant, which the ports do not show. A response
        accepted one cycle before the request is valid is already matched.
-     - In port terms: dropped if accepted in r + 1 to v − 2, taken as the
-       answer from v − 1, where v is the cycle in which the re-sent commit is
-       valid. The base rule for a response and a new request says the same.
+     - Restated in port terms. With v the cycle in which the re-sent commit
+       is valid, a response accepted in r + 1 to v − 2 is dropped and one
+       from v − 1 is its answer. The base rule for a response and a new
+       request says the same.
      - retry run (R5 with the channel's credits at 0; R8 with answers in
        r + 1 to r + 3)
    * - A4

@@ -387,7 +387,7 @@ is this acknowledgment path, which fans from the centre to all eight slices.
 Fabric arbiter (``pou_fabric_arbiter``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It holds one 6-entry queue per slice and parity. A store at a queue head asks
+It holds one queue of ``CQ_DEPTH`` entries per slice and parity. A store at a queue head asks
 its channel. A marker at a head joins its sequencer entry and pops.
 Every pop pulses the slice's ``rel_credit`` bit. Each channel has a
 round-robin arbiter over nine requesters (eight store heads and the
