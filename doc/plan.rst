@@ -1154,7 +1154,11 @@ design. A negative slack passes only while its key (for example
 ``flat:flat_timing:func_FF_hold``) is listed in ``signoff/pending``. The
 skew is the spread of the rising-edge arrival at the clock pin of every
 ``clk_core`` register, SRAMs included and clock gates left out, with the
-derates removed, because OCV is already in the timing checks. The IR split
+derates removed, because OCV is already in the timing checks. It is
+measured at SS, where the specification sets its limit, and at FF against the
+same limit, since hold between the levels follows the skew there. The trunk
+check reads the routed top's DEF, because the router writes a wire that
+cannot keep its rule as taper without an error. The IR split
 takes each level's drop from its sign-off run on the layout in place, and the
 top's figure counts only if every slice draws the power of its own run.
 
@@ -1170,8 +1174,10 @@ check          measured                                        limit
 =============  ==============================================  =========================
 flat-timing    WNS and TNS in func and shift: setup at SS      no negative slack
                and TT, hold at FF and TT
-flat-skew      clock arrival spread over every register,       120 ps
-               func, SS
+flat-skew      clock arrival spread over every register,       120 ps at each
+               func, at SS and at FF
+check-trunk    the trunk's spacing rule, the share of its      80% keeps the rule,
+               wire that keeps it, its lengthwise layer        80% on M6
 slvt-share     SLVT cells over all cells in the slice, the     28% at each
                top and the flat design
 slice-fit      slice utilization at first placement and the    53 to 61% (plan 57%),
