@@ -1,41 +1,139 @@
 Betio-POU integration notes
 ===========================
 
-Betio-POU is delivered as one hard macro, ``pou_top``, that contains eight
-placed copies of the hardened slice ``pou_slice``. It sits in a strip of about
-9:1 with the queue engine abutting its north edge and the fabric pipeline on
-its south edge. The macro uses M1 to M7, and its supply pins are the M7 straps
-over the whole strip. Port formats and behaviour are in the interface note
-(``doc/interface.rst``).
+Betio-POU is delivered to the chip as one hard macro, ``pou_top``, which
+holds eight placed copies of the hardened slice ``pou_slice`` and the shared
+centre between slices 3 and 4. The macro is a strip of 1,157.06 x 133.92 um
+(run ``top_route_4``) with the queue engine abutting its north edge and the
+fabric pipeline on its south edge. It uses M1 to M7, and its supply pins are
+M7 straps over the whole strip. Formats, handshakes and the outcome of every
+conflict at the ports are specified in *Betio-POU interfaces*, and these
+notes give what the chip needs around them.
+
+We deliver two revisions. The base revision is the frozen design, and the
+late revision adds the commit retry and the barrier watermark. Both have the
+same pins, outline, power grid and clock tree.
+
+Views
+-----
+
+Every view is built by make from a clean checkout and the installed tools,
+and none is committed. ``make handoff`` builds all four sets, and
+``make handoff-<level>`` builds one of them.
+
+=====================  ======================  ================================
+level and revision     make target             folder
+=====================  ======================  ================================
+slice, base revision   handoff-pou_slice       build/handoff/pou_slice/
+top, base revision     handoff-pou_top         build/handoff/pou_top/
+slice, late revision   handoff-pou_slice_eco   build/handoff/pou_slice_eco/
+top, late revision     handoff-pou_top_eco     build/handoff/pou_top_eco/
+=====================  ======================  ================================
+
+Each folder holds eleven files, named after the folder. The table shows
+those of the base top. A set is taken from the level's database after its
+ECO stage, so the views match the GDS that sign-off judges.
+
+=====================  ============================  ==================================================
+view                   files                         content
+=====================  ============================  ==================================================
+GDS                    pou_top.gds                   layout with the slices merged in
+LEF                    pou_top.lef                   abstract with pins and every used layer blocked
+Liberty                pou_top_SS.lib, _TT, _FF      timing model per corner, arcs from the clock pin
+netlist                pou_top.v                     routed Verilog netlist with scan, without fillers
+SPEF                   pou_top_SS.spef, _TT, _FF     extracted parasitics per corner
+SDC                    pou_top_func.sdc, _shift      the mode's constraints as sign-off reads them
+=====================  ============================  ==================================================
+
+The flow targets behind them are ``gds-pou_slice``, ``views-pou_slice`` and
+``gds-pou_top`` for the base revision, and ``gds-pou_slice_eco``,
+``views-pou_slice_eco`` and ``gds-pou_top_eco`` for the late one. ``make
+signoff`` builds all of these and runs every level of both revisions through
+sign-off.
+
+Some properties of the views matter when they are read:
+
+- The Liberty views are written from our constraints without the driving
+  cells and derates, which the chip applies. Their clock pin carries the
+  insertion delay as minimum and maximum clock-tree paths, and the setup,
+  hold and clock-to-output arcs count from the clock pin.
+- The SDC files hold the mode's constraints whole, drivers, loads and 5%
+  derates included, with the clock arrivals resolved.
+- The kit's extraction has one RC model, so the three SPEF files carry the
+  same wires. The corners differ in the cells only.
+- The SRAMs are the kit's abstract memory models. Their Liberty is a single
+  typical view used at every corner. Timing through an SRAM and the SRAMs'
+  share of power and IR drop are estimates.
+- The kit has no layout for the SRAMs, so their cells in the GDS are empty.
+  The real macros' layouts must be merged in their place.
+- The late revision keeps the cell names ``pou_top`` and ``pou_slice``, so
+  the chip loads one revision at a time.
+
+No hand-off set has been built yet from the layouts that these notes
+describe (``slice_route_3`` and ``top_route_4``). The late revision's two
+targets do not build yet either, because its flow names its files after the
+base level (``build/pou_slice_eco/final/pou_slice.gds``), while the hand-off
+looks for them under the revision's name.
 
 Pins
 ----
 
-==========================================================  ===========  =====  ==============================
-pins                                                        edge         layer  place
-==========================================================  ===========  =====  ==============================
-``desck_valid``, ``desck_ready``, ``desck_data[127:0]``     north        M5     straight above slice k
-``fab_req0_*``, ``fab_req1_*``, ``fab_rsp_*``               south        M5     centre of the edge, under the
-                                                                                centre block
-``clk_core``, ``rst_core_n``                                south        M5     centre of the edge
-``reg_*``, ``clk_reg``, ``rst_reg_n``                       west         M4/M6  anywhere on the edge
-``scan_en``, ``test_mode``                                  west         M4/M6  anywhere on the edge
-``scan_in``, ``scan_out`` bits 0 to 31 and 64 to 71         west         M4/M6  anywhere on the edge
-``scan_in``, ``scan_out`` bits 32 to 63                     east         M4/M6  anywhere on the edge
-==========================================================  ===========  =====  ==============================
+All pins of the top were read from the routed layout of ``top_route_4``, and
+the pin-side check passes on it with 1,599 signal pins on their planned
+edges and layers. Coordinates are in um from the die's south-west corner.
 
-Each slice's 130 descriptor pins lie on the north edge within the slice's own
-width, each at the x position of the slice pin that it feeds, so the queue
-engine's wiring to slice k stays above slice k. Each pin drives a buffer in
-the top's port band, 2 to 3.5 um inside the edge, which drives the slice pin. The exact pin positions are
-in the LEF. The register port's master and the scan controller must reach
-the west edge, and the east edge carries only scan.
+===========================================================  ========  =======  =====================================
+pins                                                         edge      layer    place
+===========================================================  ========  =======  =====================================
+``desck_valid``, ``desck_ready``, ``desck_data[127:0]``      north     M5       over slice k, see the next table
+``fab_req0_*``, ``fab_req1_*``, ``fab_rsp_*``                south     M5       x 534.6 to 622.5, under the centre
+``clk_core``                                                 south     M5       x 593.4
+``rst_core_n``                                               south     M5       x 534.5
+``reg_*``                                                    west      M4, M6   y 17.7 to 22.9
+``clk_reg``, ``rst_reg_n``                                   west      M4       y 19.2 and 16.6
+``scan_en``, ``test_mode``                                   west      M4       y 28.3 and 16.5
+``scan_in``, ``scan_out`` bits 64 to 71 (the top's chains)   west      M4, M6   y 2.0 to 2.8
+``scan_in`` bits 0 to 31 (slices 0 to 3)                     west      M4, M6   y 25.7 to 31.2
+``scan_out`` bits 0 to 31 (slices 0 to 3)                    west      M4, M6   y 122.8 to 124.4
+``scan_in`` bits 32 to 63 (slices 4 to 7)                    east      M4, M6   y 25.7 to 31.2
+``scan_out`` bits 32 to 63 (slices 4 to 7)                   east      M4, M6   y 122.8 to 124.4
+``VDD``, ``VSS``                                             over die  M7       134 straps each, see Power
+===========================================================  ========  =======  =====================================
+
+The centre spans x 533.5 to 623.5, so every south pin lies under it. The
+queue engine's wiring to slice k stays above slice k, because each
+descriptor pin sits over the slice pin that it feeds. Each descriptor pin
+drives one buffer in the top's port band, 2 to 3.5 um inside the north edge,
+and that buffer drives the slice pin.
+
+=====  ==================  =======================  ===============  ===============
+slice  slice in x          ``desck_data`` in x      ``desck_valid``  ``desck_ready``
+=====  ==================  =======================  ===============  ===============
+0      9.1 to 132.7        10.2 to 131.6            57.8             59.2
+1      142.7 to 266.3      143.8 to 265.2           191.4            192.8
+2      276.3 to 399.9      277.4 to 398.8           325.0            326.5
+3      409.9 to 533.5      411.0 to 532.4           458.6            460.0
+4      623.5 to 747.1      624.6 to 746.1           698.5            697.0
+5      757.1 to 880.7      758.2 to 879.7           832.0            830.6
+6      890.8 to 1,014.4    891.9 to 1,013.3         965.7            964.2
+7      1,024.3 to 1,147.9  1,025.4 to 1,146.9       1,099.3          1,097.8
+=====  ==================  =======================  ===============  ===============
+
+Slices 4 to 7 are mirrored about their vertical axis, so their pin order runs
+the other way. The register master and the scan controller must reach the
+west edge, and the east edge carries only the scan ports of slices 4 to 7.
+
+The slice's own abstract (``slice_route_3``, 123.61 x 104.22 um) has its
+descriptor pins on the north edge on M5, its centre-facing pins (release,
+acknowledgment, configuration, ``clk_core`` and ``rst_core_n``) on the south
+edge on M5, its scan pins on the west edge on M4, and its supply pins as 19
+M6 straps of each rail across its width.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the port registers, for
-maximum delay. Minimum delays are 0. The functional ports keep the same
+Budgets count from the mean clock arrival at the macro's port registers and
+are maximum delays. Minimum delays are 0. The functional ports keep the same
 figures in shift mode, and the scan ports are budgeted in shift mode only.
 
 =====================================  ==========  ===============  ===============
@@ -45,107 +143,216 @@ descriptor ports                       clk_core    340 ps           340 ps
 fabric request and response ports      clk_core    380 ps           380 ps
 register port                          clk_reg     2.5 ns           2.5 ns
 scan ports of the core chains          clk_core    30% of period    30% of period
-scan ports of the register chain       clk_reg     30% of period    30% of period
+scan port of the register chain        clk_reg     30% of period    30% of period
 =====================================  ==========  ===============  ===============
 
-The outside of the macro may use the rest of the period after the budget,
-less its own setup, uncertainty and skew to our registers. ``rst_core_n``,
-``rst_reg_n``, ``scan_en`` and ``test_mode`` are not timed in func mode. In
-func mode the scan ports are bounded only by the 10 ns shift period, because
-a slice's ``scan_out`` is a flop output about 300 ps from its pin.
+The logic outside the macro may use the rest of the period after the budget,
+less its own setup, uncertainty and skew to our registers. We assume that
+every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every output sees
+10 fF, which covers about 50 um of wire to a neighbour's register near its
+edge. These stand in for figures from the queue engine and the fabric
+pipeline, and a heavier load or a weaker driver takes from the budgets above.
 
-We assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every
-output sees 10 fF. These are our assumptions, standing in for figures from the
-queue engine and the fabric pipeline. The 10 fF covers about 50 um of wire to
-a neighbour's port register near its edge. A heavier load or a weaker driver
-takes from the budgets above and must be given to us.
+In func mode the scan ports are bounded only by the 10 ns shift period,
+because a slice's scan output alone takes about 300 ps from the clock. The
+reset pins are bounded to one ``clk_core`` period from the pin to their
+synchronizers and, in test mode, to the registers behind the bypass. They
+have no timing relation to either clock outside the macro.
 
 Clocks
 ------
 
-=============  =========  ==========  ==========================================
-clock          func       shift       notes
-=============  =========  ==========  ==========================================
-``clk_core``   847 ps     10 ns       drives both the slices and the top
-``clk_reg``    5 ns       10 ns       drives only the register side of the port
-=============  =========  ==========  ==========================================
+==============  =======  =======  =======================  ==========================================
+clock           func     shift    pin                      drives
+==============  =======  =======  =======================  ==========================================
+``clk_core``    847 ps   10 ns    south, M5, x 593.4       every slice and the top's core logic
+``clk_reg``     5 ns     10 ns    west, M4, y 19.2         the register side of the register port
+==============  =======  =======  =======================  ==========================================
 
-The two clocks are asynchronous to each other. The integration provides no
-phase relation, and none is assumed. The clock insertion delay of
-``clk_core`` from the pin to the registers is balanced over the whole macro
-to 120 ps of skew. Its value for each corner is in the Liberty views, and the
-integration balances the neighbours' clocks against it. Both clocks must run
-while their resets are asserted.
+The two clocks are asynchronous to each other, and no phase relation is
+assumed. Both must run while either reset is asserted.
+
+``clk_core`` reaches the slices through a balanced trunk along the south
+corridor, and the top's own registers hang on branches matched to the
+trunk plus the slice's insertion delay. The figures below come from
+``top_route_4`` with the slices of ``slice_route_3``. The flat skew check
+reads the arrival at every ``clk_core`` register of the macro (80,013 clock
+pins, SRAMs included), with the derates removed.
+
+==============================================  ================  ================
+``clk_core`` insertion delay                    SS                FF
+==============================================  ================  ================
+slices' registers, flat skew check              486.1 to 516.2    297.2 to 318.8
+top's registers, flat skew check                473.0 to 526.5    297.4 to 343.7
+skew over every register (limit 120 ps)         53.5 ps           46.5 ps
+slices' mean at the clock tree's matching       483.4 ps          297.5 ps
+top's mean at the clock tree's matching         474.4 ps          298.8 ps
+==============================================  ================  ================
+
+The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
+SS, 127.9 ps at TT and 102.9 ps at FF from its clock pin to the mean of its
+port registers (``slice_signoff_6``), and the rest is the top's trunk. The
+port budgets assume that the chip clocks the neighbours' port registers at
+the mean arrival of ours. The Liberty views carry each corner's insertion
+delay, and any difference comes out of the budgets.
+
+``clk_reg`` has its own small tree at the west end, 61 to 73 ps from the pin
+to its registers in the ECO stage's skew report of ``top_route_4``.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted
-asynchronously, and are synchronized inside the macro. ``rst_core_n`` must be
-low for at least 32 ``clk_core`` cycles and ``rst_reg_n`` for at least 4
-``clk_reg`` cycles. They may be asserted together or alone. In ``test_mode``
-both pins reach the registers directly.
+``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted
+asynchronously, alone or together, and each is released through its own
+synchronizer inside the macro. The minimum lengths are derived in
+*Betio-POU specification and plan*, section Resets:
 
-The fabric link is reset with ``rst_core_n``. Its credits start at zero, and
-the fabric returns request credits only after the unit's reset, so no credit
-from before a reset is ever counted. The fabric pipeline must keep these
-rules, and the testbench's fabric model keeps them:
+==============  ========================  ========  ========
+reset           minimum length            func      shift
+==============  ========================  ========  ========
+``rst_core_n``  32 ``clk_core`` cycles    27.1 ns   320 ns
+``rst_reg_n``   4 ``clk_reg`` cycles      20 ns     40 ns
+==============  ========================  ========  ========
 
-- After a reset the fabric returns no request credit until every response to
-  a request from before the reset has been received and discarded, or can no
-  longer arrive. Without credits the unit sends no flush or commit, so a late
-  response can never complete a new barrier. A response that still reaches
-  the unit after the reset is dropped as unexpected and sets ``UNEXPECTED``.
-- After a reset the fabric returns its first credit only once it has sampled
-  ``fab_rsp_ready`` high. That flop is low throughout the unit's reset, so a
-  fabric that leaves reset first cannot hand credits to a unit that would
-  lose them.
+While the core domain is in reset, every ``desck_ready``, ``fab_rsp_ready``
+and ``fab_reqc_valid`` is 0 and no transfer is accepted. While the register
+domain is in reset, ``reg_ack`` is 0. What each reset does to an access in
+progress and to traffic is specified in *Betio-POU interfaces*, section
+Resets. In ``test_mode`` both reset pins reach the registers directly.
+
+Fabric link
+-----------
+
+The request and response formats and the credit counters are specified in
+*Betio-POU interfaces*, sections Fabric request, Fabric response and Flow
+control and rates. The fabric pipeline must keep these rules, and the
+testbench's fabric model keeps them:
+
+- A request to target t always comes on channel t mod 2. The fabric must
+  keep the order of the requests within a channel, so that a flush reaches
+  its target behind every store that it covers.
+- The unit's request credits are 0 after a core reset, and the fabric
+  returns credits only after the unit's reset. Its first credit goes out only
+  once it has sampled ``fab_rsp_ready`` high, so a fabric that leaves reset
+  first cannot hand credits to a unit that would lose them.
+- The fabric link is reset with ``rst_core_n``. After that reset the fabric
+  returns no credit until every response to a request from before the reset
+  has been received and discarded, or can no longer arrive. A late response
+  that still reaches the unit is dropped and sets ``UNEXPECTED``.
 - The fabric returns at most 32 credits per channel beyond the requests that
   it has received (its receive buffer).
-- Each flush and each commit gets exactly one response, and stores get none.
+- Every flush and every commit gets exactly one response, and stores get
+  none. In the late revision this holds for every re-sent commit too.
+- ``fab_rsp_ready`` is 1 in every cycle in which the core domain is out of
+  reset, so the fabric may send one response per cycle.
 
-The queue engine sees ``desck_ready`` low throughout a core reset. The
-register-port master sees ``reg_ack`` low throughout a register reset. An
-access that it started is completed or abandoned as the interface note
-states.
+Registers
+---------
+
+Software reaches the registers through the register port on ``clk_reg``,
+which has a four-phase handshake. ``reg_addr`` is a register number, not a
+byte address. Slice k's registers start at 0x0k00 and the top's at 0x0800.
+The handshake, the map and every register are specified in *Betio-POU
+interfaces*, sections Register port, Slice registers and Top registers. All
+registers lie in the core domain and take their reset from ``rst_core_n``.
 
 Test
 ----
 
 In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
-10 ns. The macro has 72 chains: eight per slice on ``clk_core``, seven of the
-top's own on ``clk_core`` and one (bit 71) on ``clk_reg``. Each chain holds
-at most 1,500 flops and never mixes clocks.
+10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
+below were traced on the routed netlists of ``slice_route_3`` and
+``top_route_4``, and the scan flush passes on both.
+
+=============  ========  ================  ======================================
+scan bits      clock     flops             chains
+=============  ========  ================  ======================================
+8k to 8k + 6   clk_core  1,107             slice k's chains 0 to 6, inverting
+8k + 7         clk_core  1,104             slice k's chain 7, not inverting
+64 to 70       clk_core  1,259 to 1,322    the top's core chains
+71             clk_reg   90                the register side of the register port
+=============  ========  ================  ======================================
+
+The limit is 1,500 flops a chain. The reset synchronizers' flops have an
+asynchronous reset and no scan version, so they are outside the chains.
 
 Power
 -----
 
-The macro's supply pins are its M7 straps. The static IR drop inside the
-macro is at most 3% per rail at full load and SS, split as 1% inside each
-slice and 2% in the top. The chip's grid adds its own drop above the M7
-straps. The SRAMs count 5 mW for each of the eight ``fakeram_256x64`` and
-3 mW for each of the eight ``fakeram7_256x32`` at full load, and the full-load
-power of the whole macro comes from the workload run.
+The supply pins are 134 M7 straps of each rail, 0.544 um wide, running the
+full height of the macro in pairs every 8.64 um. The chip's grid connects to
+them and adds its own drop above them.
 
-Views
------
+The static IR drop inside the macro is at most 3% per rail at full load and
+SS. Because the drops of the two levels add, the limit is shared out as 1%
+inside each slice and 2% in the top. The SRAMs count 5 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeram7_256x32`` at full load, and the
+rest of the power comes from the workload run.
 
-Both revisions are delivered: the base revision, and the revision with both
-late changes. Each has the same pins, outline, power grid and clock tree.
+=================  ==========  ==================  ==================  ======================
+level              limit       VDD                 VSS                 run
+=================  ==========  ==================  ==================  ======================
+slice              1%          0.58%               0.59%               slice_signoff_6
+top                2%          not yet measured    not yet measured    top_signoff_3
+slice plus top     3%          not yet measured    not yet measured    ir-split
+=================  ==========  ==================  ==================  ======================
 
-========================  ==============================================  =================
-view                      content                                         levels
-========================  ==============================================  =================
-GDS                       layout, slices merged into the top              slice, top
-LEF                       abstract with pins, obstructions and M7 grid    slice, top
-Liberty                   timing model at SS, TT and FF                   slice, top
-netlist                   routed Verilog netlist with scan                slice, top
-SPEF                      extracted parasitics at SS, TT and FF           slice, top
-SDC                       constraints for func and shift                  slice, top
-========================  ==============================================  =================
+A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs
+(``slice_signoff_6``). The top's power and IR drop come from its whole run
+``top_signoff_3``, which counts each slice at the power of the slice's own
+run and has not finished. The last figure for the top, 0.85% on VDD and
+0.93% on VSS (``top_ir_1``), was measured on the earlier layout
+``top_route_2`` and does not stand for the delivered one.
 
-The SRAMs are the kit's abstract memory models, whose Liberty is a single
-view used at every corner. Timing figures that rest on them are estimates and
-are marked as such. Everything builds with make from a clean checkout and the
-installed tools.
+Revisions
+---------
+
+The late revision adds no pin and moves none. Its slice reads two groups of
+pins that the base slice leaves unread, ``ack_status[1]`` and
+``cfg_wdata[5:3]``, and the top drives them in both revisions. What changes
+at the ports and registers:
+
+==================================  ==============================  ==============================================
+item                                base revision                   late revision
+==================================  ==============================  ==============================================
+slice ``STATUS`` (0x01)             bits 0 to 2                     bit 3 ``COMMIT_RETRY`` added, W1C
+slice register 0x05                 reserved, reads 0               ``WATERMARK``, RW, bits 5:0, reset 0x18
+commit answered RETRY               acts as OK, barrier completes   barrier stays open and the commit is re-sent
+re-sent commit at ``fab_reqc``      none                            at the earliest 4 cycles after the RETRY
+``desck_ready``                     as specified                    also falls behind a barrier that the
+                                                                    watermark refuses
+top registers                       as specified                    unchanged
+==================================  ==============================  ==============================================
+
+Software tells the revisions apart by slice register 0x05 after a core
+reset, which reads 0 in the base revision and 0x18 in the late one. The
+exact rules of the re-send, the responses dropped around it and the
+watermark are in *Betio-POU interfaces*, section Late-change revision. For
+the chip, a RETRY to a commit costs one more request on the target's channel
+and one more response from the fabric, and a target that keeps answering
+RETRY keeps the barriers behind that commit open, since the unit sets no
+bound on the retries.
+
+Sign-off
+--------
+
+A level is signed off when its whole sign-off run gives SIGNOFF PASS.
+
+=========  =====  ===============  ==============  ===============================================
+revision   level  run              layout          result
+=========  =====  ===============  ==============  ===============================================
+base       slice  slice_signoff_6  slice_route_3   SIGNOFF PASS with 28 checks passed and 6
+                                                   not applicable, setup +19.2 ps at SS and
+                                                   hold +7.3 ps at FF
+base       top    top_signoff_3    top_route_4     not yet measured, the run has not finished
+late       slice  none             none            not yet run
+late       top    none             none            not yet run
+=========  =====  ===============  ==============  ===============================================
+
+The checks that span both levels ran on ``slice_route_3`` and
+``top_route_4``. Flat timing gives +6.61 ps of setup at SS and +6.74 ps of
+hold at FF in func mode, with no negative slack in either mode at SS, TT or
+FF. The flat skew is 53.5 ps at SS and 46.5 ps at FF. The four-state reset
+run passes on the same netlists. The IR split waits for ``top_signoff_3``. Neither revision is
+signed off as a whole until its top passes.
