@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--limit", type=int, required=True, help="most cells added, resized or moved")
     parser.add_argument("--ignore", nargs="*", default=["FILLER*"], help="masters left out, such as fillers")
     parser.add_argument("--name", default="change")
+    parser.add_argument("--names", action="store_true", help="list every removed, resized and moved cell")
     arguments = parser.parse_args()
 
     before = components(arguments.start, arguments.ignore)
@@ -61,8 +62,12 @@ def main():
 
     print(f"{arguments.name}: added {len(added)} removed {len(removed)} resized {len(resized)} moved {len(moved)} "
           f"changed {changed} limit {arguments.limit} grid {'kept' if grid_kept else 'CHANGED'}")
+    shown = None if arguments.names else 10
+    if arguments.names:
+        for name in removed:
+            print(f"  removed {name} {before[name][0]}")
     for label, names in (("moved", moved), ("resized", resized)):
-        for name in names[:10]:
+        for name in names[:shown]:
             print(f"  {label} {name} {before[name][0]} {before[name][1]} -> {after[name][0]} {after[name][1]}")
     if not grid_kept:
         print(f"{arguments.name}: FAIL, the supply nets' wiring differs")
