@@ -4,6 +4,7 @@ import argparse
 import gzip
 import re
 import sys
+import time
 import zlib
 
 import numpy
@@ -384,7 +385,7 @@ def evaluate(netlist, simulation, cells, order, overrides):
     return values
 
 
-def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, limit):
+def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, limit, seconds):
     """Moves the loads of shared routed nets to new functions where every endpoint that they reach then
     equals the late netlist's, the unchanged ones included."""
     changed = set(changed)
@@ -456,6 +457,17 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
         for instance, pin in loads:
             base.instances[instance][1][pin] = target
 
+    referenced = set()
+
+    def spec_nets(spec):
+        if spec[0] == "base":
+            return {spec[1]}
+        if spec[0] == "late":
+            return set()
+        if spec[0] == "not":
+            return spec_nets(spec[1])
+        return {spec[1]} | spec_nets(spec[2])
+
     def accept(net, spec, function, loads):
         """Moves the loads to a stand-in net of the new function, and keeps that if every reached endpoint is right."""
         nonlocal changed
@@ -464,20 +476,24 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
         move(loads, net, stand_in)
         order, reached = fanout(base, base_simulation, cells, stand_in)
         values = evaluate(base, base_simulation, cells, order, {})
-        if any(key in late_ends and not equal(values, key) for key in reached):
+        altered = {name for name, value in values.items() if name != stand_in and name in base_simulation.values
+                   and not numpy.array_equal(base_simulation.values[name], value)}
+        # A rewiring may not change a net that an earlier one reads, since that one was judged on its old value.
+        if altered & referenced or any(key in late_ends and not equal(values, key) for key in reached):
             move(loads, stand_in, net)
             del base_simulation.values[stand_in]
             return False
+        patch.altered |= altered
+        referenced.update(spec_nets(spec) | {net})
         for name, value in values.items():
-            if name != stand_in and name in base_simulation.values and not numpy.array_equal(base_simulation.values[name], value):
-                patch.altered.add(name)
             base_simulation.values[name] = value
         rewired.append((net, spec, loads))
         changed -= reached
         return True
 
+    deadline = time.monotonic() + seconds
     for net in sorted(reach, key=lambda name: (-reach[name], name)):
-        if not changed or tests >= limit:
+        if not changed or tests >= limit or time.monotonic() > deadline:
             break
         if net in base.outputs:
             continue
@@ -663,6 +679,7 @@ def main():
     parser.add_argument("--words", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tests", type=int, default=4000, help="most trial rewirings of shared nets")
+    parser.add_argument("--seconds", type=float, default=600, help="time for the search of shared nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -748,7 +765,8 @@ def main():
     # A routed net whose every reached endpoint changes takes the new function on all its loads, so that
     # shared logic (a decode, a column clear) is mended once and not in each register's cone.
     all_changed = list(changed)
-    changed, rewired = rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, arguments.tests)
+    changed, rewired = rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends,
+                              arguments.tests, arguments.seconds)
     verify(base, late, cells, arguments, rewired, set(changed))
     old_nets = []
     for net, spec, moved in rewired:
