@@ -40,13 +40,15 @@ build/pou_top_eco/base.sha: FORCE
 	$(call content_stamp,$@,build/pou_top/eco/pou_top.odb build/pou_top/eco/pou_top.v,)
 
 # PATCHES
-# late_patch(level, change, routed netlist, synthesized netlist, extra Liberty): the change as odb commands.
+# late_patch(level, change, routed netlist, synthesized netlist, extra Liberty, options): the change as odb
+# commands. A change whose endpoints differ only on rare input patterns (a decode of one entry out of many)
+# takes more random draws.
 define late_patch
 build/$(1)_eco/patch/$(2).tcl: $(filter build/$(1)_eco/%,$(3)) $(4) scripts/eco_patch.py
 	@mkdir -p $$(@D)
 	@echo "patch: $(1) $(2)"
 	@python3 scripts/eco_patch.py --base $(3) --late $(4) --top $(1) --lib $$(call corner_libs,SS) $(5) \
-	  --prefix late_$(2) --output $$@.tmp --report build/$(1)_eco/patch/$(2).txt > build/$(1)_eco/patch/$(2).log 2>&1 \
+	  --prefix late_$(2) $(6) --output $$@.tmp --report build/$(1)_eco/patch/$(2).txt > build/$(1)_eco/patch/$(2).log 2>&1 \
 	  || { tail -20 build/$(1)_eco/patch/$(2).log; exit 1; }
 	@mv $$@.tmp $$@
 	@tail -1 build/$(1)_eco/patch/$(2).log
@@ -54,9 +56,9 @@ endef
 
 $(eval $(call late_patch,pou_slice,retry,build/pou_slice/eco/pou_slice.v,build/pou_slice_eco/synth_retry/pou_slice.v,))
 build/pou_slice_eco/patch/retry.tcl: build/pou_slice_eco/base.sha
-$(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,))
+$(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,,--words 2048 --seconds 600))
 # The slice's pins are frozen, so the base view gives their directions.
-$(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib))
+$(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib,--words 2048 --seconds 600))
 build/pou_top_eco/patch/retry.tcl: build/pou_top_eco/base.sha
 
 # LAYOUT
