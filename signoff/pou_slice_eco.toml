@@ -1,12 +1,23 @@
 include = "signoff/pou_slice.limits.toml"
 design = "designs/pou_slice_eco.json"
 
-# The [frozen] table, with the routed base layout as its start, comes with the late revision's layout
-# scripts. Until then nothing compares this layout with the base one.
 [files]
 synth = "build/pou_slice_eco/synth/pou_slice.v"
 def = "build/pou_slice_eco/eco/pou_slice.def"
 gds = "build/pou_slice_eco/final/pou_slice.gds"
+
+# FROZEN LAYOUT
+# Both late changes are scripts on the routed base slice, so its outline, pins, cell places and clock
+# tree must stand. The exceptions are each change's own cells and the eleven flops that join clock leaves.
+# The base cells that a patch leaves without a load are removed, and must be listed by name once the
+# final layout stands.
+[frozen]
+start = "build/pou_slice/eco/pou_slice.def"
+keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["late_retry_*", "late_watermark_*", "u_pending_matrix.ack_status_q[1]*", "u_slice_regs.cfg_wdata_q[3]*",
+          "u_slice_regs.cfg_wdata_q[4]*", "u_slice_regs.cfg_wdata_q[5]*", "u_slice_regs.commit_retry_sticky*",
+          "u_slice_regs.watermark*"]
+reason = "the late changes add their logic to the routed slice and their flops to existing clock leaves, and remove the base cells that no longer drive anything"
 
 [[macro]]
 name = "fakeram7_256x32"

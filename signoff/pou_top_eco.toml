@@ -1,12 +1,20 @@
 include = "signoff/pou_top.limits.toml"
 design = "designs/pou_top_eco.json"
 
-# The [frozen] table, with the routed base layout as its start, comes with the late revision's layout
-# scripts. Until then nothing compares this layout with the base one.
 [files]
 synth = "build/pou_top_eco/synth/pou_top.v"
 def = "build/pou_top_eco/eco/pou_top.def"
 gds = "build/pou_top_eco/final/pou_top.gds"
+
+# FROZEN LAYOUT
+# The commit retry is a script on the routed base top, so its outline, pins, slice and cell places and
+# clock tree must stand. The exception is the change's own logic, which adds no flop. The base cells that
+# the patch leaves without a load are removed, and must be listed by name once the final layout stands.
+[frozen]
+start = "build/pou_top/eco/pou_top.def"
+keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["late_retry_*"]
+reason = "the commit retry adds its logic to the routed top, and removes the base cells that no longer drive anything"
 
 [[macro]]
 name = "pou_slice"
