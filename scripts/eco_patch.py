@@ -561,11 +561,10 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
     return sorted(changed), rewired
 
 
-def verify(base, late, cells, arguments, rewired, skipped):
-    """The patched routed netlist against the late one on fresh random states, so that a rewiring that
-    fitted the first draw by chance is caught."""
-    base_check = Simulation(base, cells, arguments.words, set(arguments.held), arguments.seed + 1)
-    late_check = Simulation(late, cells, arguments.words, set(arguments.held), arguments.seed + 1)
+def verify(base, late, cells, arguments, rewired, skipped, draw):
+    """Endpoints where the patched routed netlist differs from the late one on a fresh random draw."""
+    base_check = Simulation(base, cells, arguments.words, set(arguments.held), arguments.seed + draw)
+    late_check = Simulation(late, cells, arguments.words, set(arguments.held), arguments.seed + draw)
 
     def spec_value(spec):
         kind = spec[0]
@@ -581,10 +580,8 @@ def verify(base, late, cells, arguments, rewired, skipped):
     base_check.resolve = {f"patch:{index}": (lambda spec=spec: spec_value(spec)) for index, (net, spec, loads) in enumerate(rewired)}
     base_ends = endpoints(base, base_check, cells, arguments.skip_ports)
     late_ends = endpoints(late, late_check, cells, arguments.skip_ports)
-    wrong = [key for key, net in sorted(late_ends.items()) if key in base_ends and key not in skipped
-             and not numpy.array_equal(late_check.value(net), base_check.value(base_ends[key]))]
-    if wrong:
-        raise SystemExit(f"eco_patch: the patch is wrong on a second draw at {len(wrong)} endpoints: {wrong[:5]}")
+    return [key for key, net in sorted(late_ends.items()) if key in base_ends and key not in skipped
+            and not numpy.array_equal(late_check.value(net), base_check.value(base_ends[key]))]
 
 
 # PATCH
@@ -767,7 +764,13 @@ def main():
     all_changed = list(changed)
     changed, rewired = rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends,
                               arguments.tests, arguments.seconds)
-    verify(base, late, cells, arguments, rewired, set(changed))
+    # A second draw finds the endpoints that differ only on patterns that the first one missed, and those
+    # that a rewiring mends only by chance; each takes its own cone. A third draw must then find none.
+    missed = verify(base, late, cells, arguments, rewired, set(changed), 1)
+    changed = sorted(set(changed) | set(missed))
+    wrong = verify(base, late, cells, arguments, rewired, set(changed), 2)
+    if wrong:
+        raise SystemExit(f"eco_patch: the patch is wrong on a third draw at {len(wrong)} endpoints: {wrong[:5]}")
     old_nets = []
     for net, spec, moved in rewired:
         source = patch.realize(spec)
@@ -844,7 +847,8 @@ def main():
         handle.write("\n".join(patch.lines) + "\n")
         handle.write(f"set ::patch_new_cells [list {' '.join('{' + odb_name(name, True) + '}' for name in patch.new_cells + list(patch.new_flops))}]\n")
     with open(arguments.report, "w") as handle:
-        handle.write(f"changed endpoints {len(all_changed)}, {len(changed)} of them mended in their own cones\n")
+        handle.write(f"changed endpoints {len(all_changed)}, and {len(missed)} found by the second draw; "
+                     f"{len(changed)} of them mended in their own cones\n")
         for key in changed:
             handle.write(f"  changed {key}\n")
         handle.write(f"rewired shared nets {len(rewired)}\n")
