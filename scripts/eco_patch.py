@@ -2,6 +2,7 @@
 """Odb commands that give a routed netlist the function of a newly synthesized one, with few new cells."""
 import argparse
 import gzip
+import itertools
 import re
 import sys
 import time
@@ -385,7 +386,117 @@ def evaluate(netlist, simulation, cells, order, overrides):
     return values
 
 
-def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, limit, seconds):
+def gate(patch, base, late, base_simulation, late_simulation, cells, register, base_ends, late_ends, new_flops):
+    """Where the change gates a register's output with new logic on some of its loads, finds the gating net
+    and the loads that take it, such that every endpoint that those loads reach equals the late netlist's."""
+    def output(netlist, simulation):
+        flop = [name for name in netlist.instances if name.startswith(register + "$") or name == register]
+        if len(flop) != 1:
+            raise SystemExit(f"eco_patch: {register} names {len(flop)} registers")
+        pins = netlist.instances[flop[0]][1]
+        return netlist.net(pins["QN"] if "QN" in pins else pins["Q"]), "QN" in pins
+
+    # Gating nets: late nets of the new registers' logic that meet the register's output within two cells.
+    new_logic = set()
+    for flop in new_flops:
+        master, pins = late.instances[flop]
+        for pin, net in pins.items():
+            if pin.split("[")[0] in cells[master]["outputs"]:
+                new_logic |= set(fanout(late, late_simulation, cells, late.net(net))[0])
+    late_output, _ = output(late, late_simulation)
+    gating, front = [], [late_output]
+    for depth in range(2):
+        following = []
+        for net in front:
+            for instance, pin in late_simulation.loads.get(net, []):
+                master, pins = late.instances[instance]
+                if late_simulation.kind(master) != "logic":
+                    continue
+                for input_pin in cells[master]["inputs"]:
+                    if input_pin in pins and late.net(pins[input_pin]) in new_logic and late.net(pins[input_pin]) not in gating:
+                        gating.append(late.net(pins[input_pin]))
+                following += [late.net(pins[name]) for name in cells[master]["outputs"] if name in pins]
+        front = following
+    gating.sort(key=late_simulation.level)
+
+    # Loads: the logic loads of the output and of its inverters, each in its own polarity.
+    base_output, inverted = output(base, base_simulation)
+    loads = []
+    for instance, pin in base_simulation.loads.get(base_output, []):
+        master, pins = base.instances[instance]
+        if base_simulation.kind(master) != "logic":
+            continue
+        if master.startswith("INV"):
+            net = base.net(pins["Y"])
+            loads += [(entry, net, not inverted) for entry in base_simulation.loads.get(net, [])
+                      if base_simulation.kind(base.instances[entry[0]][0]) == "logic"]
+        else:
+            loads.append(((instance, pin), base_output, inverted))
+    if len(loads) > 10:
+        raise SystemExit(f"eco_patch: {register} has {len(loads)} loads to gate, too many to try each set")
+    nets = set()
+    for (instance, pin), net, polarity in loads:
+        master, pins = base.instances[instance]
+        for name in cells[master]["outputs"]:
+            if name in pins:
+                nets |= set(fanout(base, base_simulation, cells, base.net(pins[name]))[0])
+    order = sorted(nets, key=base_simulation.level)
+    reached = set()
+    for net in order:
+        for instance, pin in base_simulation.loads.get(net, []):
+            if base_simulation.kind(base.instances[instance][0]) != "logic":
+                key = endpoint_of(base, base_simulation, cells, instance, pin)
+                if key:
+                    reached.add(key)
+
+    true_value = ~base_simulation.values[base_output] if inverted else base_simulation.values[base_output]
+    for candidate in gating:
+        for negate in (False, True):
+            enable = ~late_simulation.value(candidate) if negate else late_simulation.value(candidate)
+            gated = true_value & enable
+            for chosen in itertools.product((False, True), repeat=len(loads)):
+                if not any(chosen):
+                    continue
+                picked = [load for load, take in zip(loads, chosen) if take]
+                for index, ((instance, pin), net, polarity) in enumerate(picked):
+                    base_simulation.values[f"gate:{index}"] = ~gated if polarity else gated
+                    base.instances[instance][1][pin] = f"gate:{index}"
+                values = evaluate(base, base_simulation, cells, order, {})
+                wrong = [key for key in reached if key in late_ends and not numpy.array_equal(
+                    values.get(base_ends[key], base_simulation.values.get(base_ends[key])), late_simulation.value(late_ends[key]))]
+                for index, ((instance, pin), net, polarity) in enumerate(picked):
+                    base.instances[instance][1][pin] = net
+                    del base_simulation.values[f"gate:{index}"]
+                if wrong:
+                    continue
+
+                # Each polarity's loads move to one new net.
+                enable_spec = ("not", ("late", candidate)) if negate else ("late", candidate)
+                rewired = []
+                for polarity in (False, True):
+                    group = [(instance, pin) for (instance, pin), net, side in picked if side == polarity]
+                    if not group:
+                        continue
+                    net = [net for load, net, side in picked if side == polarity][0]
+                    spec = ("or", net, ("not", enable_spec)) if polarity else ("and", net, enable_spec)
+                    stand_in = f"patch:{len(rewired)}"
+                    base_simulation.values[stand_in] = ~gated if polarity else gated
+                    base_simulation.loads[net] = [entry for entry in base_simulation.loads[net] if entry not in group]
+                    base_simulation.loads.setdefault(stand_in, []).extend(group)
+                    for instance, pin in group:
+                        base.instances[instance][1][pin] = stand_in
+                    rewired.append((net, spec, group))
+                values = evaluate(base, base_simulation, cells, order, {})
+                for name, value in values.items():
+                    if name in base_simulation.values and not numpy.array_equal(base_simulation.values[name], value):
+                        patch.altered.add(name)
+                    base_simulation.values[name] = value
+                return rewired, {base_output} | {net for net, spec, group in rewired}
+    raise SystemExit(f"eco_patch: no gating of {register} makes its {len(reached)} reached endpoints right")
+
+
+def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, limit, seconds,
+           rewired=(), referenced=()):
     """Moves the loads of shared routed nets to new functions where every endpoint that they reach then
     equals the late netlist's, the unchanged ones included."""
     changed = set(changed)
@@ -419,7 +530,7 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
     base_names = [name for name, value in base_simulation.values.items()
                   if not name.startswith(("CONST", "patch:")) and informative(value, patch.words)]
     base_matrix = numpy.stack([base_simulation.values[name] for name in base_names])
-    rewired, tests = [], 0
+    rewired, tests = list(rewired), 0
 
     def fits(rows, ones, zeros):
         return numpy.flatnonzero(~((~rows & ones) | (rows & zeros)).any(axis=1))
@@ -457,7 +568,7 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
         for instance, pin in loads:
             base.instances[instance][1][pin] = target
 
-    referenced = set()
+    referenced = set(referenced)
 
     def spec_nets(spec):
         if spec[0] == "base":
@@ -677,6 +788,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tests", type=int, default=4000, help="most trial rewirings of shared nets")
     parser.add_argument("--seconds", type=float, default=600, help="time for the search of shared nets")
+    parser.add_argument("--gate", help="register whose output the change gates on some of its loads")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -761,9 +873,19 @@ def main():
     # SHARED NETS
     # A routed net whose every reached endpoint changes takes the new function on all its loads, so that
     # shared logic (a decode, a column clear) is mended once and not in each register's cone.
+    # GATED REGISTER
+    # A change that gates a register's output on some of its loads (an accept that also waits for a new
+    # condition) is made there, once, since every decode downstream of that output changes with it.
     all_changed = list(changed)
+    gated, referenced = [], set()
+    if arguments.gate:
+        gated, referenced = gate(patch, base, late, base_simulation, late_simulation, cells, arguments.gate,
+                                 base_ends, late_ends, [key.split(":", 1)[1] for key in new])
+        changed = [key for key in changed if not numpy.array_equal(
+            late_simulation.value(late_ends[key]), base_simulation.values.get(base_ends[key], base_simulation.value(base_ends[key])))]
+        print(f"eco_patch: gating {arguments.gate} leaves {len(changed)} changed endpoints", flush=True)
     changed, rewired = rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends,
-                              arguments.tests, arguments.seconds)
+                              arguments.tests, arguments.seconds, gated, referenced)
     # A second draw finds the endpoints that differ only on patterns that the first one missed, and those
     # that a rewiring mends only by chance; each takes its own cone. A third draw must then find none.
     missed = verify(base, late, cells, arguments, rewired, set(changed), 1)
