@@ -56,7 +56,7 @@ endef
 
 $(eval $(call late_patch,pou_slice,retry,build/pou_slice/eco/pou_slice.v,build/pou_slice_eco/synth_retry/pou_slice.v,))
 build/pou_slice_eco/patch/retry.tcl: build/pou_slice_eco/base.sha
-$(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,,--words 1024 --seconds 420))
+$(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,,--words 512 --seconds 300 --gate u_barrier_table.free_row_valid))
 # The slice's pins are frozen, so the base view gives their directions.
 $(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib,--words 2048 --seconds 600))
 build/pou_top_eco/patch/retry.tcl: build/pou_top_eco/base.sha
