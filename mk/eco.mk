@@ -82,3 +82,13 @@ count-eco-case:
 	@! python3 scripts/count_eco.py tests/cases/count_eco_start.def tests/cases/count_eco_grid.def --limit 2 --name grid \
 	  || { echo "count-eco-case: the case of a shortened rail passed"; exit 1; }
 	@echo "count-eco-case: both bad cases fail as they must"
+
+# The watermark gates the barrier table's free_row_valid. Gating open_count[0], which the change only reads,
+# must be refused.
+.PHONY: late-patch-case
+late-patch-case: build/pou_slice_eco/retry/pou_slice.v build/pou_slice_eco/synth/pou_slice.v
+	@! python3 scripts/eco_patch.py --base build/pou_slice_eco/retry/pou_slice.v --late build/pou_slice_eco/synth/pou_slice.v \
+	  --top pou_slice --lib $(call corner_libs,SS) --prefix late_case --words 64 --seconds 60 \
+	  --gate 'u_barrier_table.open_count[0]' --output /dev/null --report /dev/null \
+	  || { echo "late-patch-case: a gating of open_count[0] was accepted"; exit 1; }
+	@echo "late-patch-case: the gating of a register that the change only reads is refused"
