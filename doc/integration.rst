@@ -294,16 +294,18 @@ rest of the power comes from the workload run.
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
 slice              1%          0.58%               0.59%               slice_signoff_6
-top                2%          not yet measured    not yet measured    top_signoff_3
-slice plus top     3%          not yet measured    not yet measured    ir-split
+top                2%          not yet measured    not yet measured    none
+slice plus top     3%          not yet measured    not yet measured    none
 =================  ==========  ==================  ==================  ======================
 
 A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs
-(``slice_signoff_6``). The top's power and IR drop come from its whole run
-``top_signoff_3``, which counts each slice at the power of the slice's own
-run and has not finished. The last figure for the top, 0.85% on VDD and
-0.93% on VSS (``top_ir_1``), was measured on the earlier layout
-``top_route_2`` and does not stand for the delivered one.
+(``slice_signoff_6``). The top's power and IR drop come from its whole run,
+which counts each slice at the power of the slice's own run. That run,
+``top_signoff_3`` on ``top_route_4``, was stopped by the machine for lack of
+memory during its DRC step and gave no verdict, so the top's IR drop, and
+with it the split over both levels, is not measured. The last figure for the
+top, 0.85% on VDD and 0.93% on VSS (``top_ir_1``), was measured on the
+earlier layout ``top_route_2`` and does not stand for the delivered one.
 
 Revisions
 ---------
@@ -345,14 +347,21 @@ revision   level  run              layout          result
 base       slice  slice_signoff_6  slice_route_3   SIGNOFF PASS with 28 checks passed and 6
                                                    not applicable, setup +19.2 ps at SS and
                                                    hold +7.3 ps at FF
-base       top    top_signoff_3    top_route_4     not yet measured, the run has not finished
+base       top    top_signoff_3    top_route_4     no verdict, stopped for lack of memory in
+                                                   its DRC step
 late       slice  none             none            not yet run
 late       top    none             none            not yet run
 =========  =====  ===============  ==============  ===============================================
+
+Before it stopped, ``top_signoff_3`` had passed 20 checks, among them the
+testbench, coverage, mutants, equivalence, the gate-level runs, slack in
+every mode and corner, power and LVS. DRC, IR drop, routing, clocks, the
+constraint checks and the check of both levels did not finish, and no figure
+of that run is used here.
 
 The checks that span both levels ran on ``slice_route_3`` and
 ``top_route_4``. Flat timing gives +6.61 ps of setup at SS and +6.74 ps of
 hold at FF in func mode, with no negative slack in either mode at SS, TT or
 FF. The flat skew is 53.5 ps at SS and 46.5 ps at FF. The four-state reset
-run passes on the same netlists. The IR split waits for ``top_signoff_3``. Neither revision is
-signed off as a whole until its top passes.
+run passes on the same netlists. The IR split waits for a whole run of the
+top. Neither revision is signed off as a whole until its top passes.
