@@ -31,6 +31,8 @@ GDS_FILES ?= $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_ALLOW_EMPTY ?= fakeram.*
 GDS_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 EQ_WALL ?= 1800
+# EQ_GOLDEN_X_<level> is dont_care where the RTL reads past the end of an array (SV-276) and the proof must
+# let that x take any value; the default is free.
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # LAYOUT SESSION
@@ -59,7 +61,7 @@ define eqcheck_run
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(1))))]" \
+	  "mode: replace" "golden_x: $(or $(EQ_GOLDEN_X_$(1)),free)" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(1))))]" \
 	  $(if $(word 2,$(CLOCKS_$(1))),"control_rule: off") \
 	  $(if $(4),"constants: {$(subst @, ,$(subst $(space),$(comma)@,$(strip $(foreach port,$(4),$(port):@0))))}") \
 	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \

@@ -3,6 +3,11 @@
 # once it exists, their timing view of the corner in session.
 BLACKBOXES_pou_top := pou_slice
 CLOCKS_pou_top := clk_core clk_reg
+# The centre queues' pointers wrap at 6. At the values 6 and 7, which no reset reaches, a head read passes
+# the end of the 6-entry array: the RTL gives x there and synthesis any value (SV-276), so the proof lets
+# an x of the RTL take any value that serves.
+EQ_GOLDEN_X_pou_top := dont_care
+EQ_GOLDEN_X_pou_top_eco := dont_care
 TOP_SLICE_VIEWS ?= build/pou_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pou_slice.lef
 
