@@ -105,8 +105,17 @@ moved ones, and frozen passes on its own (run ``pou_slice_eco.frozen``)::
             note: placement: frozen.except allows 12 changes
             note: clock_tree: frozen.except allows 11 changes
 
+With that list, the four checks pass together on the same layout (run
+``pou_slice_eco.layout2``)::
+
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  frozen       7 of 7 items passed, 222 s
+    PASS  slack        36 of 36 items passed, 952 s
+    PASS  routing      6 of 6 items passed, 1043 s
+    SIGNOFF PARTIAL pou_slice_eco (not signed off): 4 passed; not run: lock, design, ...
+
 Paths through the two SRAMs are timed from their typical views only, as in
-the base slice's sign-off.
+the base slice's sign-off. The whole sign-off of the late slice was not run.
 
 What is open
 ------------
