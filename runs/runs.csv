@@ -43,3 +43,7 @@ top_route_3a,2026-12-24,pou_top,groute,,,,12044,,,,,"regions for the queues, the
 top_route_3b,2026-12-24,pou_top,place,,,,,,,,,30% partial blockage of the corridor beside the centre: legalization moved cells up to 176 um (HPWL +66%) and taps under it failed the placement check (stopped)
 top_route_3,2026-12-25,pou_top,eco,7.32,0.00,7.17,846,0,,39956,4375,"trunk of repeaters 50 um apart; slices minus top -9.0 ps SS -11.3 ps FF; density 0.45 with routability; chains by clock leaf within each chain; 846 gcell edges over the adjusted capacity, all with free tracks"
 top_route_4,2026-12-25,pou_top,eco,6.61,0.00,6.74,2105,0,,,1638,"core chains share whole clock leaves; hold repaired to 3 ps; slices minus top +9.0 ps SS -1.3 ps FF; 2,105 gcell edges over the adjusted capacity, all with free tracks, tightest 106%; flat setup +6.61 SS hold +6.74 FF; flat skew 53.5 ps SS 46.5 ps FF"
+slice_signoff_6,2026-12-25,pou_slice,signoff,19.15,,7.34,,0,,42983,711,"whole run on slice_route_3 with --record; SIGNOFF PASS, 28 passed; IR 0.58% VDD 0.59% VSS; 24.40 mW; coverage 100/100; mutants 100/100"
+top_signoff_3,2026-12-25,pou_top,signoff,,,,,,,,1638,"whole run on top_route_4; every check it reached passed (bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid); stopped by the memory limit in DRC while CI shared the machine; no verdict"
+top_signoff_4,2026-12-25,pou_top,signoff,5.24,,6.83,,,,38485,1638,"layout checks without DRC on top_route_4 with --record; placement, macros, power, IR (0.89% VDD 0.95% VSS), LVS, parasitics, electrical, slack, corners passed; the rest not ended when recorded"
+late_eco_1,2026-12-25,pou_slice_eco,eco,8.41,0.00,8.95,,0,,,,"late slice: retry then watermark scripts on slice_route_3; 96 and 98 cells of 300; EQUIVALENT to the late RTL; frozen, routing, placement, slack pass; late top retry not laid out (727 patch cells of 150)"
