@@ -496,7 +496,7 @@ def gate(patch, base, late, base_simulation, late_simulation, cells, register, b
 
 
 def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends, limit, seconds,
-           rewired=(), referenced=()):
+           rewired=(), referenced=(), selective=False):
     """Moves the loads of shared routed nets to new functions where every endpoint that they reach then
     equals the late netlist's, the unchanged ones included."""
     changed = set(changed)
@@ -602,7 +602,82 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
         changed -= reached
         return True
 
+    # Nets from which an endpoint that keeps its function can be reached.
+    feeds_kept = set()
+    if selective:
+        stack = [net for key, net in base_ends.items() if key not in changed]
+        while stack:
+            net = stack.pop()
+            if net in feeds_kept:
+                continue
+            feeds_kept.add(net)
+            driver = base_simulation.driver.get(net)
+            if driver and base_simulation.kind(base.instances[driver[0]][0]) == "logic":
+                master, pins = base.instances[driver[0]]
+                stack.extend(base.net(pins[pin]) for pin in cells[master]["inputs"] if pin in pins)
+
+    def changed_loads(net):
+        """The loads of a net whose reached endpoints all change, if some but not all of its loads are."""
+        loads = list(base_simulation.loads.get(net, []))
+        selected = []
+        for instance, pin in loads:
+            master, pins = base.instances[instance]
+            if base_simulation.kind(master) != "logic":
+                if endpoint_of(base, base_simulation, cells, instance, pin) in changed:
+                    selected.append((instance, pin))
+            elif not any(base.net(pins[name]) in feeds_kept for name in cells[master]["outputs"] if name in pins):
+                selected.append((instance, pin))
+        return selected if len(selected) < len(loads) else []
+
+    def selective_function(net, loads):
+        """The new function of the net on those loads alone, from the care set of the endpoints they reach."""
+        probe = "patch:probe"
+        present = base_simulation.values[net]
+        base_simulation.values[probe] = present
+        move(loads, net, probe)
+        order, reached = fanout(base, base_simulation, cells, probe)
+        zero_values = evaluate(base, base_simulation, cells, order, {probe: base_simulation.zero})
+        one_values = evaluate(base, base_simulation, cells, order, {probe: base_simulation.one})
+        move(loads, probe, net)
+        del base_simulation.values[probe]
+        base_simulation.loads.pop(probe, None)
+        right_zero, right_one = base_simulation.one.copy(), base_simulation.one.copy()
+        for key in reached:
+            if key in late_ends:
+                target, end = late_simulation.value(late_ends[key]), base_ends[key]
+                right_zero &= ~(zero_values.get(end, base_simulation.values.get(end)) ^ target)
+                right_one &= ~(one_values.get(end, base_simulation.values.get(end)) ^ target)
+        ones, zeros = right_one & ~right_zero, right_zero & ~right_one
+        if (~(right_zero | right_one)).any() or popcounts(numpy.stack([ones | zeros]))[0] < 32:
+            return None
+        depth = base_simulation.level(net)
+        found = find(ones, zeros, net, depth)
+        if found is None and not (ones & ~present).any():
+            found = find(ones, zeros & present, net, depth)
+            found = (("and", net, found[0]), present & found[1]) if found else None
+        if found is None and not (zeros & present).any():
+            found = find(ones & ~present, zeros, net, depth)
+            found = (("or", net, found[0]), present | found[1]) if found else None
+        return found
+
+    # A net that also feeds endpoints that keep their function (one decode read by a changed register and
+    # an unchanged one) takes the new function only on the loads whose endpoints all change. These come
+    # first, since one such net mends every register of a decoded entry at once.
     deadline = time.monotonic() + seconds
+    if selective:
+        for net in sorted(reach, key=lambda name: (-reach[name], name)):
+            if not changed or time.monotonic() > deadline:
+                break
+            if net in base.outputs:
+                continue
+            selected = changed_loads(net)
+            if not selected:
+                continue
+            tests += 1
+            found = selective_function(net, selected)
+            if found:
+                accept(net, found[0], found[1], selected)
+
     for net in sorted(reach, key=lambda name: (-reach[name], name)):
         if not changed or tests >= limit or time.monotonic() > deadline:
             break
@@ -636,6 +711,9 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
                 found = (("or", net, found[0]), present | found[1]) if found else None
         if found and accept(net, found[0], found[1], list(base_simulation.loads.get(net, []))):
             continue
+
+        # A net that also feeds endpoints that keep their function (one decode read by a changed register
+        # and an unchanged one) takes the new function only on the loads whose endpoints all change.
 
         distances = popcounts(matrix ^ base_simulation.values[net]) if len(candidates) else []
         for index in numpy.argsort(distances, kind="stable")[:4]:
@@ -789,6 +867,8 @@ def main():
     parser.add_argument("--tests", type=int, default=4000, help="most trial rewirings of shared nets")
     parser.add_argument("--seconds", type=float, default=600, help="time for the search of shared nets")
     parser.add_argument("--gate", help="register whose output the change gates on some of its loads")
+    parser.add_argument("--selective", action="store_true",
+                        help="a shared net may take its new function on the loads whose endpoints all change")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -885,7 +965,7 @@ def main():
             late_simulation.value(late_ends[key]), base_simulation.values.get(base_ends[key], base_simulation.value(base_ends[key])))]
         print(f"eco_patch: gating {arguments.gate} leaves {len(changed)} changed endpoints", flush=True)
     changed, rewired = rewire(patch, base, late, base_simulation, late_simulation, cells, changed, base_ends, late_ends,
-                              arguments.tests, arguments.seconds, gated, referenced)
+                              arguments.tests, arguments.seconds, gated, referenced, arguments.selective)
     # A second draw finds the endpoints that differ only on patterns that the first one missed, and those
     # that a rewiring mends only by chance; each takes its own cone. A third draw must then find none.
     missed = verify(base, late, cells, arguments, rewired, set(changed), 1)
