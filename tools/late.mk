@@ -42,7 +42,8 @@ build/pou_top_eco/base.sha: FORCE
 # PATCHES
 # late_patch(level, change, routed netlist, synthesized netlist, extra Liberty, options): the change as odb
 # commands. A change whose endpoints differ only on rare input patterns (a decode of one entry out of many)
-# takes more random draws.
+# takes more random draws. The top's sequencer decode feeds both the joined set, which the retry changes, and the
+# in-flight set, which it keeps, so the top's shared nets may be rewired on some of their loads.
 define late_patch
 build/$(1)_eco/patch/$(2).tcl: $(filter build/$(1)_eco/%,$(3)) $(4) scripts/eco_patch.py
 	@mkdir -p $$(@D)
@@ -58,8 +59,12 @@ $(eval $(call late_patch,pou_slice,retry,build/pou_slice/eco/pou_slice.v,build/p
 build/pou_slice_eco/patch/retry.tcl: build/pou_slice_eco/base.sha
 $(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,,--words 512 --seconds 300 --gate u_barrier_table.free_row_valid))
 # The slice's pins are frozen, so the base view gives their directions.
-$(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib,--words 2048 --seconds 600))
+$(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib,--words 2048 --seconds 600 --selective))
 build/pou_top_eco/patch/retry.tcl: build/pou_top_eco/base.sha
+
+# The top's patch needs only the base top, so it can be made while the late slice is laid out.
+.PHONY: patch-pou_top_eco
+patch-pou_top_eco: build/pou_top_eco/patch/retry.tcl
 
 # LAYOUT
 # late_layout(level, change, input database, output folder): the change's script on a routed database.
