@@ -30,8 +30,9 @@ slice, late revision   handoff-pou_slice_eco   build/handoff/pou_slice_eco/
 top, late revision     handoff-pou_top_eco     build/handoff/pou_top_eco/
 =====================  ======================  ================================
 
-Each folder holds eleven files, named after the folder. The table shows
-those of the base top. A set is taken from the level's database after its
+Each folder holds eleven files, named after the level's cell (pou_slice or
+pou_top) in both revisions, so that a late view replaces its base view
+without a rename. The table shows those of the base top. A set is taken from the level's database after its
 ECO stage, so the views match the GDS that sign-off judges.
 
 =====================  ============================  ==================================================

@@ -15,11 +15,13 @@ CI_LAYOUT_STEPS := routed-pou_top checks gatesim eqcheck-route-pou_top check-tes
 CI_RTL_STEPS := mutants-pou_top mutants-pou_slice coverage-pou_top coverage-pou_slice \
                 bench-pou_top bench-pou_slice model-tests
 
-# The late-change revision's flow and proofs, whose order is set below, and the bench, coverage and mutants
-# of its two configurations join CI_ECO_STEPS once their targets exist. The list stays empty until then,
-# since a step without a target fails.
-CI_ECO_PLANNED := gds-pou_slice_eco views-pou_slice_eco gds-pou_top_eco eqcheck-route-pou_slice_eco eqcheck-route-pou_top_eco
-CI_ECO_STEPS :=
+# The late-change revision: its patched sources first, then its flow and proofs at both levels and the
+# bench, coverage and mutants of its two configurations.
+CI_ECO_STEPS := late-sources gds-pou_slice_eco views-pou_slice_eco eqcheck-route-pou_slice_eco \
+                patch-pou_top_eco gds-pou_top_eco eqcheck-route-pou_top_eco \
+                mutants-pou_top_eco mutants-pou_slice_eco coverage-pou_top_eco coverage-pou_slice_eco \
+                bench-pou_top_eco bench-pou_slice_eco
+CI_ECO_PLANNED :=
 
 # Make starts ready steps in the order of this list, so the flow and the routed top come first.
 CI_STEPS ?= $(CI_FLOW_STEPS) $(CI_LAYOUT_STEPS) $(CI_RTL_STEPS) $(CI_ECO_STEPS)
@@ -50,11 +52,23 @@ ci-routed-pou_slice: ci-gds-pou_slice
 ci-routed-pou_top: ci-gds-pou_top
 ci-eqcheck-route-pou_slice: ci-views-pou_slice
 ci-eqcheck-route-pou_top ci-checks ci-gatesim: ci-eco-pou_top
+$(addprefix ci-,$(filter-out late-sources,$(CI_ECO_STEPS))): ci-late-sources
 ci-gds-pou_slice_eco: ci-gds-pou_slice ci-views-pou_slice
 ci-views-pou_slice_eco: ci-gds-pou_slice_eco
-ci-gds-pou_top_eco: ci-views-pou_slice_eco ci-gds-pou_top
+ci-patch-pou_top_eco: ci-eco-pou_top
+ci-gds-pou_top_eco: ci-views-pou_slice_eco ci-gds-pou_top ci-patch-pou_top_eco
 ci-eqcheck-route-pou_slice_eco: ci-views-pou_slice_eco
 ci-eqcheck-route-pou_top_eco: ci-gds-pou_top_eco
+
+# The late steps take the patched sources, and what an earlier late step built, as old files, for the
+# same reason as the flow's stages below.
+LATE_SOURCES := build/eco/applied.txt build/eco/applied_retry.txt
+$(foreach step,$(filter-out late-sources,$(CI_ECO_STEPS)),$(eval CI_SETTINGS_$(step) += $(addprefix -o ,$(LATE_SOURCES))))
+CI_SETTINGS_views-pou_slice_eco += -o build/pou_slice_eco/eco/pou_slice.odb
+CI_SETTINGS_eqcheck-route-pou_slice_eco += -o build/pou_slice_eco/eco/pou_slice.v
+CI_SETTINGS_gds-pou_top_eco += -o build/pou_slice_eco/final/pou_slice.gds -o build/pou_slice_eco/views/pou_slice.lef \
+                               -o build/pou_top_eco/patch/retry.tcl
+CI_SETTINGS_eqcheck-route-pou_top_eco += -o build/pou_top_eco/eco/pou_top.v
 
 # FLOW RESULTS
 # Every stage target depends on a stamp that is rehashed on each call, and two makes that rehash one
@@ -139,10 +153,11 @@ early-%:
 # ROUTED LAYOUT
 # Sign-off's checks of the routed layout that the flow answers for: unconstrained endpoints,
 # constraints that match nothing, macros, supplies, routing and router violations, and slack
-# in every mode and corner. A miss fails unless signoff/pending lists it. Power and IR drop
-# run too. Each run has a folder of its own, so the slice's whole run, whose power the top
-# counts, is left alone.
-ROUTED_CHECKS := constrained,exceptions,sdc,macros,grid,routing,placement,parasitics,slack,clocks,electrical,power,ir
+# in every mode and corner. A miss fails unless signoff/pending lists it. Placement, power and
+# IR drop are left to the whole runs of make signoff, since the top's placement check alone
+# takes 25 minutes and the slice's power needs a gate-level run of the bench. Each run has a
+# folder of its own, so the slice's whole run, whose power the top counts, is left alone.
+ROUTED_CHECKS := constrained,exceptions,sdc,macros,grid,routing,parasitics,slack,clocks,electrical
 
 routed-pou_slice: gds-pou_slice
 	signoff run signoff/pou_slice.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/pou_slice.routed

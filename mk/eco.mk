@@ -17,10 +17,12 @@ ECO_PATCHES     := $(wildcard $(foreach name,$(ECO_PATCH_ORDER),eco/$(name).patc
 # revision. The commit's tree of each folder stands for its content in the stamp.
 ECO_TREES := $(shell git rev-parse $(addprefix HEAD:,$(ECO_COPIED_DIRS)) 2>/dev/null)
 
-.PHONY: eco-src eco-src-retry
+.PHONY: eco-src eco-src-retry late-sources
 
 eco-src: $(ECO_DIR)/applied.txt
 	@cat $<
+
+late-sources: eco-src eco-src-retry
 
 eco-src-retry: $(ECO_DIR)/applied_retry.txt
 	@cat $<
