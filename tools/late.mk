@@ -112,7 +112,7 @@ define late_eqcheck
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call corner_libs,SS),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(1))))]" \
+	  "mode: replace" "golden_x: $(or $(EQ_GOLDEN_X_$(1)_eco),free)" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(1))))]" \
 	  $(if $(word 2,$(CLOCKS_$(1))),"control_rule: off") \
 	  $(if $(SCAN_HELD_$(1)),"constants: {$(subst @, ,$(subst $(space),$(comma)@,$(strip $(foreach port,$(SCAN_HELD_$(1)),$(port):@0))))}") \
 	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \
