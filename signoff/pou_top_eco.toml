@@ -8,13 +8,13 @@ gds = "build/pou_top_eco/final/pou_top.gds"
 
 # FROZEN LAYOUT
 # The commit retry is a script on the routed base top, so its outline, pins, slice and cell places and
-# clock tree must stand. The exception is the change's own logic, which adds no flop. The base cells that
-# the patch leaves without a load are removed, and must be listed by name once the final layout stands.
+# clock tree must stand. The patch removes no base cell, and its new cells are no change to the base
+# places. The repair after it shifts three cells by a site or less where new buffers were legalized.
 [frozen]
 start = "build/pou_top/eco/pou_top.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["late_retry_*"]
-reason = "the commit retry adds its logic to the routed top, and removes the base cells that no longer drive anything"
+except = ["_22047_", "load_slew16388", "load_slew18234"]
+reason = "the routed repair after the commit retry's patch shifts these three cells by less than a site, next to the buffers that it adds on the patch's new nets"
 
 [[macro]]
 name = "pou_slice"

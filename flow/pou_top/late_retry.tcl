@@ -17,9 +17,11 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/late_retry_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# The same margins as the base layout's last stage: 5 ps of setup and 4 ps of hold.
+# The base layout's setup margin of 5 ps. The change makes no path shorter (hold is 6.74 ps at FF before the
+# repair, as in the base top), so hold is repaired only where it fails: the base margin of 4 ps padded 39
+# narrowly met endpoints with buffers, which counted against the change's 150 cells.
 set ::eco_setup_margin 5
-set ::eco_hold_margin 4
+set ::eco_hold_margin -0.001
 source $::env(ECO_REPAIR)
 
 # FILLERS
