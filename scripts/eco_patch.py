@@ -636,6 +636,11 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
         base_simulation.values[probe] = present
         move(loads, net, probe)
         order, reached = fanout(base, base_simulation, cells, probe)
+        if not reached & changed:
+            move(loads, probe, net)
+            del base_simulation.values[probe]
+            base_simulation.loads.pop(probe, None)
+            return None
         zero_values = evaluate(base, base_simulation, cells, order, {probe: base_simulation.zero})
         one_values = evaluate(base, base_simulation, cells, order, {probe: base_simulation.one})
         move(loads, probe, net)
@@ -649,6 +654,10 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
                 right_one &= ~(one_values.get(end, base_simulation.values.get(end)) ^ target)
         ones, zeros = right_one & ~right_zero, right_zero & ~right_one
         if (~(right_zero | right_one)).any() or popcounts(numpy.stack([ones | zeros]))[0] < 32:
+            return None
+        # A net whose present value already makes those endpoints right keeps its loads: rewiring it to an equal
+        # net elsewhere would only lengthen its wires.
+        if not (ones & ~present).any() and not (zeros & present).any():
             return None
         depth = base_simulation.level(net)
         found = find(ones, zeros, net, depth)
