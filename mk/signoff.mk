@@ -20,7 +20,7 @@ FLOW_TARGETS_pou_top := gds-pou_top
 FLOW_TARGETS_pou_slice_eco := gds-pou_slice_eco views-pou_slice_eco
 FLOW_TARGETS_pou_top_eco := gds-pou_top_eco
 
-OWN_STEPS := checks check-tests gatesim check-floorplan check-trunk $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
+OWN_STEPS := checks check-tests gatesim check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
 
 # Make starts ready steps in the order of this list, so the flows and whole runs come first.
 SIGNOFF_STEPS := $(addprefix flow-,$(SIGNOFF_NAMES)) $(addprefix run-,$(SIGNOFF_NAMES)) $(OWN_STEPS)
@@ -46,6 +46,8 @@ signoff-run-pou_top_eco: signoff-run-pou_slice_eco
 
 signoff-check-tests signoff-gatesim signoff-check-floorplan signoff-check-trunk: signoff-flow-pou_top
 signoff-checks: signoff-run-pou_top
+# The late changes' cell counts compare each late layout with the one that it starts from.
+signoff-count-eco: signoff-flow-pou_slice_eco signoff-flow-pou_top_eco
 
 # WHOLE RUNS
 # Each run takes SIGNOFF_CORES cores. A whole top run takes most of the machine's memory, so the two tops
