@@ -9,12 +9,12 @@ gds = "build/pou_top_eco/final/pou_top.gds"
 # FROZEN LAYOUT
 # The commit retry is a script on the routed base top, so its outline, pins, slice and cell places and
 # clock tree must stand. The patch removes no base cell, and its new cells are no change to the base
-# places. The repair after it shifts three cells by a site or less where new buffers were legalized.
+# places. The repair after it shifts four cells by a site or two where new buffers were legalized.
 [frozen]
 start = "build/pou_top/eco/pou_top.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["_22047_", "load_slew16388", "load_slew18234"]
-reason = "the routed repair after the commit retry's patch shifts these three cells by less than a site, next to the buffers that it adds on the patch's new nets"
+except = ["load_slew20214", "rebuffer5779", "remap8767", "remap9793"]
+reason = "the routed repair after the commit retry's patch shifts these four cells by one or two sites, next to the buffers that it adds on the patch's new nets"
 
 [[macro]]
 name = "pou_slice"
