@@ -47,3 +47,4 @@ slice_signoff_6,2026-12-25,pou_slice,signoff,19.15,,7.34,,0,,42983,711,"whole ru
 top_signoff_3,2026-12-25,pou_top,signoff,,,,,,,,1638,"whole run on top_route_4; every check it reached passed (bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid); stopped by the memory limit in DRC while CI shared the machine; no verdict"
 top_signoff_4,2026-12-25,pou_top,signoff,5.24,,6.83,,,,38485,1638,"layout checks without DRC on top_route_4 with --record; placement, macros, power, IR (0.89% VDD 0.95% VSS), LVS, parasitics, electrical, slack, corners passed; the rest not ended when recorded"
 late_eco_1,2026-12-25,pou_slice_eco,eco,8.41,0.00,8.95,,0,,,,"late slice: retry then watermark scripts on slice_route_3; 96 and 98 cells of 300; EQUIVALENT to the late RTL; frozen, routing, placement, slack pass; late top retry not laid out (727 patch cells of 150)"
+late_eco_2,2026-12-25,pou_top_eco,eco,6.55,0.00,7.24,,0,,,,"late top: commit retry on the clean run's base top with load-selective rewiring; patch 48 cells (727 before); 91 cells of 150 (72 added 16 resized 4 moved); hold repaired only where it fails; EQUIVALENT to the late RTL; frozen 7/7; on top_route_4 109 cells and frozen routing slack passed"
