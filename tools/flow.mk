@@ -40,9 +40,10 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
              CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DONT_USE="$(DONT_USE)" \
              SDC=$(SDC_$(1)) REPORT_DIR=build/$(1)/reports
-# layout_inputs(level, stage): the stage script, every Tcl file that it sources by a plain path, and the SDC.
+# layout_inputs(level, stage): the stage script, every Tcl file that it sources by a plain path, the SDC, and
+# the views of hardened blocks that the level's stages read (LAYOUT_VIEWS_<level>).
 tcl_sources = $(1) $(foreach file,$(shell sed -n 's/^ *source \([^ $$]*\.tcl\).*/\1/p' $(1)),$(call tcl_sources,$(file)))
-layout_inputs = $(sort $(call tcl_sources,flow/$(1)/$(2).tcl)) $(SDC_$(1))
+layout_inputs = $(sort $(call tcl_sources,flow/$(1)/$(2).tcl)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1))
 
 # eqcheck_run(level, stage, netlist, held inputs, removed outputs): a proof of the stage's netlist against
 # the RTL, guided by the synthesis stages. It runs in the real build folder with its inputs one folder below,

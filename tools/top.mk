@@ -16,6 +16,9 @@ $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: 
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_LIB = $(TOP_SLICE_VIEWS)/pou_slice_SS.lib))
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval build/pou_top/$(stage)/pou_top.odb: export SLICE_FAST_LIB = $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib))
 
+# Every layout stage of the top times against the slice's views, so each stage's stamp hashes them.
+LAYOUT_VIEWS_pou_top = $(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib)
+
 # The slice's views are hashed, not made: the top takes whatever views stand.
 build/pou_top/floorplan/slice_views.sha: FORCE
 	$(call content_stamp,$@,$(wildcard $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/pou_slice_SS.lib $(TOP_SLICE_VIEWS)/pou_slice_$(HOLD_CORNER).lib),$(TOP_SLICE_LEF))
