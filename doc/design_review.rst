@@ -10,8 +10,9 @@ walk_parity, ordering, ordering_rows, status, limits, resets,
 reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
-Rows L1 to L5 come from the first full pass through layout and sign-off, and
-L6 to L11 from the closure pass that followed it.
+Rows L1 to L5 come from the first full pass through layout and sign-off, L6
+to L11 from the closure pass that followed it, and L12 and L13 from the clean
+``make signoff`` and the late top.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
 the RTL settles an order of events differently from the models, or has a
@@ -381,9 +382,10 @@ exercises it.
        capacity.
      - Three attempts (regions by data flow, a partial blockage of the
        corridor, a lower target density with the placer's routability mode)
-       are recorded in top_route_4. None meets the target; the last ends with
-       2,105 edges over the adjusted capacity and none over the real one.
-     - open: top_route_4 (0 router violations)
+       are recorded in top_route_4. None meets the target. The committed
+       flow's top in the clean run ends with 1,164 edges over the adjusted
+       capacity, its tightest area at 104% of what detailed routing can fill.
+     - open: signoff_clean_1 (0 router violations)
    * - L11
      - low
      - A walk of one parity could not leave at one store per cycle with
@@ -392,6 +394,29 @@ exercises it.
      - The queues are 6 deep with pointers that wrap at 6, which is the
        credit round trip; 2,300 more flops, chains of at most 1,322.
      - check-floorplan, scan-flush-pou_top, walk_parity run
+   * - L12
+     - moderate
+     - The clean run's top differs from the top that the closure records
+       named (top_route_4) from placement on, with the same synthesized
+       netlist and floorplan. The top's placement and later stages read the
+       slice's timing views but did not hash them; only the floorplan did,
+       and its database does not change with the slice's timing. A top
+       placed before the slice was laid out again was therefore kept. The
+       placement script also changed after that top was placed.
+     - Every layout stage of the top hashes the slice's views. The base
+       figures, the hand-off views and the late top are taken from the top
+       that the clean ``make signoff`` built from the commit it names.
+     - signoff_clean_1
+   * - L13
+     - moderate
+     - The late top's patch moved loads of the core reset's buffer nets onto
+       new inverters of the reset register, which changed wiring but not
+       function, because the endpoints they reach had been mended already.
+       Their new wires broke 672 slew and capacitance limits, and the repair
+       took the change to 211 cells against a limit of 150.
+     - A net whose present value already serves the selected endpoints is
+       left alone. The change takes 91 cells.
+     - count-eco in make signoff and CI; late_eco_2
 
 Late changes
 ------------

@@ -6,11 +6,12 @@ top, which ``late_eco_1`` had left at 727 patch cells against the change's
 limit of 150. The late slice of ``late_eco_1`` supplies the slice's views and
 GDS; the clean run rebuilt it byte for byte.
 
-Two base tops appear below. ``top_route_4`` was placed with a density target
-of 0.60 before the committed placement script took 0.45 with the placer's
-routability mode, so the committed flow does not rebuild it. The clean
-``make signoff`` (runs/signoff_clean_1.rst) rebuilt the top with the committed
-flow, and that base top is the one the late revision is signed off on.
+Two base tops appear below. ``top_route_4`` stood on a placement that the
+committed flow does not rebuild: the top's later stages did not hash the
+slice's timing views, and the placement script changed after it was placed
+(design review L12). The clean ``make signoff`` (runs/signoff_clean_1.rst)
+rebuilt the top with the committed flow, and that base top is the one the
+late revision is signed off on.
 
 Cause
 -----
