@@ -48,3 +48,8 @@ top_signoff_3,2026-12-25,pou_top,signoff,,,,,,,,1638,"whole run on top_route_4; 
 top_signoff_4,2026-12-25,pou_top,signoff,5.24,,6.83,,,,38485,1638,"layout checks without DRC on top_route_4 with --record; placement, macros, power, IR (0.89% VDD 0.95% VSS), LVS, parasitics, electrical, slack, corners passed; the rest not ended when recorded"
 late_eco_1,2026-12-25,pou_slice_eco,eco,8.41,0.00,8.95,,0,,,,"late slice: retry then watermark scripts on slice_route_3; 96 and 98 cells of 300; EQUIVALENT to the late RTL; frozen, routing, placement, slack pass; late top retry not laid out (727 patch cells of 150)"
 late_eco_2,2026-12-25,pou_top_eco,eco,6.55,0.00,7.24,,0,,,,"late top: commit retry on the clean run's base top with load-selective rewiring; patch 48 cells (727 before); 91 cells of 150 (72 added 16 resized 4 moved); hold repaired only where it fails; EQUIVALENT to the late RTL; frozen 7/7; on top_route_4 109 cells and frozen routing slack passed"
+signoff_clean_1,2026-12-25,pou_slice,signoff,19.15,,7.34,,0,,42983,711,"clean make signoff at 2a8174f, whole run with --record; SIGNOFF PASS, 27 passed; IR 0.58% VDD 0.59% VSS; 24.40 mW; layout of slice_route_3 rebuilt unchanged"
+signoff_clean_1,2026-12-25,pou_top,signoff,5.58,,7.24,1164,0,,38508,1914,"clean make signoff at 2a8174f, whole run with --record; SIGNOFF PASS, 28 passed; IR 0.89% VDD 0.95% VSS; 205.42 mW; flat setup +4.86 SS hold +7.24 FF; skew 59.0 SS 59.5 FF; IR split 1.47% 1.54%; 8,626 s wall"
+signoff_clean_1,2026-12-25,pou_slice_eco,signoff,19.13,,8.80,,0,,43113,,"clean make signoff at 2a8174f, whole run with --record; SIGNOFF PASS, 28 passed, frozen included; late slice of late_eco_1 rebuilt unchanged"
+signoff_clean_1,2026-12-25,pou_top_eco,signoff,,,,,,,,,"clean make signoff at 2a8174f: its late top took 211 cells of 150 (no-op rewirings, design review L13); whole run stopped at its start, no verdict"
+slice_release_1,2026-12-25,pou_slice,release,19.15,,7.34,,0,,42983,711,"signoff run --release on the slice of slice_route_3 (the clean run's); SIGNOFF PASS, 29 passed, release true"
