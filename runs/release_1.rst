@@ -12,7 +12,8 @@ revision   level  run                  layout                              verdi
 base       slice  slice_release_1      slice_route_3, which the clean run  SIGNOFF PASS, 29 passed, release true
                                        rebuilt unchanged
 base       top    not run              signoff_clean_1                     the clean run's whole run only
-late       slice  not run              signoff_clean_1                     the clean run's whole run only
+late       slice  stopped              late_eco_1, which the clean run     started, then stopped after 7 minutes
+                                       rebuilt unchanged                   to give the late top's run the cores
 late       top    not run              late_eco_2 on signoff_clean_1       the whole run top_eco_signoff_1 only
 =========  =====  ===================  ==================================  ==========================================
 
@@ -30,7 +31,9 @@ Its figures equal those of the slice's whole run in the clean ``make
 signoff`` (setup +19.2 ps at SS, hold +7.3 ps at FF, IR drop 0.59%,
 24.40 mW), whose routed netlist is byte for byte the one judged here.
 
-The other three release runs were not made. Each is a whole run of its own
+The other three release runs were not made to the end; the late slice's was
+stopped after 7 minutes, with only its lock check passed, so that the late top's
+whole run had the cores. Each is a whole run of its own
 (about 90 minutes for a top and 45 for a slice on this machine), and the
 time went to the clean run and the late top. A release run also refuses
 ``--record`` (``SIGNOFF ERROR: CI and releases compare figures with the
