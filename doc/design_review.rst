@@ -11,7 +11,7 @@ reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
 Rows L1 to L5 come from the first full pass through layout and sign-off, L6
-to L11 from the closure pass that followed it, and L12 and L13 from the clean
+to L11 from the closure pass that followed it, and L12 to L14 from the clean
 ``make signoff`` and the late top.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
@@ -417,6 +417,18 @@ exercises it.
      - A net whose present value already serves the selected endpoints is
        left alone. The change takes 91 cells.
      - count-eco in make signoff and CI; late_eco_2
+   * - L14
+     - moderate
+     - The port budgets refer every port to the register at the mean clock
+       arrival, and which register that is depends on the netlist. In the
+       late revision it lies in slice 2, which shares only the trunk's root
+       with slices 5 to 7, so flat timing gives back less clock
+       reconvergence pessimism on their descriptor-ready outputs and misses
+       setup at SS by up to 6.4 ps, where the base, whose reference lies in
+       slice 5, passes.
+     - Open. A fixed reference register, or a reference per slice, is a
+       constraint change for both revisions.
+     - open: flat-timing on the late layouts (signoff/pending)
 
 Late changes
 ------------

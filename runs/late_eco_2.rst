@@ -116,6 +116,27 @@ The list names them, and frozen passes on the kept layout (run
     PASS  frozen       7 of 7 items passed, 379 s
             note: placement: frozen.except allows 4 changes
 
+Checks across both levels
+-------------------------
+
+The flat checks were run on the late slice and the kept late top (outside
+``make signoff``, folder ``build/checks_eco``). Skew and the SLVT share pass,
+and flat timing misses setup at SS on three descriptor-ready outputs::
+
+    FAIL  func_SS_setup: wns -6.39 ps, tns -9.14 ps, 3 endpoints
+    pass  func_FF_hold: wns 7.24 ps, tns 0.00 ps
+    pass  shift_FF_hold: wns 7.24 ps, tns 0.00 ps
+    pass  skew: 59.0 ps over 80101 registers (at most 120) ... SS
+    pass  skew: 59.4 ps over 80101 registers (at most 120) ... FF
+    pass  top SLVT share: 16.5% of 38580 cells (at most 28%)
+
+The slice's own path is the base's (desc_ready's flop, an INVx1 and a BUFx2,
+73.6 ps from clock to output at TT against 73.1 ps). The difference is in
+the capture: the port delays refer to the register at the mean clock
+arrival, which in the late netlist lies in slice 2 (4.2 ps of reconvergence
+pessimism given back at TT) and in the base in slice 5 (21.4 ps). This is
+open (design review L14, signoff/pending).
+
 What is open
 ------------
 
