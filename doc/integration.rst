@@ -4,7 +4,7 @@ Betio-POU integration notes
 Betio-POU is delivered to the chip as one hard macro, ``pou_top``, which
 holds eight placed copies of the hardened slice ``pou_slice`` and the shared
 centre between slices 3 and 4. The macro is a strip of 1,157.06 x 133.92 um
-(run ``top_route_4``) with the queue engine abutting its north edge and the
+(run ``signoff_clean_1``) with the queue engine abutting its north edge and the
 fabric pipeline on its south edge. It uses M1 to M7, and its supply pins are
 M7 straps over the whole strip. Formats, handshakes and the outcome of every
 conflict at the ports are specified in *Betio-POU interfaces*, and these
@@ -70,17 +70,16 @@ Some properties of the views matter when they are read:
 - The late revision keeps the cell names ``pou_top`` and ``pou_slice``, so
   the chip loads one revision at a time.
 
-No hand-off set has been built yet from the layouts that these notes
-describe (``slice_route_3`` and ``top_route_4``). The late revision's two
-targets do not build yet either, because its flow names its files after the
-base level (``build/pou_slice_eco/final/pou_slice.gds``), while the hand-off
-looks for them under the revision's name.
+The four sets were built from the layouts that these notes describe, the
+base revision's of the clean ``make signoff`` run ``signoff_clean_1`` and the
+late revision's of ``late_eco_1`` and ``late_eco_2`` on them, with eleven files
+in each folder.
 
 Pins
 ----
 
-All pins of the top were read from the routed layout of ``top_route_4``, and
-the pin-side check passes on it with 1,599 signal pins on their planned
+All pins of the top were read from the routed layout of ``signoff_clean_1``,
+and the pin-side check passes on it with 1,599 signal pins on their planned
 edges and layers. Coordinates are in um from the die's south-west corner.
 
 ===========================================================  ========  =======  =====================================
@@ -175,30 +174,30 @@ assumed. Both must run while either reset is asserted.
 
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
-trunk plus the slice's insertion delay. The figures below come from
-``top_route_4`` with the slices of ``slice_route_3``. The flat skew check
-reads the arrival at every ``clk_core`` register of the macro (80,013 clock
-pins, SRAMs included), with the derates removed.
+trunk plus the slice's insertion delay. The figures below come from the
+layouts of the clean ``make signoff`` run ``signoff_clean_1``. The flat skew
+check reads the arrival at every ``clk_core`` register of the macro (80,013
+clock pins, SRAMs included), with the derates removed.
 
 ==============================================  ================  ================
 ``clk_core`` insertion delay                    SS                FF
 ==============================================  ================  ================
-slices' registers, flat skew check              486.1 to 516.2    297.2 to 318.8
-top's registers, flat skew check                473.0 to 526.5    297.4 to 343.7
-skew over every register (limit 120 ps)         53.5 ps           46.5 ps
-slices' mean at the clock tree's matching       483.4 ps          297.5 ps
-top's mean at the clock tree's matching         474.4 ps          298.8 ps
+slices' registers, flat skew check              481.3 to 514.3    293.4 to 317.7
+top's registers, flat skew check                471.1 to 530.2    304.3 to 352.9
+skew over every register (limit 120 ps)         59.0 ps           59.5 ps
+slices' mean at the clock tree's matching       484.6 ps          298.2 ps
+top's mean at the clock tree's matching         474.6 ps          299.6 ps
 ==============================================  ================  ================
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
 SS, 127.9 ps at TT and 102.9 ps at FF from its clock pin to the mean of its
-port registers (``slice_signoff_6``), and the rest is the top's trunk. The
+port registers (``signoff_clean_1``), and the rest is the top's trunk. The
 port budgets assume that the chip clocks the neighbours' port registers at
 the mean arrival of ours. The Liberty views carry each corner's insertion
 delay, and any difference comes out of the budgets.
 
-``clk_reg`` has its own small tree at the west end, 61 to 73 ps from the pin
-to its registers in the ECO stage's skew report of ``top_route_4``.
+``clk_reg`` has its own small tree at the west end, 64 to 77 ps from the pin
+to its registers in the ECO stage's skew report of ``signoff_clean_1``.
 
 Resets
 ------
@@ -263,15 +262,15 @@ Test
 In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
-below were traced on the routed netlists of ``slice_route_3`` and
-``top_route_4``, and the scan flush passes on both.
+below were traced on the routed netlists of ``signoff_clean_1``, and the scan
+flush passes on both levels.
 
 =============  ========  ================  ======================================
 scan bits      clock     flops             chains
 =============  ========  ================  ======================================
 8k to 8k + 6   clk_core  1,107             slice k's chains 0 to 6, inverting
 8k + 7         clk_core  1,104             slice k's chain 7, not inverting
-64 to 70       clk_core  1,259 to 1,322    the top's core chains
+64 to 70       clk_core  1,249 to 1,326    the top's core chains
 71             clk_reg   90                the register side of the register port
 =============  ========  ================  ======================================
 
@@ -294,19 +293,16 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               slice_signoff_6
-top                2%          not yet measured    not yet measured    none
-slice plus top     3%          not yet measured    not yet measured    none
+slice              1%          0.58%               0.59%               signoff_clean_1
+top                2%          0.89%               0.95%               signoff_clean_1
+slice plus top     3%          1.47%               1.54%               signoff_clean_1
 =================  ==========  ==================  ==================  ======================
 
-A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs
-(``slice_signoff_6``). The top's power and IR drop come from its whole run,
-which counts each slice at the power of the slice's own run. That run,
-``top_signoff_3`` on ``top_route_4``, was stopped by the machine for lack of
-memory during its DRC step and gave no verdict, so the top's IR drop, and
-with it the split over both levels, is not measured. The last figure for the
-top, 0.85% on VDD and 0.93% on VSS (``top_ir_1``), was measured on the
-earlier layout ``top_route_2`` and does not stand for the delivered one.
+A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
+and the whole macro 205.4 mW, each slice counted at its own run's power
+(``signoff_clean_1``). The worst drop of both rails lies in slice 5, and the
+split is the sum of the two levels' figures from the two whole runs on the
+same GDS.
 
 Revisions
 ---------
@@ -340,29 +336,33 @@ bound on the retries.
 Sign-off
 --------
 
-A level is signed off when its whole sign-off run gives SIGNOFF PASS.
+A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
+base revision and the late slice were judged in the clean ``make signoff``
+run ``signoff_clean_1``, and the late top in its own run on the same base
+databases.
 
-=========  =====  ===============  ==============  ===============================================
-revision   level  run              layout          result
-=========  =====  ===============  ==============  ===============================================
-base       slice  slice_signoff_6  slice_route_3   SIGNOFF PASS with 28 checks passed and 6
-                                                   not applicable, setup +19.2 ps at SS and
-                                                   hold +7.3 ps at FF
-base       top    top_signoff_3    top_route_4     no verdict, stopped for lack of memory in
-                                                   its DRC step
-late       slice  none             none            not yet run
-late       top    none             none            not yet run
-=========  =====  ===============  ==============  ===============================================
+=========  =====  ==================  ==================  ===========================================
+revision   level  run                 layout              result
+=========  =====  ==================  ==================  ===========================================
+base       slice  signoff_clean_1     signoff_clean_1     SIGNOFF PASS, 27 passed, setup +19.15 ps
+                                                          at SS, hold +7.34 ps at FF
+base       top    signoff_clean_1     signoff_clean_1     SIGNOFF PASS, 28 passed, setup +5.58 ps
+                                                          at SS, hold +7.24 ps at FF
+late       slice  signoff_clean_1     late_eco_1          SIGNOFF PASS, 28 passed, setup +19.13 ps
+                                                          at SS, hold +8.80 ps at FF
+late       top    top_eco_signoff_1   late_eco_2          SIGNOFF PASS, 30 passed, setup +4.88 ps
+                                                          at SS, hold +7.24 ps at FF
+=========  =====  ==================  ==================  ===========================================
 
-Before it stopped, ``top_signoff_3`` had passed 20 checks, among them the
-testbench, coverage, mutants, equivalence, the gate-level runs, slack in
-every mode and corner, power and LVS. DRC, IR drop, routing, clocks, the
-constraint checks and the check of both levels did not finish, and no figure
-of that run is used here.
-
-The checks that span both levels ran on ``slice_route_3`` and
-``top_route_4``. Flat timing gives +6.61 ps of setup at SS and +6.74 ps of
-hold at FF in func mode, with no negative slack in either mode at SS, TT or
-FF. The flat skew is 53.5 ps at SS and 46.5 ps at FF. The four-state reset
-run passes on the same netlists. The IR split waits for a whole run of the
-top. Neither revision is signed off as a whole until its top passes.
+The checks that span both levels ran on the base layouts of the clean run.
+Flat timing gives +4.86 ps of setup at SS and +7.24 ps of hold at FF in func
+mode, and +5.28 ps of hold at FF in shift mode, with no negative slack in
+either mode at SS, TT or FF. The flat skew is 59.0 ps at SS and 59.5 ps at
+FF. The scan flush and the four-state reset run pass on the same netlists.
+On the late revision's layouts the skew (59.0 ps at SS, 59.4 ps at FF) and
+hold pass, and setup at SS misses by 6.4 ps at ``desc5_ready`` (2.0 and
+0.8 ps at slices 6 and 7): the port delays refer to the register at the mean
+clock arrival, which lies in another slice in the late netlist than in the
+base, and less clock pessimism is given back. The item is open (design
+review L14), so in flat timing these three outputs of the late revision miss
+their budget at SS by up to 6.4 ps.

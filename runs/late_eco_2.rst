@@ -137,10 +137,27 @@ arrival, which in the late netlist lies in slice 2 (4.2 ps of reconvergence
 pessimism given back at TT) and in the base in slice 5 (21.4 ps). This is
 open (design review L14, signoff/pending).
 
+Whole run
+---------
+
+The kept late top's whole run ``top_eco_signoff_1`` (commit 2abf1cd, six
+cores, with ``--record``) passes, with the late slice's whole run of
+``signoff_clean_1`` as its slices' report::
+
+    PASS  frozen       7 of 7 items passed, 514 s
+    PASS  slack        42 of 42 items passed, 1172 s
+    PASS  routing      6 of 6 items passed, 3896 s
+    PASS  drc          3 of 3 items passed, 7673 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS pou_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +4.88 ps at SS, hold +7.24 ps at FF, IR drop 0.89% on VDD
+and 0.95% on VSS (1.47% and 1.54% with the slice's), 205.64 mW, 99.73% of
+lines and 99.68% of branches covered, mutants 100% and control 90%.
+
 What is open
 ------------
 
 - The frozen list names cells of one routed base. A change to the base
   layout renames them, and the list must follow.
-- The whole sign-off of the late top is recorded in runs/signoff_clean_1.rst.
 - The layout picture is ``late_eco_2.png``, the kept late top.

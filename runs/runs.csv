@@ -53,3 +53,4 @@ signoff_clean_1,2026-12-25,pou_top,signoff,5.58,,7.24,1164,0,,38508,1914,"clean 
 signoff_clean_1,2026-12-25,pou_slice_eco,signoff,19.13,,8.80,,0,,43113,,"clean make signoff at 2a8174f, whole run with --record; SIGNOFF PASS, 28 passed, frozen included; late slice of late_eco_1 rebuilt unchanged"
 signoff_clean_1,2026-12-25,pou_top_eco,signoff,,,,,,,,,"clean make signoff at 2a8174f: its late top took 211 cells of 150 (no-op rewirings, design review L13); whole run stopped at its start, no verdict"
 slice_release_1,2026-12-25,pou_slice,release,19.15,,7.34,,0,,42983,711,"signoff run --release on the slice of slice_route_3 (the clean run's); SIGNOFF PASS, 29 passed, release true"
+top_eco_signoff_1,2026-12-25,pou_top_eco,signoff,4.88,,7.24,,0,,38580,,"whole run of the kept late top (late_eco_2) at 2abf1cd with --record, on the clean run's base databases; SIGNOFF PASS, 30 passed, frozen 7/7; IR 0.89% VDD 0.95% VSS (split 1.47% 1.54%); 205.64 mW; flat setup at SS -6.4 ps at desc5_ready (open, L14)"

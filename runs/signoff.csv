@@ -57,3 +57,23 @@ pou_top,setup_slack_ns,0.00558
 pou_top,synth_cells,20125
 pou_top,timed_endpoints,39526
 pou_top,wire_length_um,624637
+pou_top_eco,bench_acks_per_cycle,1
+pou_top_eco,bench_cycles,3676
+pou_top_eco,bench_fabric_requests_per_cycle,2
+pou_top_eco,bench_held_store_rate,0.797
+pou_top_eco,bench_release_latency_cycles,8
+pou_top_eco,bench_walk_even_cycles,48
+pou_top_eco,bench_walk_odd_cycles,48
+pou_top_eco,cell_area_um2,6310.44
+pou_top_eco,core_area_um2,152169
+pou_top_eco,die_area_um2,154953
+pou_top_eco,excepted_endpoints,684
+pou_top_eco,exceptions,18
+pou_top_eco,hold_slack_ns,0.007236
+pou_top_eco,max_delays_ns,10.847
+pou_top_eco,period_ns,0.847
+pou_top_eco,power_mw,205.638
+pou_top_eco,setup_slack_ns,0.004884
+pou_top_eco,synth_cells,20182
+pou_top_eco,timed_endpoints,39590
+pou_top_eco,wire_length_um,625587
