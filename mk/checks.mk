@@ -1,12 +1,20 @@
 # LAYOUT CHECKS OF THE WHOLE DESIGN
-# Each target reads what the flow and sign-off left and builds nothing. CHECK_TOP_STAGE=place points the
-# top's files at its placed layout, which has no clock tree and no parasitics.
+# Each target reads what the flow and sign-off left and builds nothing, but for the top's resolved
+# constraints below. CHECK_TOP_STAGE=place points the top's files at its placed layout, which has no clock
+# tree and no parasitics.
 CHECK_DIR := build/checks
 CHECK_TOP_STAGE ?= eco
 CHECK_TOP_NETLIST ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.v
 CHECK_TOP_SPEF ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.spef
 CHECK_TOP_DEF ?= build/pou_top/$(CHECK_TOP_STAGE)/pou_top.def
 CHECK_TOP_SDC ?= constraints/pou_top.sdc
+# The top's constraints of a mode as the top's own session resolves them, with the slices as macros: the
+# port budgets then refer to the register that the top's sign-off picks at the mean clock arrival of the
+# top's registers. Read flat, the source file would pick it among every slice's registers as well, and the
+# reference, with the clock reconvergence that paths share with it, would follow the netlist (design
+# review L14). The hand-off target writes these files; CHECK_TOP_REVISION names the revision.
+CHECK_TOP_REVISION ?= pou_top
+check_top_sdc = $(call handoff_file,$(CHECK_TOP_REVISION),_$(1).sdc)
 CHECK_TOP_PLACED_NETLIST ?= build/pou_top/place/pou_top.v
 CHECK_SLICE_NETLIST ?= build/pou_slice/views/pou_slice.v
 CHECK_SLICE_SPEF ?= build/pou_slice/views/pou_slice.spef
@@ -26,7 +34,7 @@ CHECKS := flat-timing flat-skew slvt-share slice-fit pin-sides check-trunk ir-sp
 # flat_env(corners, mode): the flat session's inputs, one library set per corner.
 flat_env = THREADS=$(THREADS) CORNERS="$(1)" $(foreach corner,$(1),LIB_FILES_$(corner)="$(call corner_libs,$(corner))") \
            TOP=pou_top SLICE=pou_slice TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-           TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(CHECK_SLICE_SPEF) SDC=$(CHECK_TOP_SDC) SIGNOFF_MODE=$(2)
+           TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(CHECK_SLICE_SPEF) SDC=$(call check_top_sdc,$(2)) SIGNOFF_MODE=$(2)
 
 # report_of(command, report): runs a judge, keeps its lines in the report and passes on its exit code.
 report_of = $(1) > $(2); status=$$?; cat $(2); exit $$status
@@ -44,7 +52,7 @@ checks:
 # FLAT TIMING
 # Both levels' netlists and parasitics, each slice instance with the slice's own SPEF, in one session a mode
 # with every corner loaded.
-flat-timing:
+flat-timing: $(foreach mode,$(FLAT_MODES),$(call check_top_sdc,$(mode)))
 	@mkdir -p $(CHECK_DIR)
 	@for mode in $(FLAT_MODES); do \
 	  rm -f $(CHECK_DIR)/flat_$$mode.rpt $(CHECK_DIR)/flat_$$mode.rpt.paths; \
@@ -60,7 +68,7 @@ flat-timing:
 # The limit is the specification's at SS; FF is measured against the same limit, since hold across the
 # levels follows the skew there.
 SKEW_CORNERS ?= SS FF
-flat-skew:
+flat-skew: $(call check_top_sdc,func)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
 	for corner in $(SKEW_CORNERS); do \
@@ -108,6 +116,20 @@ ir-split:
 	  --slice-layout $(CHECK_SLICE_DEF) --top-layout $(CHECK_TOP_DEF) --rail-limit $(IR_RAIL_LIMIT) \
 	  --output $(CHECK_DIR)/ir_split.rpt
 
+# THE LATE REVISION
+# The same checks on the late slice and top, with the late revision's whole runs for the IR split. The late
+# slice keeps the base slice's placement, whose utilization slice-fit reads.
+LATE_CHECK_SETTINGS := CHECK_DIR=build/checks_eco CHECK_TOP_REVISION=pou_top_eco \
+  CHECK_TOP_NETLIST=build/pou_top_eco/eco/pou_top.v CHECK_TOP_SPEF=build/pou_top_eco/eco/pou_top.spef \
+  CHECK_TOP_DEF=build/pou_top_eco/eco/pou_top.def CHECK_SLICE_NETLIST=build/pou_slice_eco/views/pou_slice.v \
+  CHECK_SLICE_SPEF=build/pou_slice_eco/views/pou_slice.spef CHECK_SLICE_LEF=build/pou_slice_eco/views/pou_slice.lef \
+  CHECK_SLICE_DEF=build/pou_slice_eco/eco/pou_slice.def CHECK_SLICE_SIGNOFF=build/signoff/pou_slice_eco/report.json \
+  CHECK_TOP_SIGNOFF=build/signoff/pou_top_eco/report.json
+
+.PHONY: checks-late
+checks-late:
+	@$(MAKE) --no-print-directory checks $(LATE_CHECK_SETTINGS)
+
 # BAD CASES
 # Every check must reject its bad case, and for the reason that the case was made for.
 # expect_failure(name, command, line that the rejection must print)
@@ -126,7 +148,7 @@ check-tests:
 	$(call expect_failure,flat_timing,python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad_func.rpt \
 	  --modes func shift --pending tests/cases/flat_timing_pending --output $(CHECK_DIR)/tests/flat_timing.rpt,^FAIL  func_SS_setup)
 	@grep -q '^open  func_FF_hold' $(CHECK_DIR)/tests/flat_timing.log || { echo "check-tests: flat_timing ignored its pending row"; exit 1; }
-	$(call expect_failure,flat_timing_inputs,env $(call flat_env,SS,func) TOP_NETLIST=$(CHECK_TOP_PLACED_NETLIST) TOP_SPEF= OUTPUT=$(CHECK_DIR)/tests/flat_func.rpt PATHS=1 \
+	$(call expect_failure,flat_timing_inputs,env $(call flat_env,SS,func) TOP_NETLIST=$(CHECK_TOP_PLACED_NETLIST) TOP_SPEF= SDC=$(CHECK_TOP_SDC) OUTPUT=$(CHECK_DIR)/tests/flat_func.rpt PATHS=1 \
 	  $(LAYOUT) scripts/flat_timing.tcl > /dev/null 2>&1; python3 scripts/check_flat_timing.py $(CHECK_DIR)/tests/flat_func.rpt \
 	  --modes func --output $(CHECK_DIR)/tests/flat_timing_inputs.rpt,^FAIL  func inputs: top_spef)
 	$(call expect_failure,flat_skew,python3 scripts/check_flat_skew.py tests/cases/flat_skew_bad.tsv \

@@ -4,6 +4,12 @@
 SIGNOFF_STEP_DIR ?= build/signoff/steps
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 RECORD ?=
+# RELEASE=1 makes every whole run a release run (signoff run --release), which compares its figures with
+# runs/signoff.csv and so cannot also write them.
+RELEASE ?=
+ifeq ($(RECORD)$(RELEASE),11)
+$(error RECORD=1 and RELEASE=1 exclude each other: a release run compares figures with the record)
+endif
 
 # Three steps at once at four threads or cores each leave room for the eight of detailed routing.
 SIGNOFF_JOBS ?= 3
@@ -20,7 +26,7 @@ FLOW_TARGETS_pou_top := gds-pou_top
 FLOW_TARGETS_pou_slice_eco := gds-pou_slice_eco views-pou_slice_eco
 FLOW_TARGETS_pou_top_eco := gds-pou_top_eco
 
-OWN_STEPS := checks check-tests gatesim check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
+OWN_STEPS := checks checks-late check-tests gatesim check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
 
 # Make starts ready steps in the order of this list, so the flows and whole runs come first.
 SIGNOFF_STEPS := $(addprefix flow-,$(SIGNOFF_NAMES)) $(addprefix run-,$(SIGNOFF_NAMES)) $(OWN_STEPS)
@@ -46,19 +52,20 @@ signoff-run-pou_top_eco: signoff-run-pou_slice_eco
 
 signoff-check-tests signoff-gatesim signoff-check-floorplan signoff-check-trunk: signoff-flow-pou_top
 signoff-checks: signoff-run-pou_top
+signoff-checks-late: signoff-run-pou_top_eco signoff-flow-pou_slice_eco
 # The late changes' cell counts compare each late layout with the one that it starts from.
 signoff-count-eco: signoff-flow-pou_slice_eco signoff-flow-pou_top_eco
 
 # WHOLE RUNS
-# Each run takes SIGNOFF_CORES cores. A whole top run takes most of the machine's memory, so the two tops
+# Each run takes SIGNOFF_CORES cores, or SIGNOFF_CORES_<name> where that is set. A whole top run takes most of the machine's memory, so the two tops
 # take turns through a lock. With RECORD=1 every run takes that lock, so that no two runs write
 # runs/signoff.csv at once. A run that ends with a verdict lets the steps after it go on, whatever the verdict.
 signoff_lock = $(if $(or $(filter 1,$(RECORD)),$(filter $(1),$(SIGNOFF_TOPS))),flock $(SIGNOFF_STEP_DIR)/run.lock)
 
 $(addprefix signoff-run-,$(SIGNOFF_NAMES)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STEP_DIR); start=$$(date +%s); \
-	$(call signoff_lock,$*) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* \
-	  $(if $(filter 1,$(RECORD)),--record) > $(SIGNOFF_STEP_DIR)/run-$*.log 2>&1; status=$$?; \
+	$(call signoff_lock,$*) signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) --out build/signoff/$* \
+	  $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) > $(SIGNOFF_STEP_DIR)/run-$*.log 2>&1; status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/run-$*.log | tail -n 1); \
 	case "$$verdict" in "SIGNOFF PASS"*) result=pass ;; *) result=FAIL ;; esac; \
 	echo "run-$* $$result in $$(( $$(date +%s) - start )) s: $${verdict:-no verdict, exit $$status}" \
