@@ -420,15 +420,22 @@ exercises it.
    * - L14
      - moderate
      - The port budgets refer every port to the register at the mean clock
-       arrival, and which register that is depends on the netlist. In the
-       late revision it lies in slice 2, which shares only the trunk's root
-       with slices 5 to 7, so flat timing gives back less clock
-       reconvergence pessimism on their descriptor-ready outputs and misses
-       setup at SS by up to 6.4 ps, where the base, whose reference lies in
-       slice 5, passes.
-     - Open. A fixed reference register, or a reference per slice, is a
-       constraint change for both revisions.
-     - open: flat-timing on the late layouts (signoff/pending)
+       arrival. The top's own session, with the slices as macros, picks it
+       among the top's registers (a fabric arbiter entry in both revisions),
+       but the flat session read the source constraints and picked it among
+       every slice's registers too. In the late revision that register lay
+       in slice 2, which shares only the trunk's root with slices 5 to 7, so
+       flat timing gave back less clock reconvergence pessimism on their
+       descriptor-ready outputs and missed setup at SS by up to 6.4 ps, where
+       the base, whose flat reference lay in slice 5, passed.
+     - Fixed in the check: the flat session reads the top's constraints of
+       each mode as the top's own session resolves them (the hand-off
+       constraints), so both timings refer the budgets to the same register.
+       That session loads SS alone, so flat timing takes SS's pick at every
+       corner, where sign-off picks one a corner. Late flat setup at SS +5.16 ps, base +4.86 ps, on the clean run's
+       layouts; make signoff now runs the checks on the late revision too
+       (checks-late).
+     - flat-timing, checks-late (make signoff)
 
 Late changes
 ------------

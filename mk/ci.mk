@@ -2,15 +2,17 @@
 # Each step starts once the files it reads exist and logs to build/ci/STEP.log; the last line counts them.
 CI_DIR ?= build/ci
 
-# Five steps at once, each flow, flat timing and gate-level job on four threads and each sign-off job on
-# three cores, fill the machine's 15 cores. Detailed routing takes eight of them for a few minutes.
-CI_JOBS ?= 5
+# Seven steps at once, each flow, flat timing and gate-level job on four threads and each sign-off job on
+# three cores. Most sign-off steps keep one core busy for most of their time (simulation, the constraint
+# audit), so five steps left a third of the machine's 15 cores idle. Detailed routing takes eight threads
+# for a few minutes.
+CI_JOBS ?= 7
 CI_THREADS ?= 4
 CI_CORES ?= 3
 
 CI_FLOW_STEPS := place-pou_slice route-pou_slice eco-pou_slice views-pou_slice gds-pou_slice \
                  place-pou_top route-pou_top eco-pou_top gds-pou_top
-CI_LAYOUT_STEPS := routed-pou_top checks gatesim eqcheck-route-pou_top check-tests check-floorplan early-pou_top \
+CI_LAYOUT_STEPS := routed-pou_top routing-pou_top checks gatesim eqcheck-route-pou_top check-tests check-floorplan early-pou_top \
                    routed-pou_slice eqcheck-route-pou_slice early-pou_slice
 CI_RTL_STEPS := mutants-pou_top mutants-pou_slice coverage-pou_top coverage-pou_slice \
                 bench-pou_top bench-pou_slice model-tests
@@ -23,8 +25,11 @@ CI_ECO_STEPS := late-sources gds-pou_slice_eco views-pou_slice_eco eqcheck-route
                 bench-pou_top_eco bench-pou_slice_eco
 CI_ECO_PLANNED :=
 
-# Make starts ready steps in the order of this list, so the flow and the routed top come first.
-CI_STEPS ?= $(CI_FLOW_STEPS) $(CI_LAYOUT_STEPS) $(CI_RTL_STEPS) $(CI_ECO_STEPS)
+# Make starts ready steps in the order of this list: the flow first, then the four mutant runs, the
+# longest steps that need no layout, so that none of them starts last.
+CI_MUTANT_STEPS := mutants-pou_top mutants-pou_top_eco mutants-pou_slice mutants-pou_slice_eco
+CI_STEPS ?= $(CI_FLOW_STEPS) late-sources $(CI_MUTANT_STEPS) $(CI_LAYOUT_STEPS) \
+            $(filter-out late-sources $(CI_MUTANT_STEPS),$(CI_RTL_STEPS) $(CI_ECO_STEPS))
 CI_KNOWN_STEPS := $(sort $(CI_FLOW_STEPS) $(CI_LAYOUT_STEPS) $(CI_RTL_STEPS) $(CI_ECO_PLANNED) $(CI_ECO_STEPS) $(CI_STEPS))
 
 # The layout checks read the sign-off figures of the routed checks below. The IR split is left
@@ -35,8 +40,9 @@ CI_SETTINGS = THREADS=$(CI_THREADS) GATESIM_THREADS=$(CI_THREADS) VERIFY_JOBS=$(
                CHECK_TOP_SIGNOFF=build/signoff/pou_top.routed/report.json \
                CHECKS="$(filter-out ir-split,$(CHECKS))"
 
-# The routed top's checks are the longest step and the last to start, so they get more cores.
-CI_SETTINGS_routed-pou_top := SIGNOFF_CORES=6
+# The routed top's timing and routing checks run side by side on four cores each, since they start last.
+CI_SETTINGS_routed-pou_top := SIGNOFF_CORES=4
+CI_SETTINGS_routing-pou_top := SIGNOFF_CORES=4
 
 # STEP ORDER
 ci-route-pou_slice: ci-place-pou_slice
@@ -49,7 +55,7 @@ ci-gds-pou_top: ci-eco-pou_top ci-gds-pou_slice
 ci-early-pou_slice: ci-place-pou_slice
 ci-early-pou_top ci-check-floorplan ci-check-tests: ci-place-pou_top
 ci-routed-pou_slice: ci-gds-pou_slice
-ci-routed-pou_top: ci-gds-pou_top
+ci-routed-pou_top ci-routing-pou_top: ci-gds-pou_top
 ci-eqcheck-route-pou_slice: ci-views-pou_slice
 ci-eqcheck-route-pou_top ci-checks ci-gatesim: ci-eco-pou_top
 $(addprefix ci-,$(filter-out late-sources,$(CI_ECO_STEPS))): ci-late-sources
@@ -152,19 +158,24 @@ early-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF_$*) --out build/signoff/$*.early
 
 # ROUTED LAYOUT
-# Sign-off's checks of the routed layout that the flow answers for: unconstrained endpoints,
-# constraints that match nothing, macros, supplies, routing and router violations, and slack
-# in every mode and corner. A miss fails unless signoff/pending lists it. Placement, power and
-# IR drop are left to the whole runs of make signoff, since the top's placement check alone
-# takes 25 minutes and the slice's power needs a gate-level run of the bench. Each run has a
-# folder of its own, so the slice's whole run, whose power the top counts, is left alone.
-ROUTED_CHECKS := constrained,exceptions,sdc,macros,grid,routing,parasitics,slack,clocks,electrical
+# Sign-off's checks of the routed layout that the flow answers for: macros, supplies, routing and router
+# violations, and slack and electrical limits in every mode and corner. A miss fails unless signoff/pending
+# lists it. Unconstrained endpoints and constraints that match nothing are judged by the early runs on the
+# placed layouts. On a routed layout those checks, the exceptions and the clock checks share one constraint
+# audit, which took over half an hour on one thread at the top, so they are left to make signoff's whole
+# runs with placement, power and IR drop. The top's routing check runs beside its timing, in a run and a
+# folder of its own; the slice's whole run, whose power the top counts, is left alone.
+ROUTED_CHECKS := macros,grid,routing,parasitics,slack,electrical
+ROUTED_TOP_CHECKS := macros,grid,parasitics,slack,electrical
 
 routed-pou_slice: gds-pou_slice
 	signoff run signoff/pou_slice.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/pou_slice.routed
 
 routed-pou_top: gds-pou_top
-	signoff run signoff/pou_top.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/pou_top.routed
+	signoff run signoff/pou_top.toml -j $(SIGNOFF_CORES) --only $(ROUTED_TOP_CHECKS) --out build/signoff/pou_top.routed
+
+routing-pou_top: gds-pou_top
+	signoff run signoff/pou_top.toml -j $(SIGNOFF_CORES) --only routing --out build/signoff/pou_top.routing
 
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED LEVELS
 .PHONY: check-floorplan
