@@ -20,7 +20,7 @@ CI_RTL_STEPS := mutants-pou_top mutants-pou_slice coverage-pou_top coverage-pou_
 # The late-change revision: its patched sources first, then its flow and proofs at both levels and the
 # bench, coverage and mutants of its two configurations.
 CI_ECO_STEPS := late-sources gds-pou_slice_eco views-pou_slice_eco eqcheck-route-pou_slice_eco \
-                patch-pou_top_eco gds-pou_top_eco eqcheck-route-pou_top_eco count-eco \
+                patch-pou_top_eco gds-pou_top_eco eqcheck-route-pou_top_eco count-eco gatesim-late \
                 mutants-pou_top_eco mutants-pou_slice_eco coverage-pou_top_eco coverage-pou_slice_eco \
                 bench-pou_top_eco bench-pou_slice_eco
 CI_ECO_PLANNED :=
@@ -65,7 +65,7 @@ ci-patch-pou_top_eco: ci-eco-pou_top
 ci-gds-pou_top_eco: ci-views-pou_slice_eco ci-gds-pou_top ci-patch-pou_top_eco
 ci-eqcheck-route-pou_slice_eco: ci-views-pou_slice_eco
 ci-eqcheck-route-pou_top_eco: ci-gds-pou_top_eco
-ci-count-eco: ci-gds-pou_slice_eco ci-gds-pou_top_eco
+ci-count-eco ci-gatesim-late: ci-gds-pou_slice_eco ci-gds-pou_top_eco
 
 # The late steps take the patched sources, and what an earlier late step built, as old files, for the
 # same reason as the flow's stages below.

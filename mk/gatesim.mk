@@ -173,3 +173,13 @@ $(addprefix reset-x-mutant-,$(addsuffix -pou_top,$(RESET_X_GATE_MUTANTS))): rese
 	  || { tail -20 $(GATESIM_DIR)/reset_x/mutant_$*/synth.log; exit 1; }
 	$(call reset_x_run,mutant_$*,$(RESET_X_TOP_RTL) $(GATESIM_DIR)/reset_x/mutant_$*/pou_slice.v,rtl)
 	$(call reset_x_expect_fail,mutant_$*)
+
+# THE LATE REVISION
+# The scan flush of both late netlists, whose new flops join existing chains, and the four-state reset
+# run of the late top over the late slice. The RTL runs and the reset mutants are the base's.
+LATE_GATESIM_SETTINGS := GATESIM_DIR=build/gatesim_eco GATESIM_SLICE_NETLIST=build/pou_slice_eco/views/pou_slice.v \
+                         GATESIM_TOP_NETLIST=build/pou_top_eco/eco/pou_top.v
+
+.PHONY: gatesim-late
+gatesim-late:
+	@$(MAKE) --no-print-directory scan-flush-pou_slice scan-flush-pou_top reset-x-netlist-pou_top $(LATE_GATESIM_SETTINGS)

@@ -26,7 +26,7 @@ FLOW_TARGETS_pou_top := gds-pou_top
 FLOW_TARGETS_pou_slice_eco := gds-pou_slice_eco views-pou_slice_eco
 FLOW_TARGETS_pou_top_eco := gds-pou_top_eco
 
-OWN_STEPS := checks checks-late check-tests gatesim check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
+OWN_STEPS := checks checks-late check-tests gatesim gatesim-late check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
 
 # Make starts ready steps in the order of this list, so the flows and whole runs come first.
 SIGNOFF_STEPS := $(addprefix flow-,$(SIGNOFF_NAMES)) $(addprefix run-,$(SIGNOFF_NAMES)) $(OWN_STEPS)
@@ -53,6 +53,7 @@ signoff-run-pou_top_eco: signoff-run-pou_slice_eco
 signoff-check-tests signoff-gatesim signoff-check-floorplan signoff-check-trunk: signoff-flow-pou_top
 signoff-checks: signoff-run-pou_top
 signoff-checks-late: signoff-run-pou_top_eco signoff-flow-pou_slice_eco
+signoff-gatesim-late: signoff-flow-pou_top_eco signoff-flow-pou_slice_eco
 # The late changes' cell counts compare each late layout with the one that it starts from.
 signoff-count-eco: signoff-flow-pou_slice_eco signoff-flow-pou_top_eco
 
