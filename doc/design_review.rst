@@ -385,7 +385,7 @@ exercises it.
        are recorded in top_route_4. None meets the target. The committed
        flow's top in the clean run ends with 1,164 edges over the adjusted
        capacity, its tightest area at 104% of what detailed routing can fill.
-     - open: signoff_clean_1 (0 router violations)
+     - open: signoff_clean_1 and signoff_clean_2 (0 router violations)
    * - L11
      - low
      - A walk of one parity could not leave at one store per cycle with
@@ -432,9 +432,9 @@ exercises it.
        each mode as the top's own session resolves them (the hand-off
        constraints), so both timings refer the budgets to the same register.
        That session loads SS alone, so flat timing takes SS's pick at every
-       corner, where sign-off picks one a corner. Late flat setup at SS +5.16 ps, base +4.86 ps, on the clean run's
-       layouts; make signoff now runs the checks on the late revision too
-       (checks-late).
+       corner, where sign-off picks one a corner. Late flat setup at SS
+       +5.16 ps, base +4.86 ps (signoff_clean_2), and make signoff now runs
+       the checks on the late revision too.
      - flat-timing, checks-late (make signoff)
 
 Late changes

@@ -4,7 +4,7 @@ Betio-POU integration notes
 Betio-POU is delivered to the chip as one hard macro, ``pou_top``, which
 holds eight placed copies of the hardened slice ``pou_slice`` and the shared
 centre between slices 3 and 4. The macro is a strip of 1,157.06 x 133.92 um
-(run ``signoff_clean_1``) with the queue engine abutting its north edge and the
+(run ``signoff_clean_2``) with the queue engine abutting its north edge and the
 fabric pipeline on its south edge. It uses M1 to M7, and its supply pins are
 M7 straps over the whole strip. Formats, handshakes and the outcome of every
 conflict at the ports are specified in *Betio-POU interfaces*, and these
@@ -71,14 +71,14 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-base revision's of the clean ``make signoff`` run ``signoff_clean_1`` and the
+base revision's of the clean ``make signoff`` run ``signoff_clean_2`` and the
 late revision's of ``late_eco_1`` and ``late_eco_2`` on them, with eleven files
 in each folder.
 
 Pins
 ----
 
-All pins of the top were read from the routed layout of ``signoff_clean_1``,
+All pins of the top were read from the routed layout of ``signoff_clean_2``,
 and the pin-side check passes on it with 1,599 signal pins on their planned
 edges and layers. Coordinates are in um from the die's south-west corner.
 
@@ -175,7 +175,7 @@ assumed. Both must run while either reset is asserted.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-layouts of the clean ``make signoff`` run ``signoff_clean_1``. The flat skew
+layouts of the clean ``make signoff`` run ``signoff_clean_2``. The flat skew
 check reads the arrival at every ``clk_core`` register of the macro (80,013
 clock pins, SRAMs included), with the derates removed.
 
@@ -191,13 +191,13 @@ top's mean at the clock tree's matching         474.6 ps          299.6 ps
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
 SS, 127.9 ps at TT and 102.9 ps at FF from its clock pin to the mean of its
-port registers (``signoff_clean_1``), and the rest is the top's trunk. The
+port registers (``signoff_clean_2``), and the rest is the top's trunk. The
 port budgets assume that the chip clocks the neighbours' port registers at
 the mean arrival of ours. The Liberty views carry each corner's insertion
 delay, and any difference comes out of the budgets.
 
 ``clk_reg`` has its own small tree at the west end, 64 to 77 ps from the pin
-to its registers in the ECO stage's skew report of ``signoff_clean_1``.
+to its registers in the ECO stage's skew report of ``signoff_clean_2``.
 
 Resets
 ------
@@ -262,7 +262,7 @@ Test
 In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
-below were traced on the routed netlists of ``signoff_clean_1``, and the scan
+below were traced on the routed netlists of ``signoff_clean_2``, and the scan
 flush passes on both levels.
 
 =============  ========  ================  ======================================
@@ -293,14 +293,14 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               signoff_clean_1
-top                2%          0.89%               0.95%               signoff_clean_1
-slice plus top     3%          1.47%               1.54%               signoff_clean_1
+slice              1%          0.58%               0.59%               signoff_clean_2
+top                2%          0.89%               0.95%               signoff_clean_2
+slice plus top     3%          1.47%               1.54%               signoff_clean_2
 =================  ==========  ==================  ==================  ======================
 
 A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
 and the whole macro 205.4 mW, each slice counted at its own run's power
-(``signoff_clean_1``). The worst drop of both rails lies in slice 5, and the
+(``signoff_clean_2``). The worst drop of both rails lies in slice 5, and the
 split is the sum of the two levels' figures from the two whole runs on the
 same GDS.
 
@@ -336,33 +336,30 @@ bound on the retries.
 Sign-off
 --------
 
-A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
-base revision and the late slice were judged in the clean ``make signoff``
-run ``signoff_clean_1``, and the late top in its own run on the same base
-databases.
+A level is signed off when its whole sign-off run gives SIGNOFF PASS. All
+four levels were judged in the clean ``make signoff RELEASE=1`` run
+``signoff_clean_2``, each with the release bars, which is release 1.0.
 
-=========  =====  ==================  ==================  ===========================================
-revision   level  run                 layout              result
-=========  =====  ==================  ==================  ===========================================
-base       slice  signoff_clean_1     signoff_clean_1     SIGNOFF PASS, 27 passed, setup +19.15 ps
-                                                          at SS, hold +7.34 ps at FF
-base       top    signoff_clean_1     signoff_clean_1     SIGNOFF PASS, 28 passed, setup +5.58 ps
-                                                          at SS, hold +7.24 ps at FF
-late       slice  signoff_clean_1     late_eco_1          SIGNOFF PASS, 28 passed, setup +19.13 ps
-                                                          at SS, hold +8.80 ps at FF
-late       top    top_eco_signoff_1   late_eco_2          SIGNOFF PASS, 30 passed, setup +4.88 ps
-                                                          at SS, hold +7.24 ps at FF
-=========  =====  ==================  ==================  ===========================================
+=========  =====  ==================  ===========================================
+revision   level  layout              result
+=========  =====  ==================  ===========================================
+base       slice  signoff_clean_2     SIGNOFF PASS, 28 passed, release true,
+                                      setup +19.15 ps at SS, hold +7.34 ps at FF
+base       top    signoff_clean_2     SIGNOFF PASS, 29 passed, release true,
+                                      setup +5.58 ps at SS, hold +7.24 ps at FF
+late       slice  late_eco_1          SIGNOFF PASS, 29 passed, release true,
+                                      setup +19.13 ps at SS, hold +8.80 ps at FF
+late       top    late_eco_2          SIGNOFF PASS, 30 passed, release true,
+                                      setup +4.88 ps at SS, hold +7.24 ps at FF
+=========  =====  ==================  ===========================================
 
-The checks that span both levels ran on the base layouts of the clean run.
-Flat timing gives +4.86 ps of setup at SS and +7.24 ps of hold at FF in func
-mode, and +5.28 ps of hold at FF in shift mode, with no negative slack in
-either mode at SS, TT or FF. The flat skew is 59.0 ps at SS and 59.5 ps at
-FF. The scan flush and the four-state reset run pass on the same netlists.
-On the late revision's layouts the skew (59.0 ps at SS, 59.4 ps at FF) and
-hold pass, and setup at SS misses by 6.4 ps at ``desc5_ready`` (2.0 and
-0.8 ps at slices 6 and 7): the port delays refer to the register at the mean
-clock arrival, which lies in another slice in the late netlist than in the
-base, and less clock pessimism is given back. The item is open (design
-review L14), so in flat timing these three outputs of the late revision miss
-their budget at SS by up to 6.4 ps.
+The checks that span both levels ran on both revisions' layouts in the same
+run. Flat timing gives +4.86 ps of setup at SS and +7.24 ps of hold at FF in
+func mode on the base, and +5.16 ps and +7.24 ps on the late revision, with
++7.24 ps of hold at FF in shift mode on both and no negative slack in either
+mode at SS, TT or FF. The port budgets refer to the register that the top's
+own timing picks at the mean clock arrival, a fabric arbiter entry in both
+revisions. The flat skew is 59.0 ps at SS and 59.5 ps at FF on the base, and
+59.0 ps and 59.4 ps on the late revision. The scan flush and the four-state
+reset run pass on the base netlists in the same run, and on the late
+netlists in a run on its layouts at a later commit (``gatesim-late``).

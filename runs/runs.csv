@@ -54,3 +54,7 @@ signoff_clean_1,2026-12-25,pou_slice_eco,signoff,19.13,,8.80,,0,,43113,,"clean m
 signoff_clean_1,2026-12-25,pou_top_eco,signoff,,,,,,,,,"clean make signoff at 2a8174f: its late top took 211 cells of 150 (no-op rewirings, design review L13); whole run stopped at its start, no verdict"
 slice_release_1,2026-12-25,pou_slice,release,19.15,,7.34,,0,,42983,711,"signoff run --release on the slice of slice_route_3 (the clean run's); SIGNOFF PASS, 29 passed, release true"
 top_eco_signoff_1,2026-12-25,pou_top_eco,signoff,4.88,,7.24,,0,,38580,,"whole run of the kept late top (late_eco_2) at 2abf1cd with --record, on the clean run's base databases; SIGNOFF PASS, 30 passed, frozen 7/7; IR 0.89% VDD 0.95% VSS (split 1.47% 1.54%); 205.64 mW; flat setup at SS -6.4 ps at desc5_ready (open, L14)"
+signoff_clean_2,2026-12-25,pou_slice,release,19.15,,7.34,,0,,42983,711,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 28 passed, release true; IR 0.58% VDD 0.59% VSS; 24.40 mW"
+signoff_clean_2,2026-12-25,pou_top,release,5.58,,7.24,1164,0,,38508,1914,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 29 passed, release true; IR 0.89% VDD 0.95% VSS; 205.42 mW; flat setup +4.86 SS hold +7.24 FF; skew 59.0 SS 59.5 FF; IR split 1.47% 1.54%; 10,127 s wall for all four levels"
+signoff_clean_2,2026-12-25,pou_slice_eco,release,19.13,,8.80,,0,,43113,,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 29 passed, release true, frozen included; 96 and 98 cells of 300"
+signoff_clean_2,2026-12-25,pou_top_eco,release,4.88,,7.24,,0,,38580,1914,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 30 passed, release true, frozen 7/7; IR 0.89% VDD 0.95% VSS (split 1.47% 1.54%); 205.64 mW; flat setup +5.16 SS hold +7.24 FF (L14 fixed); 91 cells of 150"
