@@ -50,18 +50,26 @@ checks:
 	test $$failed -eq 0
 
 # FLAT TIMING
-# Both levels' netlists and parasitics, each slice instance with the slice's own SPEF, in one session a mode
-# with every corner loaded.
-flat-timing: $(foreach mode,$(FLAT_MODES),$(call check_top_sdc,$(mode)))
+# Both levels' netlists and parasitics, each slice instance with the slice's own SPEF, in one session a corner
+# and mode with that corner's libraries alone, as sign-off times them. With several corners in one session the
+# fast corner takes slow latencies where generated and propagated clocks mix, which hides hold misses. Each
+# session reads the top's constraints as the top's own session at that corner resolved them, since the
+# reference register at the mean clock arrival differs from corner to corner.
+check_top_corner_sdc = $(call handoff_file,$(CHECK_TOP_REVISION),_$(1)_$(2).sdc)
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(call check_top_corner_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_DIR)
 	@for mode in $(FLAT_MODES); do \
-	  rm -f $(CHECK_DIR)/flat_$$mode.rpt $(CHECK_DIR)/flat_$$mode.rpt.paths; \
-	  echo "flat timing: $$mode $(CORNERS)"; \
-	  $(call flat_env,$(CORNERS),$$mode) OUTPUT=$(CHECK_DIR)/flat_$$mode.rpt PATHS=$(FLAT_PATHS) \
-	  timeout $(FLAT_TIMEOUT) $(LAYOUT) scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$$mode.log 2>&1 \
-	    || tail -20 $(CHECK_DIR)/flat_$$mode.log; \
+	  for corner in $(CORNERS); do \
+	    session=$(CHECK_DIR)/flat_$${mode}_$$corner; \
+	    rm -f $$session.rpt $$session.rpt.paths; \
+	    echo "flat timing: $$mode $$corner"; \
+	    $(call flat_env,$(CORNERS),$$mode) CORNERS=$$corner SDC=$(call check_top_corner_sdc,$${mode},$${corner}) \
+	    OUTPUT=$$session.rpt PATHS=$(FLAT_PATHS) timeout $(FLAT_TIMEOUT) $(LAYOUT) scripts/flat_timing.tcl > $$session.log 2>&1 \
+	      || tail -20 $$session.log; \
+	  done; \
 	done
-	@python3 scripts/check_flat_timing.py $(foreach mode,$(FLAT_MODES),$(CHECK_DIR)/flat_$(mode).rpt) \
+	@python3 scripts/check_flat_timing.py $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(CHECK_DIR)/flat_$(mode)_$(corner).rpt)) \
 	  --modes $(FLAT_MODES) --pending signoff/pending --output $(CHECK_DIR)/flat_timing.rpt
 
 # SKEW
@@ -145,12 +153,17 @@ endef
 
 check-tests:
 	@mkdir -p $(CHECK_DIR)/tests
-	$(call expect_failure,flat_timing,python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad_func.rpt \
-	  --modes func shift --pending tests/cases/flat_timing_pending --output $(CHECK_DIR)/tests/flat_timing.rpt,^FAIL  func_SS_setup)
+	$(call expect_failure,flat_timing,python3 scripts/check_flat_timing.py $(foreach corner,SS FF TT,tests/cases/flat_timing_bad_func_$(corner).rpt) \
+	  --modes func --pending tests/cases/flat_timing_pending --output $(CHECK_DIR)/tests/flat_timing.rpt,^FAIL  func_SS_setup)
 	@grep -q '^open  func_FF_hold' $(CHECK_DIR)/tests/flat_timing.log || { echo "check-tests: flat_timing ignored its pending row"; exit 1; }
-	$(call expect_failure,flat_timing_inputs,env $(call flat_env,SS,func) TOP_NETLIST=$(CHECK_TOP_PLACED_NETLIST) TOP_SPEF= SDC=$(CHECK_TOP_SDC) OUTPUT=$(CHECK_DIR)/tests/flat_func.rpt PATHS=1 \
-	  $(LAYOUT) scripts/flat_timing.tcl > /dev/null 2>&1; python3 scripts/check_flat_timing.py $(CHECK_DIR)/tests/flat_func.rpt \
-	  --modes func --output $(CHECK_DIR)/tests/flat_timing_inputs.rpt,^FAIL  func inputs: top_spef)
+	$(call expect_failure,flat_timing_corner,python3 scripts/check_flat_timing.py $(foreach corner,SS FF,tests/cases/flat_timing_good_func_$(corner).rpt) \
+	  --modes func --pending tests/cases/flat_timing_pending --output $(CHECK_DIR)/tests/flat_timing_corner.rpt,^FAIL  func_TT: no report)
+	@grep -q '^check_flat_timing: 1 failed' $(CHECK_DIR)/tests/flat_timing_corner.log || { echo "check-tests: flat_timing_corner failed on more than its missing corner"; exit 1; }
+	$(call expect_failure,flat_timing_session,python3 scripts/check_flat_timing.py tests/cases/flat_timing_corners_func.rpt \
+	  --modes func --pending tests/cases/flat_timing_pending --output $(CHECK_DIR)/tests/flat_timing_session.rpt,corners in one session)
+	$(call expect_failure,flat_timing_inputs,env $(call flat_env,SS,func) TOP_NETLIST=$(CHECK_TOP_PLACED_NETLIST) TOP_SPEF= SDC=$(CHECK_TOP_SDC) OUTPUT=$(CHECK_DIR)/tests/flat_func_SS.rpt PATHS=1 \
+	  $(LAYOUT) scripts/flat_timing.tcl > /dev/null 2>&1; python3 scripts/check_flat_timing.py $(CHECK_DIR)/tests/flat_func_SS.rpt \
+	  --modes func --output $(CHECK_DIR)/tests/flat_timing_inputs.rpt,^FAIL  func_SS inputs: top_spef)
 	$(call expect_failure,flat_skew,python3 scripts/check_flat_skew.py tests/cases/flat_skew_bad.tsv \
 	  --output $(CHECK_DIR)/tests/flat_skew.rpt,^FAIL  skew)
 	$(call expect_failure,trunk,python3 scripts/check_trunk.py tests/cases/trunk_taper.def \

@@ -46,9 +46,9 @@ if {[file readable $::env(SLICE_SPEF)]} {
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 
 # CONSTRAINTS
-# The SDC is the top's, as the top's own session resolved it, with the reference registers of the port
-# budgets named. A source file that still computes them is read behind the parasitics with the tree marked
-# as built, and then picks them among the flat design's registers.
+# The SDC is the top's, as the top's own session at the same corner resolved it, with the reference
+# registers of the port budgets named. A source file that still computes them is read behind the parasitics
+# with the tree marked as built, and then picks them among the flat design's registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

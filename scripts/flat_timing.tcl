@@ -2,10 +2,11 @@ source scripts/flat_load.tcl
 
 # SUMMARY
 # One line a corner and side. The judge takes setup at the slow and typical corners and hold at the fast
-# and typical ones, and lists the rest.
+# and typical ones, lists the rest, and wants one corner a session.
 set mode $::env(SIGNOFF_MODE)
 set report [open $::env(OUTPUT) w]
 puts $report "mode $mode"
+puts $report "corners [join $::env(CORNERS) { }]"
 puts $report "instances [join $slices { }]"
 foreach item $missing {
   puts $report "missing $item"
@@ -57,11 +58,16 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
-close $report
+flush $report
 
 # WORST PATHS
+# The summary ends once these are written, so that a session stopped on the way leaves a report the
+# judge refuses.
 file delete $::env(OUTPUT).paths
 foreach {corner side} $judged {
+  if {[lsearch -exact $::env(CORNERS) $corner] < 0} {
+    continue
+  }
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set paths $::env(PATHS)
   puts "flat: $mode $corner $check"
@@ -71,3 +77,5 @@ foreach {corner side} $judged {
   report_checks -path_delay $side -scenes $corner -group_path_count $paths -sort_by_slack \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $::env(OUTPUT).paths
 }
+puts $report "complete"
+close $report
