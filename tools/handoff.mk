@@ -76,11 +76,17 @@ endef
 
 # TOPS
 # The ECO stage writes the netlist. Each corner's session writes the view and the parasitics, and the
-# SS session the abstract too.
+# SS session the abstract too. A session of each corner and mode writes the mode's constraints as the top
+# resolves them at that corner, since the port budgets' reference register is picked at each corner alone,
+# as sign-off picks it. Flat timing reads these. The files without a corner stay the SS session's.
+handoff_corner_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call handoff_file,$(1),_$(mode)_$(corner).sdc)))
+
 define handoff_top
 $(call handoff_file,$(1),.v): $(call handoff_db,$(1))
 	@mkdir -p $$(@D)
 	cp build/$(1)/$(HANDOFF_STAGE)/pou_top.v $$@
+
+handoff-$(1): $(call handoff_corner_sdcs,$(1))
 endef
 
 # handoff_top_corner(revision, corner, abstract)
@@ -90,6 +96,11 @@ $(call handoff_file,$(1),_$(2).lib) $(call handoff_file,$(1),_$(2).spef) $(3) &:
 	@echo "hand-off: $(1) $(2) view and parasitics"
 	$$(call handoff_run,$(1),$(2),$$(call handoff_session,$(1),$(2)) OUTPUT_LIB=$(call handoff_file,$(1),_$(2).lib) \
 	  OUTPUT_SPEF=$(call handoff_file,$(1),_$(2).spef) $(if $(3),OUTPUT_LEF=$(3)))
+
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,$(1),_$(mode)_$(2).sdc)): $(call handoff_file,$(1),_%_$(2).sdc): \
+  $(call handoff_db,$(1)) $(call handoff_sdc,$(1)) $(call handoff_slice_lef,$(1))
+	@echo "hand-off: $(1) $$* constraints at $(2)"
+	$$(call handoff_run,$(1),$$*_$(2),$$(call handoff_session,$(1),$(2)) SDC=$(call handoff_sdc,$(1)) SIGNOFF_MODE=$$* OUTPUT_SDC=$$@)
 endef
 
 $(foreach level,$(HANDOFF_SLICES) $(HANDOFF_TOPS),$(eval $(call handoff_level,$(level))))
