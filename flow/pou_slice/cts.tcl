@@ -1,4 +1,5 @@
 source flow/pou_slice/setup.tcl
+source flow/pou_slice/change_margin.tcl
 
 set block [ord::get_db_block]
 
@@ -72,6 +73,7 @@ foreach pin $sram_clock_pins {
 # SCAN ORDER
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/pou_slice/change_margin.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set scan_chain_bits {0 1 2 3 4 5 6 7}
@@ -79,6 +81,7 @@ source scripts/scan_order.tcl
 
 # CONSTRAINTS BEHIND THE TREE
 read_sdc $::env(SDC)
+source flow/pou_slice/change_margin.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_built

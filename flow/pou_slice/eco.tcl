@@ -1,14 +1,16 @@
 set ::clock_tree_built 1
 source flow/pou_slice/setup.tcl
+source flow/pou_slice/change_margin.tcl
 
 # FILLERS OUT
 remove_fillers
 
 # REPAIR ON EXTRACTED WIRES
-# Sign-off's extraction read setup 2.7 ps below the flow's on the first slice, so the repair aims at
-# 5 ps of setup and 4 ps of hold.
+# Sign-off's extraction read setup 2.7 ps below the flow's on the first slice, and flat timing of the top
+# read a slice path 14.6 ps below the slice's own figure, so the repair aims at 15 ps of setup and 4 ps
+# of hold.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set ::eco_setup_margin 5
+set ::eco_setup_margin 15
 set ::eco_hold_margin 4
 source $::env(ECO_REPAIR)
 

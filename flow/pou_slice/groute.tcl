@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/pou_slice/setup.tcl
+source flow/pou_slice/change_margin.tcl
 
 # GLOBAL ROUTE
 set_routing_layers -signal M2-M6 -clock M4-M6

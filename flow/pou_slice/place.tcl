@@ -1,4 +1,5 @@
 source flow/pou_slice/setup.tcl
+source flow/pou_slice/change_margin.tcl
 
 # SCAN FLOPS
 source scripts/scan_swap.tcl
@@ -6,6 +7,26 @@ source scripts/scan_swap.tcl
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -density 0.65
+
+# SPARE CELLS
+# One group holds the cell types of the three late patches, a flop pair, the hold repair's buffers and SLVT
+# copies of the four types that the patches put on their fastest paths.
+# Groups stand on a 30 um grid over the rows, every 25 um over the intake's decide stage, and every 13 um
+# over the slice registers and their south configuration pin registers, grown by 20 um, where both late
+# changes land.
+set spare_mix {
+  INVx1_ASAP7_75t_R 5 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 2 AND3x1_ASAP7_75t_R 1 AND4x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2 OR3x1_ASAP7_75t_R 1 OR4x1_ASAP7_75t_R 1
+  AO21x2_ASAP7_75t_R 1 AO221x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 AO33x2_ASAP7_75t_R 1 AO332x1_ASAP7_75t_R 2
+  OA21x2_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 OA331x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 1 OR2x2_ASAP7_75t_SL 1 AO21x2_ASAP7_75t_SL 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock clk_core
+set spare_halo 2.0
+set spare_pitch {30 30}
+set spare_dense {u_intake.decide_* 25 0 u_slice_regs.* 13 20}
+source scripts/spare_cells.tcl
 source scripts/scan_stitch.tcl
 
 # REPAIR
@@ -14,6 +35,8 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+set spare_reach_units {u_intake.decide_* u_slice_regs.* u_slice_regs.cfg_*_q*}
+source scripts/spare_report.tcl
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/pou_top/setup.tcl
+source flow/pou_top/change_margin.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -256,6 +257,7 @@ proc report_matching {label} {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/pou_top/change_margin.tcl
 set_propagated_clock [all_clocks]
 
 # Stages go on the branch where the slices' registers are clocked after the top's, and on the trunk
@@ -310,6 +312,7 @@ close $file
 
 # CONSTRAINTS BEHIND THE TREE
 read_sdc $::env(SDC)
+source flow/pou_top/change_margin.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_built

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/pou_top/setup.tcl
+source flow/pou_top/change_margin.tcl
 
 # FILLERS OUT
 remove_fillers

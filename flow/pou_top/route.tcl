@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/pou_top/setup.tcl
+source flow/pou_top/change_margin.tcl
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
