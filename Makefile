@@ -13,8 +13,8 @@ synth-%: build/$$*/synth/$$*.v ;
 floorplan-%: build/$$*/floorplan/$$*.odb ;
 place-%: build/$$*/place/$$*.odb ;
 views-%: build/$$*/views/$$*.lef ;
-eqcheck-%: build/$$*/eqcheck/synth.pass ;
-eqcheck-place-%: build/$$*/eqcheck/place.pass ;
+equivalence-%: build/$$*/equivalence/synth.pass ;
+equivalence-place-%: build/$$*/equivalence/place.pass ;
 picture-%: build/$$*/place/$$*.odb
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT_DEF=build/$*/place/$*.def \
 	OUTPUT_PNG=build/$*/place/$*.png openroad -gui -no_splash scripts/layout_picture.tcl > build/$*/place/picture.log 2>&1

@@ -12,15 +12,15 @@ CI_CORES ?= 3
 
 CI_FLOW_STEPS := place-pou_slice route-pou_slice eco-pou_slice views-pou_slice gds-pou_slice \
                  place-pou_top route-pou_top eco-pou_top gds-pou_top
-CI_LAYOUT_STEPS := routed-pou_top routing-pou_top checks gatesim eqcheck-route-pou_top check-tests check-floorplan early-pou_top \
-                   routed-pou_slice eqcheck-route-pou_slice early-pou_slice
+CI_LAYOUT_STEPS := routed-pou_top routing-pou_top checks gatesim equivalence-route-pou_top check-tests check-floorplan early-pou_top \
+                   routed-pou_slice equivalence-route-pou_slice early-pou_slice
 CI_RTL_STEPS := mutants-pou_top mutants-pou_slice coverage-pou_top coverage-pou_slice \
                 bench-pou_top bench-pou_slice model-tests
 
 # The late-change revision: its patched sources first, then its flow and proofs at both levels and the
 # bench, coverage and mutants of its two configurations.
-CI_ECO_STEPS := late-sources gds-pou_slice_eco views-pou_slice_eco eqcheck-route-pou_slice_eco \
-                patch-pou_top_eco gds-pou_top_eco eqcheck-route-pou_top_eco count-eco gatesim-late \
+CI_ECO_STEPS := late-sources gds-pou_slice_eco views-pou_slice_eco equivalence-route-pou_slice_eco \
+                patch-pou_top_eco gds-pou_top_eco equivalence-route-pou_top_eco count-eco gatesim-late \
                 mutants-pou_top_eco mutants-pou_slice_eco coverage-pou_top_eco coverage-pou_slice_eco \
                 bench-pou_top_eco bench-pou_slice_eco
 CI_ECO_PLANNED :=
@@ -56,15 +56,15 @@ ci-early-pou_slice: ci-place-pou_slice
 ci-early-pou_top ci-check-floorplan ci-check-tests: ci-place-pou_top
 ci-routed-pou_slice: ci-gds-pou_slice
 ci-routed-pou_top ci-routing-pou_top: ci-gds-pou_top
-ci-eqcheck-route-pou_slice: ci-views-pou_slice
-ci-eqcheck-route-pou_top ci-checks ci-gatesim: ci-eco-pou_top
+ci-equivalence-route-pou_slice: ci-views-pou_slice
+ci-equivalence-route-pou_top ci-checks ci-gatesim: ci-eco-pou_top
 $(addprefix ci-,$(filter-out late-sources,$(CI_ECO_STEPS))): ci-late-sources
 ci-gds-pou_slice_eco: ci-gds-pou_slice ci-views-pou_slice
 ci-views-pou_slice_eco: ci-gds-pou_slice_eco
 ci-patch-pou_top_eco: ci-eco-pou_top
 ci-gds-pou_top_eco: ci-views-pou_slice_eco ci-gds-pou_top ci-patch-pou_top_eco
-ci-eqcheck-route-pou_slice_eco: ci-views-pou_slice_eco
-ci-eqcheck-route-pou_top_eco: ci-gds-pou_top_eco
+ci-equivalence-route-pou_slice_eco: ci-views-pou_slice_eco
+ci-equivalence-route-pou_top_eco: ci-gds-pou_top_eco
 ci-count-eco ci-gatesim-late: ci-gds-pou_slice_eco ci-gds-pou_top_eco
 
 # The late steps take the patched sources, and what an earlier late step built, as old files, for the
@@ -72,10 +72,10 @@ ci-count-eco ci-gatesim-late: ci-gds-pou_slice_eco ci-gds-pou_top_eco
 LATE_SOURCES := build/eco/applied.txt build/eco/applied_retry.txt
 $(foreach step,$(filter-out late-sources,$(CI_ECO_STEPS)),$(eval CI_SETTINGS_$(step) += $(addprefix -o ,$(LATE_SOURCES))))
 CI_SETTINGS_views-pou_slice_eco += -o build/pou_slice_eco/eco/pou_slice.odb
-CI_SETTINGS_eqcheck-route-pou_slice_eco += -o build/pou_slice_eco/eco/pou_slice.v
+CI_SETTINGS_equivalence-route-pou_slice_eco += -o build/pou_slice_eco/eco/pou_slice.v
 CI_SETTINGS_gds-pou_top_eco += -o build/pou_slice_eco/final/pou_slice.gds -o build/pou_slice_eco/views/pou_slice.lef \
                                -o build/pou_top_eco/patch/retry.tcl
-CI_SETTINGS_eqcheck-route-pou_top_eco += -o build/pou_top_eco/eco/pou_top.v
+CI_SETTINGS_equivalence-route-pou_top_eco += -o build/pou_top_eco/eco/pou_top.v
 
 # FLOW RESULTS
 # Every stage target depends on a stamp that is rehashed on each call, and two makes that rehash one
@@ -108,7 +108,7 @@ old_files = $(addprefix -o ,$(if $(filter $(FLOW_STAGES),$(call step_stage,$(1))
               $(ALL_FLOW_FILES)))
 
 # A proof's make takes its netlist as old, and then as new (-W), so that the proof reruns on it.
-what_if = $(addprefix -W ,$(if $(filter eqcheck-route-%,$(1)),$(ROUTED_NETLIST_$(patsubst eqcheck-route-%,%,$(1)))))
+what_if = $(addprefix -W ,$(if $(filter equivalence-route-%,$(1)),$(ROUTED_NETLIST_$(patsubst equivalence-route-%,%,$(1)))))
 
 # step_run(step, folder, label, command, stops): runs a step into FOLDER/STEP.log and ends that log, and
 # FOLDER/STEP.result, with its verdict and seconds. Only a step that stops (a flow stage) holds back the

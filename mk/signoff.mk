@@ -26,7 +26,7 @@ FLOW_TARGETS_pou_top := gds-pou_top
 FLOW_TARGETS_pou_slice_eco := gds-pou_slice_eco views-pou_slice_eco
 FLOW_TARGETS_pou_top_eco := gds-pou_top_eco
 
-OWN_STEPS := checks checks-late check-tests gatesim gatesim-late check-floorplan check-trunk count-eco $(addprefix eqcheck-route-,$(SIGNOFF_NAMES))
+OWN_STEPS := checks checks-late check-tests gatesim gatesim-late check-floorplan check-trunk count-eco $(addprefix equivalence-route-,$(SIGNOFF_NAMES))
 
 # Make starts ready steps in the order of this list, so the flows and whole runs come first.
 SIGNOFF_STEPS := $(addprefix flow-,$(SIGNOFF_NAMES)) $(addprefix run-,$(SIGNOFF_NAMES)) $(OWN_STEPS)
@@ -43,7 +43,7 @@ signoff-flow-pou_top: signoff-flow-pou_slice
 signoff-flow-pou_slice_eco: signoff-flow-pou_slice
 signoff-flow-pou_top_eco: signoff-flow-pou_slice_eco signoff-flow-pou_top
 $(foreach name,$(SIGNOFF_NAMES),$(eval signoff-run-$(name): signoff-flow-$(name)))
-$(foreach name,$(SIGNOFF_NAMES),$(eval signoff-eqcheck-route-$(name): signoff-flow-$(name)))
+$(foreach name,$(SIGNOFF_NAMES),$(eval signoff-equivalence-route-$(name): signoff-flow-$(name)))
 
 # The top's power counts each slice at the power of the slice's whole run in its default folder, and the
 # levels check needs that run to pass, so a top runs only once its slice's run has ended.
