@@ -49,15 +49,15 @@ layout_inputs = $(sort $(call tcl_sources,flow/$(1)/$(2).tcl)) $(SDC_$(1)) $(LAY
 # the RTL, guided by the synthesis stages. It runs in the real build folder with its inputs one folder below,
 # as the checker requires. Outputs that the flow rewires (scan) leave both sides, and held inputs stay at 0.
 define eqcheck_run
-	@rm -rf build/$(1)/eqcheck/$(2) && mkdir -p build/$(1)/eqcheck/$(2)/in
+	@rm -rf build/$(1)/equivalence/$(2) && mkdir -p build/$(1)/equivalence/$(2)/in
 	@echo "equivalence: $(1) $(2) netlist against the RTL"
 	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(call corner_libs,SS),--lib $(lib)) \
 	  $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
-	  $(foreach port,$(5),--remove-port $(port)) -o build/$(1)/eqcheck/$(2)/in/ref.v \
-	  --findings build/$(1)/eqcheck/$(2)/findings.txt $(RTL_$(1)) \
-	  > build/$(1)/eqcheck/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/$(2)/ref.log; exit 1; }
-	@python3 scripts/drop_outputs.py $(3) $(5) > build/$(1)/eqcheck/$(2)/in/net.v
-	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/$(2)/in/stages
+	  $(foreach port,$(5),--remove-port $(port)) -o build/$(1)/equivalence/$(2)/in/ref.v \
+	  --findings build/$(1)/equivalence/$(2)/findings.txt $(RTL_$(1)) \
+	  > build/$(1)/equivalence/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/equivalence/$(2)/ref.log; exit 1; }
+	@python3 scripts/drop_outputs.py $(3) $(5) > build/$(1)/equivalence/$(2)/in/net.v
+	@cp -r build/$(1)/synth/stages build/$(1)/equivalence/$(2)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
@@ -66,10 +66,10 @@ define eqcheck_run
 	  $(if $(word 2,$(CLOCKS_$(1))),"control_rule: off") \
 	  $(if $(4),"constants: {$(subst @, ,$(subst $(space),$(comma)@,$(strip $(foreach port,$(4),$(port):@0))))}") \
 	  "hints: ['in/stages']" "budget_wall_s: $(EQ_WALL)" "report_json: report.json" \
-	  > build/$(1)/eqcheck/$(2)/job.yaml
-	@cd $$(realpath build/$(1)/eqcheck/$(2)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	  > build/$(1)/equivalence/$(2)/job.yaml
+	@cd $$(realpath build/$(1)/equivalence/$(2)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
-	@grep -i verdict build/$(1)/eqcheck/$(2)/eqcheck.log | tail -1
+	@grep -i verdict build/$(1)/equivalence/$(2)/eqcheck.log | tail -1
 endef
 comma := ,
 space := $(subst ,, )
@@ -237,23 +237,23 @@ picture-congestion-$(1): build/$(1)/eco/$(1).odb
 	@test -s build/$(1)/route/$(1)_congestion.png
 
 # EQUIVALENCE
-build/$(1)/eqcheck/synth.pass: build/$(1)/synth/$(1).v
+build/$(1)/equivalence/synth.pass: build/$(1)/synth/$(1).v
 	$$(call eqcheck_run,$(1),synth,build/$(1)/synth/$(1).v,,)
 	@touch $$@
 
-build/$(1)/eqcheck/place.pass: build/$(1)/place/$(1).odb
+build/$(1)/equivalence/place.pass: build/$(1)/place/$(1).odb
 	$$(call eqcheck_run,$(1),place,build/$(1)/place/$(1).v,$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
 
 # The routed netlist is written without fillers, by the views stage unless the level names another.
 ROUTED_NETLIST_$(1) ?= build/$(1)/views/$(1).v
 build/$(1)/views/$(1).v: build/$(1)/views/$(1).lef ;
-build/$(1)/eqcheck/route.pass: $$(ROUTED_NETLIST_$(1))
+build/$(1)/equivalence/route.pass: $$(ROUTED_NETLIST_$(1))
 	$$(call eqcheck_run,$(1),route,$$(ROUTED_NETLIST_$(1)),$$(SCAN_HELD_$(1)),$$(SCAN_OUTPUTS_$(1)))
 	@touch $$@
 
-.PHONY: eqcheck-route-$(1)
-eqcheck-route-$(1): build/$(1)/eqcheck/route.pass
+.PHONY: equivalence-route-$(1)
+equivalence-route-$(1): build/$(1)/equivalence/route.pass
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
