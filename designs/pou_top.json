@@ -62,7 +62,8 @@
       "+test=limits",
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_transfer",
-      "+test=registers"
+      "+test=registers",
+      "+test=close_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2291,6 +2291,70 @@ module pou_tb;
     drain(3000, "after the row sweep");
   endtask
 
+  // CLOSE RATE
+  // Barriers that complete in one cycle close one per cycle (interface note, Where requests meet), and a
+  // slice takes descriptors at one per cycle in bursts (Flow control and rates). Slice 3's barrier table is
+  // filled with barriers that all wait on one target, and as many barriers again wait at the intake for rows.
+  // The first flush of the target takes the first row or two alone; one commit answer then completes all the
+  // other rows at once. Each row that closes is taken by the next waiting barrier, so while those rows close,
+  // the waiting barriers, and the descriptors behind them at the port, move at one per cycle.
+  localparam int CLOSE_SLICE = 3;
+  localparam int CLOSE_GATE  = 31;
+  // Waiting barriers not checked: up to four take rows that the first flush's answers free, and four more
+  // are taken at the port while the intake stands still (its head and the three-entry skid queue).
+  localparam int CLOSE_LEAD  = 8;
+
+  task automatic test_close_rate();
+    logic [15:0] stream;
+    logic [15:0] waiting [$];
+    int          held [$];
+    int          first;
+
+    read_params();
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 2;
+    u_fabric.hold_flush[CLOSE_GATE] = 1;
+    clear_accept_log();
+    accept_logging = 1;
+
+    // every row: one passed store to the gate target and its barrier
+    /* verilator unroll_disable */
+    for (int row = 0; row < open_barriers; row++) begin
+      stream = stream_for(CLOSE_SLICE, row, 90);
+      void'(push_store(stream, CLOSE_GATE));
+      push_barrier(stream);
+    end
+    // as many barriers again, each with one passed store ahead of it and one held store behind it
+    /* verilator unroll_disable */
+    for (int index = 0; index < open_barriers; index++) begin
+      waiting.push_back(stream_for(CLOSE_SLICE, 32 + index, 90));
+      void'(push_store(waiting[index], index % CLOSE_GATE));
+    end
+    /* verilator unroll_disable */
+    foreach (waiting[index])
+      push_barrier(waiting[index]);
+    /* verilator unroll_disable */
+    foreach (waiting[index])
+      held.push_back(push_store(waiting[index], index % CLOSE_GATE));
+
+    // The table is full and the first waiting barrier stops the intake. Then the gate's answers run.
+    wait_stalled(CLOSE_SLICE, 600, "close rate");
+    u_fabric.hold_flush[CLOSE_GATE] = 0;
+    /* verilator unroll_disable */
+    foreach (held[index])
+      wait_sent(held[index], 600, "close rate");
+    drain(1000, "close rate");
+    accept_logging = 0;
+
+    // The slice's log holds the rows' stores and barriers, then the waiting barriers' stores, then the
+    // waiting barriers themselves.
+    first = 3 * open_barriers + CLOSE_LEAD;
+    if (accept_log[CLOSE_SLICE].size() > 4 * open_barriers - 1)
+      $display("close rate: waiting barriers %0d to %0d taken in %0d cycles", CLOSE_LEAD, open_barriers - 1,
+               accept_log[CLOSE_SLICE][4 * open_barriers - 1] - accept_log[CLOSE_SLICE][first] + 1);
+    expect_consecutive(CLOSE_SLICE, first, 4 * open_barriers - 1, "close rate, barriers waiting for rows");
+  endtask
+
   // LIMITS
   task automatic test_limits();
     logic [15:0] stream;
@@ -2852,6 +2916,7 @@ module pou_tb;
       "closing":        test_closing();
       "row_sweep":      test_row_sweep();
       "matrix_sweep":   test_matrix_sweep();
+      "close_rate":     test_close_rate();
       default:          $fatal(1, "unknown test %s", name);
     endcase
   endtask
