@@ -39,9 +39,33 @@ diff -ruN a/model/pou_ref.py b/model/pou_ref.py
                      return
                  index = free[0]
                  mask = self.masks[entry]
+diff -ruN a/rtl/slice/pou_barrier_table.sv b/rtl/slice/pou_barrier_table.sv
+--- a/rtl/slice/pou_barrier_table.sv	2026-12-25 15:40:37.000000000 +0000
++++ b/rtl/slice/pou_barrier_table.sv	2026-12-25 20:16:58.933880797 +0000
+@@ -54,7 +54,9 @@
+   output logic [STREAM_IDX_W-1:0]                   close_stream,
+   output logic                                      close_stream_clear,
+ 
+-  output logic [COUNT_W-1:0]                        open_count
++  output logic [COUNT_W-1:0]                        open_count,
++  output logic                                      open_count_up,
++  output logic                                      open_count_down
+ );
+ 
+   localparam int LIST_W = SRAM_IDX_W + 1;
+@@ -287,6 +289,9 @@
+     end
+   end
+ 
++  assign open_count_up   = alloc_valid & ~close_fire;
++  assign open_count_down = close_fire & ~alloc_valid;
++
+   // CHECKS
+   always_ff @(posedge clk) begin
+     if (!reset) begin
 diff -ruN a/rtl/slice/pou_intake.sv b/rtl/slice/pou_intake.sv
---- a/rtl/slice/pou_intake.sv
-+++ b/rtl/slice/pou_intake.sv
+--- a/rtl/slice/pou_intake.sv	2026-12-25 15:40:37.000000000 +0000
++++ b/rtl/slice/pou_intake.sv	2026-12-25 19:23:20.952374000 +0000
 @@ -20,6 +20,7 @@
    // RESOURCES
    input  logic                     free_row_valid,
@@ -60,8 +84,8 @@ diff -ruN a/rtl/slice/pou_intake.sv b/rtl/slice/pou_intake.sv
    end
  
 diff -ruN a/rtl/slice/pou_slice.sv b/rtl/slice/pou_slice.sv
---- a/rtl/slice/pou_slice.sv
-+++ b/rtl/slice/pou_slice.sv
+--- a/rtl/slice/pou_slice.sv	2026-12-25 19:23:20.939068600 +0000
++++ b/rtl/slice/pou_slice.sv	2026-12-25 20:16:58.934659288 +0000
 @@ -58,6 +58,7 @@
  
    // INTERCONNECT
@@ -70,7 +94,16 @@ diff -ruN a/rtl/slice/pou_slice.sv b/rtl/slice/pou_slice.sv
    logic                                     free_row_valid;
    logic [ROW_W-1:0]                         free_row;
    logic                                     hold_ready;
-@@ -148,6 +149,7 @@
+@@ -133,6 +134,8 @@
+   logic [TARGET_W-1:0]                      read_link_target;
+ 
+   logic [COUNT_W-1:0]                       open_count;
++  logic                                     open_count_up;
++  logic                                     open_count_down;
+   logic [SRAM_IDX_W:0]                      held_count;
+ 
+   // INTAKE
+@@ -148,6 +151,7 @@
      .desc_data          (desc_data),
      .free_row_valid     (free_row_valid),
      .free_row           (free_row),
@@ -78,9 +111,23 @@ diff -ruN a/rtl/slice/pou_slice.sv b/rtl/slice/pou_slice.sv
      .hold_ready         (hold_ready),
      .pass_ready         (pass_ready),
      .close_fire         (close_fire),
-@@ -341,7 +343,8 @@
+@@ -216,7 +220,9 @@
+     .close_row          (close_row),
+     .close_stream       (close_stream),
+     .close_stream_clear (close_stream_clear),
+-    .open_count         (open_count)
++    .open_count         (open_count),
++    .open_count_up      (open_count_up),
++    .open_count_down    (open_count_down)
+   );
+ 
+   // PENDING MATRIX
+@@ -340,8 +346,11 @@
+     .bad_desc      (bad_desc),
      .desc_accepted (desc_accepted),
      .open_count    (open_count),
++    .open_count_up   (open_count_up),
++    .open_count_down (open_count_down),
      .held_count    (held_count),
 -    .enable        (enable)
 +    .enable        (enable),
@@ -89,16 +136,20 @@ diff -ruN a/rtl/slice/pou_slice.sv b/rtl/slice/pou_slice.sv
  
  endmodule
 diff -ruN a/rtl/slice/pou_slice_regs.sv b/rtl/slice/pou_slice_regs.sv
---- a/rtl/slice/pou_slice_regs.sv
-+++ b/rtl/slice/pou_slice_regs.sv
+--- a/rtl/slice/pou_slice_regs.sv	2026-12-25 19:23:20.939378842 +0000
++++ b/rtl/slice/pou_slice_regs.sv	2026-12-25 20:26:56.901289436 +0000
 @@ -1,4 +1,4 @@
 -// Configuration bus target of the slice: enable, sticky status bits and occupancy counters.
 +// Configuration bus target of the slice: enable, sticky status bits, counters and the barrier watermark.
  module pou_slice_regs
    import pou_pkg::*;
  #(
-@@ -27,20 +27,23 @@
+@@ -25,22 +25,27 @@
+   input  logic                  bad_desc,
+   input  logic                  desc_accepted,
    input  logic [COUNT_W-1:0]    open_count,
++  input  logic                  open_count_up,
++  input  logic                  open_count_down,
    input  logic [SRAM_IDX_W:0]   held_count,
  
 -  output logic                  enable
@@ -124,29 +175,69 @@ diff -ruN a/rtl/slice/pou_slice_regs.sv b/rtl/slice/pou_slice_regs.sv
    end
  
    logic register_write;
-@@ -83,6 +86,21 @@
+@@ -83,6 +88,61 @@
  
    assign status_bits = {commit_retry_sticky, bad_desc_sticky, commit_error_sticky, flush_error_sticky};
  
 +  // BARRIER WATERMARK
 +  // The value is stored as written, and the compare is six bits wide, so values from OPEN_BARRIERS to 63
 +  // leave the table's size as the only limit.
++  // The compare is registered twice, against the kept and against the written watermark, each from the count
++  // as it is and one step up or down, so that no decode comes ahead of a compare and the late allocation and
++  // close only select. A registered write picks which one the decide stage reads.
 +  logic [WATERMARK_W-1:0] watermark;
++  logic                   watermark_write;
++  logic                   written_q;
++  logic                   below_kept_q;
++  logic                   below_written_q;
++  logic [WATERMARK_W:0]   count_wide;
++  logic [WATERMARK_W:0]   kept_wide;
++  logic [WATERMARK_W:0]   written_wide;
++  logic [2:0]             below_kept;     // after a close, unchanged, after an allocation
++  logic [2:0]             below_written;
++
++  assign watermark_write = register_write && cfg_addr_q == SLICE_REG_WATERMARK;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      watermark <= WATERMARK_W'(OPEN_BARRIERS);
-+    end else if (register_write && cfg_addr_q == SLICE_REG_WATERMARK) begin
++    end else if (watermark_write) begin
 +      watermark <= cfg_wdata_q[WATERMARK_W-1:0];
 +    end
 +  end
 +
-+  assign below_watermark = WATERMARK_W'(open_count) < watermark;
++  assign count_wide    = (WATERMARK_W + 1)'(WATERMARK_W'(open_count));
++  assign kept_wide     = (WATERMARK_W + 1)'(watermark);
++  assign written_wide  = (WATERMARK_W + 1)'(cfg_wdata_q[WATERMARK_W-1:0]);
++  assign below_kept    = {count_wide + 1'b1 < kept_wide, count_wide < kept_wide, count_wide < kept_wide + 1'b1};
++  assign below_written = {count_wide + 1'b1 < written_wide, count_wide < written_wide, count_wide < written_wide + 1'b1};
++
++  always_ff @(posedge clk) begin
++    written_q <= watermark_write & ~reset;
++    if (reset) begin
++      below_kept_q <= WATERMARK_W'(OPEN_BARRIERS) != '0;
++    end else if (open_count_up) begin
++      below_kept_q <= below_kept[2];
++    end else if (open_count_down) begin
++      below_kept_q <= below_kept[0];
++    end else begin
++      below_kept_q <= below_kept[1];
++    end
++    if (open_count_up) begin
++      below_written_q <= below_written[2];
++    end else if (open_count_down) begin
++      below_written_q <= below_written[0];
++    end else begin
++      below_written_q <= below_written[1];
++    end
++  end
++
++  assign below_watermark = written_q ? below_written_q : below_kept_q;
 +
    // DESCRIPTOR COUNT
    logic [CFG_DATA_W-1:0] desc_count;
  
-@@ -104,7 +122,7 @@
+@@ -104,7 +164,7 @@
        SLICE_REG_OPEN_COUNT: read_data = CFG_DATA_W'(open_count);
        SLICE_REG_HELD_COUNT: read_data = CFG_DATA_W'(held_count);
        SLICE_REG_DESC_COUNT: read_data = desc_count;
