@@ -19,3 +19,8 @@ picture-%: build/$$*/place/$$*.odb
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT_DEF=build/$*/place/$*.def \
 	OUTPUT_PNG=build/$*/place/$*.png openroad -gui -no_splash scripts/layout_picture.tcl > build/$*/place/picture.log 2>&1
 	@test -s build/$*/place/$*.png
+picture-spares-%: build/$$*/eco/$$*.odb
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT_DEF=build/$*/eco/$*.def RESOLUTION=$(if $(filter pou_top,$*),0.15,0.05) \
+	OUTPUT_PNG=build/$*/eco/$*_spares.png openroad -gui -no_splash scripts/spare_picture.tcl > build/$*/eco/spares_picture.log 2>&1
+	@test -s build/$*/eco/$*_spares.png
+picture-spares-pou_top: private CELL_LEFS += $(TOP_SLICE_LEF)

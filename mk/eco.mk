@@ -64,26 +64,46 @@ $(ECO_DIR)/applied_retry.txt: $(ECO_DIR)/inputs_retry.sha
 	$(call eco_copy,$(ECO_RETRY_SRC),$(ECO_RETRY_ORDER),$@)
 
 # LATE LAYOUT COUNTS
-# Each late change may add, resize or move at most 300 cells of a slice and 150 of the top, counted
-# between the DEF that it starts from and the one that it writes. Fillers are left out.
-ECO_COUNTS := pou_slice:retry:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/retry/pou_slice.def:300 \
-              pou_slice:watermark:build/pou_slice_eco/retry/pou_slice.def:build/pou_slice_eco/eco/pou_slice.def:300 \
-              pou_top:retry:build/pou_top/eco/pou_top.def:build/pou_top_eco/eco/pou_top.def:150
+# Both retries are made in metal only: every base cell keeps its master, place and orientation, fill
+# included, and the supply wiring stays, and the count gives the spare cells that a change takes. The
+# watermark is placed, and the count gives the cells that it adds, resizes or moves. Either may take at
+# most 300 cells in a slice and 150 in the top, between the DEF that it starts from and the one that it
+# writes.
+ECO_COUNTS := pou_slice:retry:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/retry/pou_slice.def:300:--metal-only \
+              pou_slice:watermark:build/pou_slice_eco/retry/pou_slice.def:build/pou_slice_eco/eco/pou_slice.def:300: \
+              pou_top:retry:build/pou_top/eco/pou_top.def:build/pou_top_eco/eco/pou_top.def:150:--metal-only
+
+# The spares within 20 um of the cells that each metal-only change rewires must be at least twice what all
+# of the level's metal-only changes need, function by function.
+SPARE_REACH ?= 20
+SPARE_BUDGETS := pou_slice:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/patch/retry.tcl \
+                 pou_top:build/pou_top/eco/pou_top.def:build/pou_top_eco/patch/retry.tcl
 
 .PHONY: count-eco count-eco-case
 count-eco:
 	@status=0; for entry in $(ECO_COUNTS); do \
 	  set -- $$(echo $$entry | tr ':' ' '); \
-	  python3 scripts/count_eco.py $$3 $$4 --limit $$5 --name "$$1 $$2" || status=1; \
+	  python3 scripts/count_eco.py $$3 $$4 --limit $$5 --name "$$1 $$2" $$6 || status=1; \
+	done; \
+	for entry in $(SPARE_BUDGETS); do \
+	  set -- $$(echo $$entry | tr ':,' '  '); level=$$1 base=$$2; shift 2; \
+	  python3 scripts/spare_budget.py $$base --patches $$@ --reach $(SPARE_REACH) --name $$level || status=1; \
 	done; exit $$status
 
-# The check must refuse a change of three cells against a limit of two, and a shortened supply rail.
+# The check must refuse three spares used against a limit of two, a moved base cell, a shortened supply rail
+# and one spare inverter within reach of a change that needs two.
 count-eco-case:
-	@! python3 scripts/count_eco.py tests/cases/count_eco_start.def tests/cases/count_eco_bad.def --limit 2 --name cells \
-	  || { echo "count-eco-case: the case of three cells passed"; exit 1; }
-	@! python3 scripts/count_eco.py tests/cases/count_eco_start.def tests/cases/count_eco_grid.def --limit 2 --name grid \
-	  || { echo "count-eco-case: the case of a shortened rail passed"; exit 1; }
-	@echo "count-eco-case: both bad cases fail as they must"
+	@! python3 scripts/count_eco.py tests/cases/count_eco_spare_start.def tests/cases/count_eco_spare_used.def --limit 2 \
+	  --name spares --metal-only || { echo "count-eco-case: the case of three spares passed"; exit 1; }
+	@! python3 scripts/count_eco.py tests/cases/count_eco_spare_start.def tests/cases/count_eco_spare_moved.def --limit 3 \
+	  --name moved --metal-only || { echo "count-eco-case: the case of a moved cell passed"; exit 1; }
+	@! python3 scripts/count_eco.py tests/cases/count_eco_spare_start.def tests/cases/count_eco_spare_grid.def --limit 3 \
+	  --name grid --metal-only || { echo "count-eco-case: the case of a shortened rail passed"; exit 1; }
+	@python3 scripts/count_eco.py tests/cases/count_eco_spare_start.def tests/cases/count_eco_spare_used.def --limit 3 \
+	  --name spares --metal-only > /dev/null || { echo "count-eco-case: three spares against a limit of three failed"; exit 1; }
+	@! python3 scripts/spare_budget.py tests/cases/count_eco_spare_start.def --patches tests/cases/spare_budget_patch.tcl \
+	  --reach $(SPARE_REACH) --name case || { echo "count-eco-case: one spare inverter for two passed"; exit 1; }
+	@echo "count-eco-case: the four bad cases fail and the good one passes"
 
 # The watermark gates the barrier table's free_row_valid. Gating open_count[0], which the change only reads,
 # must be refused.

@@ -175,11 +175,11 @@ $(addprefix reset-x-mutant-,$(addsuffix -pou_top,$(RESET_X_GATE_MUTANTS))): rese
 	$(call reset_x_expect_fail,mutant_$*)
 
 # THE LATE REVISION
-# The scan flush of both late netlists, whose new flops join existing chains, and the four-state reset
+# The scan flush of both late netlists, whose new flops are spare flops of the chains, and the four-state reset
 # run of the late top over the late slice. The RTL runs and the reset mutants are the base's.
 LATE_GATESIM_SETTINGS := GATESIM_DIR=build/gatesim_eco GATESIM_SLICE_NETLIST=build/pou_slice_eco/views/pou_slice.v \
                          GATESIM_TOP_NETLIST=build/pou_top_eco/eco/pou_top.v
 
 .PHONY: gatesim-late
-gatesim-late:
+gatesim-late: build/pou_slice_eco/views/pou_slice.lef build/pou_top_eco/eco/pou_top.odb
 	@$(MAKE) --no-print-directory scan-flush-pou_slice scan-flush-pou_top reset-x-netlist-pou_top $(LATE_GATESIM_SETTINGS)

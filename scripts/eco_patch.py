@@ -172,8 +172,14 @@ class Netlist:
         return name
 
 
+SPARE_NAMES = {}
+
+
 def odb_name(name, cell=False):
-    """The database's name of a Verilog identifier: escaped names keep their brackets as literals."""
+    """The database's name of a Verilog identifier: escaped names keep their brackets as literals. A register
+    that an earlier change put on a spare flop is named as that spare in the database."""
+    if cell and name in SPARE_NAMES:
+        return SPARE_NAMES[name]
     if cell or name.startswith("\\"):
         return name.lstrip("\\").replace("[", "\\[").replace("]", "\\]")
     return name
@@ -844,6 +850,8 @@ class Patch:
             return self.base_net(spec[1])
         if kind == "late":
             return self.need(spec[1])
+        if kind == "not" and spec[1][0] == "not":
+            return self.realize(spec[1][1])
         if kind == "not":
             return self.new_cell("INVx1_ASAP7_75t_R", {"A": self.realize(spec[1])}, "Y")
         master = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R"}[kind]
@@ -878,6 +886,10 @@ def main():
     parser.add_argument("--gate", help="register whose output the change gates on some of its loads")
     parser.add_argument("--selective", action="store_true",
                         help="a shared net may take its new function on the loads whose endpoints all change")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="new flops take no clock or chain, and dead cells are retired in place, for a change onto spare cells")
+    parser.add_argument("--registers", nargs="*", default=[],
+                        help="'spare register' lists of earlier changes, whose spare flops hold those registers")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -885,6 +897,15 @@ def main():
     cells = read_liberty(arguments.lib)
     base = Netlist(arguments.base, arguments.top)
     late = Netlist(arguments.late, arguments.top)
+    for path in arguments.registers:
+        with open(path) as handle:
+            for line in handle:
+                if line.strip():
+                    spare, register = line.split()
+                    if spare not in base.instances:
+                        raise SystemExit(f"eco_patch: no cell {spare} in {arguments.base}")
+                    base.instances[register] = base.instances.pop(spare)
+                    SPARE_NAMES[register] = spare
     base_simulation = Simulation(base, cells, arguments.words, set(arguments.held), arguments.seed)
     late_simulation = Simulation(late, cells, arguments.words, set(arguments.held), arguments.seed)
 
@@ -953,6 +974,8 @@ def main():
         patch.lines.append(f"set flop [odb::dbInst_create $block [patch_master {arguments.scan_master}] {{{odb_name(flop, True)}}}]")
         patch.lines.append(f"set neighbour [patch_inst {{{odb_name(neighbour, True)}}}]")
         patch.lines.append("[$flop findITerm QN] connect $net")
+        if arguments.metal_only:
+            continue
         for pin in ("CLK", "SE"):
             patch.lines.append(f"[$flop findITerm {pin}] connect [[$neighbour findITerm {pin}] getNet]")
         patch.lines.append("[$flop findITerm SI] connect [[$neighbour findITerm SI] getNet]")
@@ -1051,8 +1074,9 @@ def main():
                 input_net = base.net(pins[pin])
                 loads[input_net] = [entry for entry in loads.get(input_net, []) if entry[0] != instance]
                 pending.append(input_net)
+    retire = "patch_retire" if arguments.metal_only else "odb::dbInst_destroy"
     for instance in removed:
-        patch.lines.append(f"odb::dbInst_destroy [patch_inst {{{odb_name(instance, True)}}}]")
+        patch.lines.append(f"{retire} [patch_inst {{{odb_name(instance, True)}}}]")
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(patch.lines) + "\n")

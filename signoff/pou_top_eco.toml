@@ -7,14 +7,12 @@ def = "build/pou_top_eco/eco/pou_top.def"
 gds = "build/pou_top_eco/final/pou_top.gds"
 
 # FROZEN LAYOUT
-# The commit retry is a script on the routed base top, so its outline, pins, slice and cell places and
-# clock tree must stand. The patch removes no base cell, and its new cells are no change to the base
-# places. The repair after it shifts four cells by a site or two where new buffers were legalized.
+# The commit retry is made in metal only on the routed base top. Every base cell and slice keeps its master,
+# place and orientation, fill included, and the new logic takes spare cells.
 [frozen]
 start = "build/pou_top/eco/pou_top.def"
-keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["load_slew20214", "rebuffer5779", "remap8767", "remap9793"]
-reason = "the routed repair after the commit retry's patch shifts these four cells by one or two sites, next to the buffers that it adds on the patch's new nets"
+keep = ["ports", "outline", "pins", "pin_order", "base_layers", "clock_tree"]
+
 
 [[macro]]
 name = "pou_slice"

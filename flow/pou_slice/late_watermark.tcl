@@ -6,8 +6,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 remove_fillers
 
 # PATCH
-# The barrier watermark's logic and its eight flops go into the routed slice. Every other cell stays locked
-# while the new ones are legalized, and only nets whose pins changed are routed again.
+# The barrier watermark is placed, not made in metal only, because on spare cells its path from the compare
+# flops into the decide stage's accept missed setup by 66 ps at SS. Its logic and its eleven flops go into
+# the slice that the retry left, every other cell stays locked while the new ones are legalized, and only
+# nets whose pins changed are routed again.
 global_route -start_incremental
 source scripts/eco_apply.tcl
 global_connect

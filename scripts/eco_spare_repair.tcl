@@ -1,0 +1,239 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# ENDPOINTS BELOW A MARGIN
+proc spare_endpoints {side scene margin} {
+  with_output_to_variable ends {report_checks -path_delay $side -scenes $scene -slack_max $margin \
+    -group_path_count 100000 -format end}
+  set found {}
+  foreach line [split $ends "\n"] {
+    if {[regexp {^(\S+/\S+)\s.*\s(-?[\d.]+) \((VIOLATED|MET)\)} $line -> endpoint slack]} {
+      lappend found [list $endpoint $slack]
+    }
+  }
+  return $found
+}
+
+proc spare_iterm {pin_name} {
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+
+# FREE BUFFERS
+proc free_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm A]
+      if {[$input getNet] ne "NULL" && [string match spare_*_lo [[$input getNet] getName]]} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+proc nearest_of {insts x y} {
+  set best NULL
+  set best_distance -1
+  foreach inst $insts {
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# SETUP ROUNDS
+# A spare gate on a path that misses setup at the slow corner hands its connections to the nearest free SLVT
+# spare of its function within 15 um. Its inputs go back to its group's tie net.
+proc spare_gate_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc spare_swap {used spare} {
+  regexp {^(spare_\d+)_} [$used getName] -> group
+  set tie [[ord::get_db_block] findNet ${group}_lo]
+  $spare setDoNotTouch 0
+  $used setDoNotTouch 0
+  foreach iterm [$used getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set target [$spare findITerm [[$iterm getMTerm] getName]]
+    $iterm disconnect
+    if {[$target getNet] ne "NULL"} {
+      set old [$target getNet]
+      $old setDoNotTouch 0
+      $target disconnect
+      $old setDoNotTouch 1
+    }
+    $target connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$iterm isInputSignal]} {
+      $tie setDoNotTouch 0
+      $iterm connect $tie
+      $tie setDoNotTouch 1
+    }
+  }
+  $used setDoNotTouch 1
+}
+
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing
+  set misses [spare_endpoints max slow $::spare_setup_margin]
+  puts "spare repair: setup round $round, [llength $misses] endpoints below $::spare_setup_margin ps of setup"
+  if {![llength $misses]} {
+    break
+  }
+  set slow_spares {}
+  foreach miss $misses {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -to [get_pins [lindex $miss 0]]] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[regexp {^spare_\d+_\d+$} $name] && [lsearch -exact $slow_spares $name] < 0} {
+          set inst [$block findInst $name]
+          if {![string match *_SL [[$inst getMaster] getName]] && [$inst findITerm CLK] eq "NULL"} {
+            lappend slow_spares $name
+          }
+        }
+      }
+    }
+  }
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]] && [string match *_SL [[$inst getMaster] getName]] && [spare_gate_free $inst]} {
+      lappend free $inst
+    }
+  }
+  global_route -start_incremental
+  set changed 0
+  foreach name $slow_spares {
+    set used [$block findInst $name]
+    set family [spare_family [[$used getMaster] getName]]
+    set candidates [lmap inst $free { expr {[spare_family [[$inst getMaster] getName]] eq $family ? $inst : [continue]} }]
+    lassign [$used getLocation] x y
+    lassign [nearest_of $candidates $x $y] spare distance
+    if {$spare eq "NULL" || $distance > 15 * $dbu} {
+      puts "spare repair: no SLVT $family within 15 um of $name"
+      continue
+    }
+    set free [lsearch -all -inline -not -exact $free $spare]
+    spare_swap $used $spare
+    puts [format "spare repair: %s (%s) moved to %s (%s), %.1f um away" $name [[$used getMaster] getName] \
+      [$spare getName] [[$spare getMaster] getName] [expr {double($distance) / $dbu}]]
+    incr swapped
+    incr changed
+  }
+  global_route -end_incremental
+  if {!$changed} {
+    break
+  }
+  detailed_route -output_drc $::env(REPORT_DIR)/${::spare_report}_repair_drc.rpt -verbose 1
+}
+puts "spare repair: $swapped spares moved to SLVT spares for setup"
+
+# HOLD ROUNDS
+# Each round puts the nearest free spare buffer ahead of every endpoint that misses the hold margin at the
+# fast or the slow corner, where the endpoint's setup slack at the slow corner can give 25 ps, and routes
+# the changes.
+set inserted 0
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing
+  set misses [spare_endpoints min fast $::spare_hold_margin]
+  set seen [lmap miss $misses { lindex $miss 0 }]
+  foreach miss [spare_endpoints min slow $::spare_hold_margin] {
+    if {[lsearch -exact $seen [lindex $miss 0]] < 0} {
+      lappend misses $miss
+    }
+  }
+  puts "spare repair: hold round $round, [llength $misses] endpoints below $::spare_hold_margin ps of hold"
+  if {![llength $misses]} {
+    break
+  }
+  set buffers [free_buffers]
+  global_route -start_incremental
+  set changed 0
+  foreach miss $misses {
+    lassign $miss endpoint slack
+    set iterm [spare_iterm $endpoint]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set setup [get_property [get_pins $endpoint] slack_max]
+    if {$setup < 25} {
+      puts "spare repair: $endpoint keeps $slack ps of hold, with $setup ps of setup"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [nearest_of $buffers $x $y] spare distance
+    if {$spare eq "NULL"} {
+      puts "spare repair: no free spare buffer for $endpoint"
+      continue
+    }
+    set buffers [lsearch -all -inline -not -exact $buffers $spare]
+    set net [$iterm getNet]
+    set delayed [odb::dbNet_create $block "${::spare_report}_hold_net_[incr inserted]"]
+    $spare setDoNotTouch 0
+    set input [$spare findITerm A]
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch 1
+    $iterm disconnect
+    $iterm connect $delayed
+    [$spare findITerm Y] connect $delayed
+    $input connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "spare repair: %s (%s ps) behind %s, %.1f um away" $endpoint $slack [$spare getName] \
+      [expr {double($distance) / $dbu}]]
+    incr changed
+  }
+  global_route -end_incremental
+  if {!$changed} {
+    break
+  }
+  detailed_route -output_drc $::env(REPORT_DIR)/${::spare_report}_repair_drc.rpt -verbose 1
+}
+puts "spare repair: $inserted spare buffers for hold"
+
+# SETUP
+# A path that misses setup at the slow corner is written down with the free spares within 20 um of its cells.
+extract_parasitics -for_timing
+set report [open $::env(REPORT_DIR)/${::spare_report}_spares.rpt w]
+set misses [spare_endpoints max slow $::spare_setup_margin]
+puts $report "setup endpoints below $::spare_setup_margin ps: [llength $misses]"
+foreach miss [lrange $misses 0 9] {
+  lassign $miss endpoint slack
+  puts $report "endpoint $endpoint $slack"
+  with_output_to_variable path {report_checks -path_delay max -scenes slow -to [get_pins $endpoint] -fields {input}}
+  puts $report $path
+}
+set hold_misses [spare_endpoints min fast 0]
+puts $report "hold endpoints below 0 ps: [llength $hold_misses]"
+foreach miss $hold_misses {
+  puts $report "endpoint [join $miss]"
+}
+close $report
+puts "spare repair: [llength $misses] setup endpoints below $::spare_setup_margin ps, [llength $hold_misses] hold endpoints below 0 ps"
