@@ -76,6 +76,7 @@ CI_SETTINGS_equivalence-route-pou_slice_eco += -o build/pou_slice_eco/eco/pou_sl
 CI_SETTINGS_gds-pou_top_eco += -o build/pou_slice_eco/final/pou_slice.gds -o build/pou_slice_eco/views/pou_slice.lef \
                                -o build/pou_top_eco/patch/retry.tcl
 CI_SETTINGS_equivalence-route-pou_top_eco += -o build/pou_top_eco/eco/pou_top.v
+CI_SETTINGS_gatesim-late += -o build/pou_slice_eco/views/pou_slice.lef -o build/pou_top_eco/eco/pou_top.odb
 
 # FLOW RESULTS
 # Every stage target depends on a stamp that is rehashed on each call, and two makes that rehash one

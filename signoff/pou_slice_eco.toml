@@ -7,19 +7,17 @@ def = "build/pou_slice_eco/eco/pou_slice.def"
 gds = "build/pou_slice_eco/final/pou_slice.gds"
 
 # FROZEN LAYOUT
-# Both late changes are scripts on the routed base slice, so its outline, pins, cell places and clock
-# tree must stand. The new flops join clock leaves, and the base cells that the patches remove or the
-# repair shifts are listed by name from the count of both changes. Added and resized cells need no entry.
+# The commit retry is made in metal only on the routed base slice, on spare cells, and the barrier watermark
+# is placed on the slice that it leaves, so the outline, pins, cell places and clock tree of the base must
+# stand. The watermark's new flops join existing clock leaves, and its patch removes four base cells that
+# no longer drive anything. Added and resized cells need no entry.
 [frozen]
 start = "build/pou_slice/eco/pou_slice.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_pending_matrix.ack_status_q[1]*", "u_slice_regs.cfg_wdata_q[3]*",
-          "u_slice_regs.cfg_wdata_q[4]*", "u_slice_regs.cfg_wdata_q[5]*",
-          "u_slice_regs.commit_retry_sticky*", "u_slice_regs.watermark*", "_42705_", "_42711_", "_42717_",
-          "_42732_", "_43197_", "remap4852", "rebuffer2021", "rebuffer5026",
-          "u_barrier_table.open_count[1]$_SDFF_PP0_", "u_barrier_table.open_count[2]$_SDFF_PP0_",
-          "u_barrier_table.open_count[3]$_SDFF_PP0_", "u_barrier_table.open_count[4]$_SDFF_PP0_"]
-reason = "the eleven late flops join existing clock leaves. The patches remove six base cells that no longer drive anything, and the routed repair shifts six cells by a site or two next to the watermark compare, where it upsizes the open_count flops"
+except = ["u_slice_regs.below_kept_q*", "u_slice_regs.below_written_q*", "u_slice_regs.written_q*",
+          "u_slice_regs.cfg_wdata_q[4]*", "u_slice_regs.cfg_wdata_q[5]*", "u_slice_regs.watermark*",
+          "_42705_", "_42711_", "_42717_", "_42732_"]
+reason = "the watermark's eleven flops join existing clock leaves, and its patch removes four base cells that no longer drive anything; the retry before it is made in metal only"
 
 [[macro]]
 name = "fakeram7_256x32"
