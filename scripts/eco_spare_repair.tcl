@@ -51,6 +51,79 @@ proc nearest_of {insts x y} {
   return [list $best $best_distance]
 }
 
+# FANOUT
+# A spare gate that drives more than 10 loads keeps the loads of its own group and the nearest ones, and each
+# further group of loads takes a free spare buffer of its own, so that no spare drives past the slew limit.
+set split 0
+global_route -start_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [string match spare_*_lo [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= 10 || ![regexp {^spare_\d+_\d+$} [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set clusters {}
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    set key [expr {[regexp {^(spare_\d+)_} $name -> group] ? $group : $name}]
+    dict lappend clusters $key $iterm
+  }
+  set order [lsort -integer -index 1 [lmap key [dict keys $clusters] {
+    lassign [[[lindex [dict get $clusters $key] 0] getInst] getLocation] x y
+    list $key [expr {abs($x - $dx) + abs($y - $dy)}]
+  }]]
+  set kept 0
+  set before $split
+  set buffers [free_buffers]
+  foreach entry $order {
+    set members [dict get $clusters [lindex $entry 0]]
+    if {$kept + [llength $members] <= 10} {
+      incr kept [llength $members]
+      continue
+    }
+    lassign [[[lindex $members 0] getInst] getLocation] x y
+    lassign [nearest_of $buffers $x $y] spare distance
+    if {$spare eq "NULL"} {
+      puts "spare repair: no free spare buffer for [llength $members] loads of [$net getName]"
+      continue
+    }
+    set buffers [lsearch -all -inline -not -exact $buffers $spare]
+    set branch [odb::dbNet_create $block "${::spare_report}_fanout_net_[incr split]"]
+    $spare setDoNotTouch 0
+    set input [$spare findITerm A]
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch 1
+    $input connect $net
+    [$spare findITerm Y] connect $branch
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts [format "spare repair: %d loads of %s behind %s" [llength $members] [$net getName] [$spare getName]]
+  }
+  if {$split > $before && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {$split} {
+  detailed_route -output_drc $::env(REPORT_DIR)/${::spare_report}_fanout_drc.rpt -verbose 1
+}
+puts "spare repair: $split spare buffers for fanout"
+
 # SETUP ROUNDS
 # A spare gate on a path that misses setup at the slow corner hands its connections to the nearest free SLVT
 # spare of its function within 15 um. Its inputs go back to its group's tie net.
