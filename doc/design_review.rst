@@ -385,7 +385,11 @@ exercises it.
        are recorded in top_route_4. None meets the target. The committed
        flow's top in the clean run ends with 1,164 edges over the adjusted
        capacity, its tightest area at 104% of what detailed routing can fill.
-     - open: signoff_clean_1 and signoff_clean_2 (0 router violations)
+       With the spare groups, 838 edges and 103%. Builds of the top with
+       other spare mixes read 1,086 to 2,549, so the figure follows small
+       changes of the placement more than the spares' sites.
+     - open: signoff_clean_1 and signoff_clean_2; spare_base_1 (0 router
+       violations)
    * - L11
      - low
      - A walk of one parity could not leave at one store per cycle with
@@ -431,11 +435,16 @@ exercises it.
      - Fixed in the check: the flat session reads the top's constraints of
        each mode as the top's own session resolves them (the hand-off
        constraints), so both timings refer the budgets to the same register.
-       That session loads SS alone, so flat timing takes SS's pick at every
-       corner, where sign-off picks one a corner. Late flat setup at SS
-       +5.16 ps, base +4.86 ps (signoff_clean_2), and make signoff now runs
-       the checks on the late revision too.
-     - flat-timing, checks-late (make signoff)
+       Late flat setup at SS +5.16 ps, base +4.86 ps (signoff_clean_2), and
+       make signoff now runs the checks on the late revision too. Flat
+       timing then took SS's pick at every corner, where sign-off picks one
+       a corner. Now each corner and mode is timed in a session of its own,
+       with that corner's libraries alone and the top's constraints as the
+       top's session at that corner resolves them. On the release 1.0
+       layouts SS setup, FF hold and shift hold were unchanged by this, and
+       the port-bound figures at FF and TT moved by 1 to 3 ps.
+     - flat-timing, checks-late (make signoff); check-tests (a missing
+       corner, a report of three corners)
 
 Late changes
 ------------
@@ -502,8 +511,13 @@ reference model's tests on the same copy.
      - It did. The routed slice has ``ack_status_q[0]`` only, keeps
        ``cfg_wdata[2:0]`` only and has no 0x05 decode. The cost table now
        counts them, and the read-mux terms for ``STATUS[3]`` and
-       ``WATERMARK``.
-     - open: the late layouts' cell counts against the table
+       ``WATERMARK``. On the spare-cell base the retry's patch takes 28
+       cells and 2 hold buffers (30 spares), and the watermark's 133
+       cells, where the table gives about 17 and 40 gates. The watermark's
+       compare, registered for timing, is most of the difference.
+     - ``make count-eco`` on the layouts of ``metal_eco_1`` (slice retry 30
+       spares, watermark 144 cells added, removed or resized, top retry 60
+       spares)
    * - F5
      - minor
      - The watermark needs 8 or 9 flops, not 6. The cost was not split by
@@ -512,17 +526,21 @@ reference model's tests on the same copy.
      - The cost table is split by change, with 3 slice flops for the retry
        and 8 for the watermark, because every slice port goes straight into a
        flop. The retry patch applies first and owns ``cfg_wdata[3]``.
-     - ``make eco-src`` (patches in that order, no fuzz); open: the late
-       layouts' flop counts
+     - ``make eco-src`` (patches in that order, no fuzz); the late layouts
+       of ``metal_eco_1``: 3 spare flops for the retry, and 11 placed flops
+       for the watermark, whose registered compare takes three more than
+       the table's 8
    * - F6
      - minor
      - The room kept near the matrices and the sequencer does not cover
        where the watermark lands: the intake's decide stage, the slice
        registers and the south configuration pin registers.
-     - The specification names those places. The slice's placement set no
-       local density limit beyond its global 0.65, so the room is only the
-       slice's free sites there.
-     - open: the watermark's layout on the routed slice
+     - The specification names those places, and the base now carries
+       spare groups there, every 13 um over the slice registers and their
+       south configuration pin registers grown by 20 um and every 25 um
+       over the decide stage. The retry takes its spares there. The
+       watermark is placed, and its cells were legalized there.
+     - ``spare_base_1`` (spares.rpt); the layouts of ``metal_eco_1``
    * - A1
      - minor
      - A flush ERROR fails a barrier while its commit to another target is
@@ -597,3 +615,152 @@ reference model's tests on the same copy.
      - R5 holds the channel's credits at 0 from before the RETRY until the
        stray ERROR has been accepted, then returns them.
      - retry run (R5)
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare plan and the metal-only method were reviewed by reading while the
+first metal-only layouts were made, not before: the mix against the three
+patches, the reach against the timing of the changed paths at SS, hold at FF
+with no room to add cells, the scan chain limit and the frozen table. Rows E1 to E12 are
+its findings and those of the first metal-only layouts. The runs named are
+the base record ``spare_base_1`` and the late record ``metal_eco_1``
+(runs/spare_base_1.rst, runs/metal_eco_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - serious
+     - On the first spare bases the metal-only layouts missed setup at SS:
+       the slice's retry by 97.7 ps at 47 barrier-row registers (an RVT
+       AO21 and two gates ahead of the rows' completion logic), the
+       watermark by 263.5 ps at 5,618 pending-matrix registers (a six-bit
+       compare of five spare gates ahead of the accept's fan-out), and the
+       top's retry by 73.4 ps at 63 sequencer registers. The placement
+       ECO had mended such misses by sizing and swapping base cells, which a
+       metal-only change may not do.
+     - SLVT spares of the fastest functions in every group, and a late
+       repair that moves a spare on a failing path to a free SLVT spare of
+       its function within 15 um. The base keeps setup room where the
+       changes land: 80 ps more at the barrier rows and 60 ps more at the
+       sequencer's joined and in-flight sets, as a layout-only uncertainty.
+       The watermark's compare is registered in the late RTL, twice, so
+       that the accept gains a two-flop select, and the slice's retry met
+       setup with 11.3 ps and the top's with 3.2 ps in the layouts' own
+       reports. The watermark still missed by 66 ps at SS on spares (the
+       flops' RVT clock-to-output, the select and the gate, against 64 ps
+       of base slack), so it is placed and repaired as before. A base with
+       SLVT spare flops and an SLVT select spare was built once. There the
+       retry patch, made again, took 61 cells and missed by 62 ps, and the
+       watermark still missed by 65 ps, with an SLVT select but RVT spare
+       flops, which the base's repair had swapped because spare flops are
+       not dont_touch. It was not kept. A metal-only watermark needs more
+       setup room on the accept's fan-out to the pending matrix than this
+       base keeps.
+     - the late layouts' corner reports; ``metal_eco_1`` (setup at SS in
+       both late whole runs)
+   * - E2
+     - serious
+     - Sign-off's frozen clock tree knows its sinks by name. A spare flop
+       renamed to the register that it holds reads as one sink removed and
+       one added, 22 changes in the slice.
+     - The spares keep their names. Each change writes which spare holds
+       which register, and the proofs against the RTL read a copy of the
+       netlist with those names.
+     - frozen checks of ``metal_eco_1`` (slice 7 of 7 with the watermark's
+       exceptions, top 6 of 6 with none); ``make
+       equivalence-retry-pou_slice_eco`` and ``equivalence-route-*`` of the
+       late levels
+   * - E3
+     - serious
+     - Hold was repaired at FF only. A spare flop keeps its own clock leaf,
+       so a new pin register at ``cfg_wdata[3]`` missed hold by 0.45 ps at
+       SS, and those at ``cfg_wdata[5:4]`` by up to 2.5 ps.
+     - Hold rounds take every endpoint below 4 ps at the slow or the fast
+       corner, each behind the nearest free spare buffer, only where its
+       setup slack at SS can give 25 ps.
+     - the late layouts' corner reports; hold at every corner in
+       ``metal_eco_1``
+   * - E4
+     - moderate
+     - The setup room of E1 covers the path families that the patches
+       lengthened on these bases. A patch made again on another base can
+       rewire other nets.
+     - None beyond E1 and the SLVT repair. A miss is written down with its
+       path and the free spares within 20 um (late_<change>_spares.rpt).
+     - the late layouts' spare reports
+   * - E5
+     - moderate
+     - The mix matched the first patches exactly. Made again on new bases,
+       the retry patch used OR4 and the watermark's NAND2, NOR2, FA, MAJ,
+       XNOR2 and OA332, and the mapping stopped with no free spare.
+     - A late change is synthesized without the functions that its level's
+       groups lack (plain and reset flops, clock gates and ties stay), and
+       NAND2 joins both mixes, since synthesis needs a two-input NAND or NOR.
+     - every late patch of ``metal_eco_1`` maps in full
+   * - E6
+     - moderate
+     - The budget of spares within reach of each change was computed by no
+       target.
+     - ``make count-eco`` checks that the spares within 20 um of the cells
+       that each change rewires are at least twice what all of the level's
+       changes need, function by function, and its bad case fails on one
+       spare inverter for two. The box is coarse, and flavour is not
+       counted.
+     - ``make count-eco``, ``make count-eco-case``
+   * - E7
+     - moderate
+     - The spare flops changed the chains' lengths and inversions from the
+       integration table, the late gate-level run read whatever late slice
+       netlist stood, and a retired register would have left its chain
+       broken.
+     - The table is traced again from the new netlists. ``gatesim-late``
+       depends on the late views, and a patch that retires a register is
+       refused.
+     - ``make gatesim``, ``make gatesim-late``
+   * - E8
+     - moderate
+     - The spare flops are not dont_touch, because the tree builder and the
+       shift-mode hold repair must connect them, so the repair sized two of
+       them. Reach reported per master then read 294 um.
+     - The report and the mapping take any drive and flavour of a function.
+     - spares.rpt of ``spare_base_1``
+   * - E9
+     - minor
+     - One tie cell serves a whole group, so each use of a spare rips up the
+       group's tie net, and a retired cell's inputs go to the nearest
+       group's tie.
+     - None: the nets are short and only touched nets are routed again.
+     - ``metal_eco_1`` (router violations)
+   * - E10
+     - minor
+     - The spares draw leakage, and dont_touch lives only in the databases.
+     - The integration notes ask a chip flow to keep every ``spare_*`` cell
+       and net. The power figure of ``spare_base_1`` includes the spares.
+     - ``spare_base_1`` (power)
+   * - E11
+     - minor
+     - The metal-only count took the retry's spares again in the
+       watermark's count.
+     - A spare counts only if it was free in the DEF that the change starts
+       from.
+     - ``make count-eco``
+   * - E12
+     - serious
+     - No step of the metal-only repair looked at slew. The top's retry
+       patch drives one inverted late signal from a single spare inverter
+       to 26 spare inverters in six groups, and the late top's whole run
+       failed the slew limit there (0.364 ns against 0.32 ns at SS).
+     - A spare gate that drives more than ten loads keeps its own and the
+       nearest groups' loads, and each further group takes a free spare
+       buffer. The patch's shared inverter is left, since the repair cannot
+       add cells.
+     - ``metal_eco_1`` (the late top's whole run, and the electrical, slack
+       and frozen checks on the mended layout)

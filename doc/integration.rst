@@ -30,9 +30,9 @@ slice, late revision   handoff-pou_slice_eco   build/handoff/pou_slice_eco/
 top, late revision     handoff-pou_top_eco     build/handoff/pou_top_eco/
 =====================  ======================  ================================
 
-Each folder holds eleven files, named after the level's cell (pou_slice or
-pou_top) in both revisions, so that a late view replaces its base view
-without a rename. The table shows those of the base top. A set is taken from the level's database after its
+Each slice folder holds eleven files and each top folder seventeen, named
+after the level's cell (pou_slice or pou_top) in both revisions, so that a
+late view replaces its base view without a rename. The table shows those of the base top. A set is taken from the level's database after its
 ECO stage, so the views match the GDS that sign-off judges.
 
 =====================  ============================  ==================================================
@@ -44,6 +44,8 @@ Liberty                pou_top_SS.lib, _TT, _FF      timing model per corner, ar
 netlist                pou_top.v                     routed Verilog netlist with scan, without fillers
 SPEF                   pou_top_SS.spef, _TT, _FF     extracted parasitics per corner
 SDC                    pou_top_func.sdc, _shift      the mode's constraints as sign-off reads them
+SDC, top only          pou_top_func_SS.sdc and the   the mode's constraints resolved at each corner,
+                       other five                    as flat timing reads them
 =====================  ============================  ==================================================
 
 The flow targets behind them are ``gds-pou_slice``, ``views-pou_slice`` and
@@ -71,9 +73,8 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-base revision's of the clean ``make signoff`` run ``signoff_clean_2`` and the
-late revision's of ``late_eco_1`` and ``late_eco_2`` on them, with eleven files
-in each folder.
+spare-cell base of ``spare_base_1`` and the late revision of ``metal_eco_1``
+on it, 56 files in 216 s.
 
 Pins
 ----
@@ -175,29 +176,30 @@ assumed. Both must run while either reset is asserted.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-layouts of the clean ``make signoff`` run ``signoff_clean_2``. The flat skew
-check reads the arrival at every ``clk_core`` register of the macro (80,013
-clock pins, SRAMs included), with the derates removed.
+spare-cell base of ``spare_base_1``. The flat skew check reads the arrival at
+every ``clk_core`` register of the macro (80,611 clock pins, SRAMs and spare
+flops included), with the derates removed.
 
 ==============================================  ================  ================
 ``clk_core`` insertion delay                    SS                FF
 ==============================================  ================  ================
-slices' registers, flat skew check              481.3 to 514.3    293.4 to 317.7
-top's registers, flat skew check                471.1 to 530.2    304.3 to 352.9
-skew over every register (limit 120 ps)         59.0 ps           59.5 ps
-slices' mean at the clock tree's matching       484.6 ps          298.2 ps
-top's mean at the clock tree's matching         474.6 ps          299.6 ps
+slices' registers, flat skew check              480.4 to 502.2    294.0 to 312.1
+top's registers, flat skew check                456.8 to 512.4    280.1 to 324.6
+skew over every register (limit 120 ps)         55.6 ps           44.5 ps
+slices' mean at the clock tree's matching       476.9 ps          295.3 ps
+top's mean at the clock tree's matching         467.0 ps          288.2 ps
 ==============================================  ================  ================
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
 SS, 127.9 ps at TT and 102.9 ps at FF from its clock pin to the mean of its
-port registers (``signoff_clean_2``), and the rest is the top's trunk. The
+port registers (``signoff_clean_2``, without spare cells), and the rest is the top's trunk. The
 port budgets assume that the chip clocks the neighbours' port registers at
 the mean arrival of ours. The Liberty views carry each corner's insertion
 delay, and any difference comes out of the budgets.
 
 ``clk_reg`` has its own small tree at the west end, 64 to 77 ps from the pin
-to its registers in the ECO stage's skew report of ``signoff_clean_2``.
+to its registers in the ECO stage's skew report of ``signoff_clean_2``, without
+spare cells.
 
 Resets
 ------
@@ -262,17 +264,24 @@ Test
 In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
-below were traced on the routed netlists of ``signoff_clean_2``, and the scan
-flush passes on both levels.
+below were traced on the routed netlists of the spare-cell base and of the
+late revision on it (``make gatesim`` and ``make gatesim-late``), and the scan
+flush passes on both levels of both revisions. The spare flops are chain
+members like any other.
 
-=============  ========  ================  ======================================
+=============  ========  ================  ==========================================
 scan bits      clock     flops             chains
-=============  ========  ================  ======================================
-8k to 8k + 6   clk_core  1,107             slice k's chains 0 to 6, inverting
-8k + 7         clk_core  1,104             slice k's chain 7, not inverting
-64 to 70       clk_core  1,249 to 1,326    the top's core chains
+=============  ========  ================  ==========================================
+8k to 8k + 6   clk_core  1,116             slice k's chains 0 to 6, not inverting
+8k + 7         clk_core  1,109             slice k's chain 7, inverting
+64 to 67       clk_core  1,320 to 1,322    the top's core chains, not inverting
+68 to 70       clk_core  1,281 to 1,343    the top's core chains, inverting
 71             clk_reg   90                the register side of the register port
-=============  ========  ================  ======================================
+=============  ========  ================  ==========================================
+
+In the late revision the watermark's eleven placed flops join slice chain 0,
+which then holds 1,127 flops and inverts. Every other chain is as in the
+base revision.
 
 The limit is 1,500 flops a chain. The reset synchronizers' flops have an
 asynchronous reset and no scan version, so they are outside the chains.
@@ -293,14 +302,14 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               signoff_clean_2
-top                2%          0.89%               0.95%               signoff_clean_2
-slice plus top     3%          1.47%               1.54%               signoff_clean_2
+slice              1%          0.58%               0.59%               spare_base_1
+top                2%          0.89%               0.95%               spare_base_1
+slice plus top     3%          1.47%               1.54%               spare_base_1
 =================  ==========  ==================  ==================  ======================
 
 A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
-and the whole macro 205.4 mW, each slice counted at its own run's power
-(``signoff_clean_2``). The worst drop of both rails lies in slice 5, and the
+and the whole macro 205.7 mW, each slice counted at its own run's power
+(``spare_base_1``, spare cells included). The worst drop of both rails lies in slice 5, and the
 split is the sum of the two levels' figures from the two whole runs on the
 same GDS.
 
@@ -324,6 +333,11 @@ re-sent commit at ``fab_reqc``      none                            at the earli
 top registers                       as specified                    unchanged
 ==================================  ==============================  ==============================================
 
+The commit retry is made in metal only at both levels, on the base's spare
+cells, and the watermark is placed in the slice. The late slice's cell
+places therefore differ from the base's where the watermark's cells were
+legalized, and the late top's do not differ at all.
+
 Software tells the revisions apart by slice register 0x05 after a core
 reset, which reads 0 in the base revision and 0x18 in the late one. The
 exact rules of the re-send, the responses dropped around it and the
@@ -333,33 +347,72 @@ and one more response from the fabric, and a target that keeps answering
 RETRY keeps the barriers behind that commit open, since the unit sets no
 bound on the retries.
 
+Later metal-only changes
+------------------------
+
+Both revisions carry the spare cells of the base, so a later change can be
+made in metal only, as the two late changes are. The groups lie on a grid
+over the rows of each level and more densely where those changes land (the
+slice's intake decide stage, slice registers and south configuration pin
+registers, and the top's target sequencer, fabric arbiter and response
+path). Their cells are named ``spare_<group>_<index>``, with the group's
+tie-low cell ``spare_<group>_tie`` driving the net ``spare_<group>_lo``.
+doc/plan.rst (Spare cells) gives the mix, and build/<level>/reports/
+spares.rpt the count and reach of each function on the built layout.
+
+- A change may use only spare cells. A spare gate is free while all its
+  inputs are on its group's tie net. A spare flop is free while its data
+  input is. Its clock, scan enable and scan input stay as they are, and its
+  output keeps driving the next flop's scan input, so it stays on its clock
+  leaf and in its chain.
+- A change is synthesized without the functions that the level's groups
+  lack, and its patch maps each new cell to the nearest free spare of its
+  function. A base cell that the change leaves without loads keeps its place,
+  with its inputs tied to the nearest group's tie net. A register is never
+  retired, since its chain runs through it.
+- Repair is rewiring only: free spare buffers take the further loads of a
+  spare gate that drives more than ten, a spare moves to a free SLVT spare of
+  its function for setup, and a free spare buffer goes ahead of an endpoint
+  for hold.
+- Sign-off's frozen table (``signoff/pou_slice_eco.toml`` and
+  ``signoff/pou_top_eco.toml``) keeps ports, outline, pins, pin order, the
+  base layers (every cell's master, place and orientation, fill included)
+  and the clock tree against the base database, with no exception. The
+  spares keep their names, because the clock tree is compared by sink name.
+  The proofs against the RTL read the spare flops by the names of the
+  registers that they hold, from the list that each change writes.
+- The spares are marked dont_touch in the databases. A chip-level flow that
+  reads the netlist must keep every ``spare_*`` cell and net, unbuffered and
+  unsized.
+
 Sign-off
 --------
 
-A level is signed off when its whole sign-off run gives SIGNOFF PASS. All
-four levels were judged in the clean ``make signoff RELEASE=1`` run
-``signoff_clean_2``, each with the release bars, which is release 1.0.
+A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
+four levels on the spare-cell base were judged by record runs, not yet by a
+clean ``make signoff RELEASE=1``, and the late top is not signed off: its
+slew miss is mended in the committed flow (runs/metal_eco_1.rst), but its
+whole run on the mended layout has not been made. Release 1.0 (``signoff_clean_2``, commit
+6bfacbc) is the last release, without spare cells.
 
 =========  =====  ==================  ===========================================
 revision   level  layout              result
 =========  =====  ==================  ===========================================
-base       slice  signoff_clean_2     SIGNOFF PASS, 28 passed, release true,
-                                      setup +19.15 ps at SS, hold +7.34 ps at FF
-base       top    signoff_clean_2     SIGNOFF PASS, 29 passed, release true,
-                                      setup +5.58 ps at SS, hold +7.24 ps at FF
-late       slice  late_eco_1          SIGNOFF PASS, 29 passed, release true,
-                                      setup +19.13 ps at SS, hold +8.80 ps at FF
-late       top    late_eco_2          SIGNOFF PASS, 30 passed, release true,
-                                      setup +4.88 ps at SS, hold +7.24 ps at FF
+base       slice  spare_base_1        SIGNOFF PASS, 28 passed,
+                                      setup +15.46 ps at SS, hold +9.53 ps at FF
+base       top    spare_base_1        SIGNOFF PASS, 29 passed,
+                                      setup +9.79 ps at SS, hold +7.53 ps at FF
+late       slice  metal_eco_1         SIGNOFF PASS, 29 passed,
+                                      setup +8.09 ps at SS, hold +9.60 ps at FF
+late       top    metal_eco_1         SIGNOFF FAIL, 29 passed, slew over its
+                                      limit on one patch net; setup +9.73 ps
+                                      at SS, hold +7.53 ps at FF
 =========  =====  ==================  ===========================================
 
-The checks that span both levels ran on both revisions' layouts in the same
-run. Flat timing gives +4.86 ps of setup at SS and +7.24 ps of hold at FF in
-func mode on the base, and +5.16 ps and +7.24 ps on the late revision, with
-+7.24 ps of hold at FF in shift mode on both and no negative slack in either
-mode at SS, TT or FF. The port budgets refer to the register that the top's
-own timing picks at the mean clock arrival, a fabric arbiter entry in both
-revisions. The flat skew is 59.0 ps at SS and 59.5 ps at FF on the base, and
-59.0 ps and 59.4 ps on the late revision. The scan flush and the four-state
-reset run pass on the base netlists in the same run, and on the late
-netlists in a run on its layouts at a later commit (``gatesim-late``).
+The checks that span both levels ran on both revisions' layouts. Flat timing,
+one corner a session, gives +6.81 ps of setup at SS and +7.54 ps of hold at
+FF in func mode on the base, and +3.17 ps and +7.54 ps on the late revision, with
++7.54 ps of hold at FF in shift mode on the base and +7.54 ps on the
+late revision. The flat skew is 55.6 ps at SS and 44.5 ps at FF on the base.
+The scan flush and the four-state reset run pass on the netlists of both
+revisions.

@@ -826,9 +826,16 @@ code. What the changes do at the ports and registers is given in the
 interface note, section Late-change revision, and each rule stands there
 once. Here we give the design and its reasons.
 
-Frozen are the floorplan, slice pins, SRAM placement, power grid and clock
-tree. Each change adds or moves at most 300 cells per slice and 150 in the
-top. The frozen netlists keep less room than we planned:
+Either change can be approved after the base revision's masks are made, so
+the base revision carries spare cells for a change in metal only. In a
+metal-only change every base cell keeps its master, place and orientation,
+fill included, and so do the floorplan, slice pins, SRAM places, power grid
+and clock tree. New logic takes spare cells, new flops take spare flops, and
+each change may use at most 300 cells per slice and 150 in the top. The
+commit retry is made so at both levels. The watermark is still placed, with
+its new cells legalized among the locked base cells, because on spare cells
+its path into the decide stage's accept missed setup at SS (below). The
+frozen netlists keep less room than we planned:
 
 - The top registers both status bits for every slice, and the sequencer keeps
   a joined set beside its in-flight set (Target sequencer), so the re-send
@@ -839,15 +846,74 @@ top. The frozen netlists keep less room than we planned:
   ``ack_status_q[0]`` only.
 - Register 0x05 has no decode, because in the base revision it reads like an
   unmapped register, and the pin register keeps ``cfg_wdata[2:0]`` only.
-- The slice's placement sets no local density limit beyond its global
-  density of 0.65. The new cells go beside what they change: the matrices'
-  acknowledgment decode, the slice registers and the configuration pin
-  registers at the south pins, and, for the watermark, the intake's decide
-  stage in the north band. In the top they go beside the sequencer in the
-  centre.
 
-New flops join existing clock leaves, so the leaf buffers there keep spare
-fan-out, and existing scan chains, which keep ten flops of room each.
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds the functions that the late patches create, in the
+numbers that they need, with a tie-low cell that holds every spare input.
+Spare outputs are left open, and the spares are kept out of every repair of
+the base (dont_touch). Spare flops are scan flops whose data input is tied.
+They are clocked from the clock port like any register, so the tree takes
+them as sinks of its existing leaves, and the scan stitch puts them in the
+chains. The mix comes from the three patches as first made on the base
+(slice retry 32 cells, watermark 56, top retry 48), with the repair's hold
+buffers (BUFx2 and BUFx4) and SLVT copies of the functions that the patches
+put on their fastest paths:
+
+===========  ===================================================  =========
+level        one group                                            cells
+===========  ===================================================  =========
+slice        INVx1 5, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2 2,   33
+             AND3x1, AND4x1, OR2x2 2, OR3x1, OR4x1, AO21x2,
+             AO221x1, AO32x1, AO33x2, AO332x1 2, OA21x2, OA22x2,
+             OA331x1, SDFHx1 2, and SLVT INVx1, AND2x2, OR2x2,
+             AO21x2
+top          INVx1 4, NAND2x1, BUFx2 2, BUFx4, AND2x2,             18
+             AND4x1 2, OR2x2 2, OR4x1, SDFHx1, and SLVT INVx1,
+             AND4x1, OR2x2
+===========  ===================================================  =========
+
+Cells are RVT unless named otherwise, and a single cell has no count. A
+late change is synthesized without the functions that its level's group
+lacks, so that every cell of its patch has spares.
+
+Groups are placed by query after global placement, on a grid over the rows
+and more densely where the changes land. In the slice the grid is 30 um, the
+intake's decide stage takes a 25 um grid over the box of its registers, and
+the slice registers and the south configuration pin registers take a 13 um
+grid over their box grown by 20 um. In the top the grid is 70 um along the
+corridor and 25 um up the centre, the response path takes a 16 um grid over
+its box grown by 12 um, and the target sequencer and the fabric arbiter a
+40 um grid. The corridor is the top's tightest routing area, so it takes no
+finer grid. The longest distance from a cell of those units to the nearest
+spare of each function is given in runs/spare_base_1.rst. The groups take at
+most 2% of each level's cell area.
+
+A spare gate sits up to a few tens of microns from where a placer would have
+put the new cell, and its flavour is fixed, so a change costs more delay
+than a placed one, and no base cell may be sized or swapped to make up for
+it. We therefore shape the changes and the base for it:
+
+- The watermark's compare is registered (Barrier watermark), so the decide
+  stage's accept gains a select of two flops, not a six-bit compare. On spare
+  cells that select, the compare flops' RVT clock-to-output and the gate on
+  the accept still missed setup by 66 ps at SS, where the base leaves 64 ps
+  on that path, so the watermark is placed and repaired like a change before
+  the masks. Made in metal only, it needs more setup room on the accept's
+  fan-out to the pending matrix than this base keeps. SLVT spares for the
+  select alone left a miss of 65 ps on a trial base.
+- The base keeps more setup slack on the paths that a change lengthens. Its
+  layout stages add a setup uncertainty of their own, 80 ps above the clock's,
+  at the barrier rows' completion and failure registers in the slice and
+  60 ps at the target sequencer's joined and in-flight sets in the top. The
+  sign-off constraints do not hold it.
+- A late layout routes only the nets whose pins changed. A spare gate that
+  drives more than ten loads hands the loads of its further groups to free
+  spare buffers. Where a path then misses setup, its spares are moved to
+  free SLVT spares of the same function nearby. Where an endpoint misses hold
+  at the slow or fast corner, a free spare buffer is put ahead of it. All of
+  this is rewiring only.
 
 Commit retry
 ~~~~~~~~~~~~
@@ -910,9 +976,17 @@ interface note, section Barrier watermark.
   The configuration pin register keeps bits 5:0 of ``cfg_wdata`` in place of
   2:0, of which the retry patch already added bit 3.
 - The intake's decide stage accepts a barrier that needs a row only when the
-  barrier table offers a free row and the registered ``OPEN_COUNT`` is below
-  ``WATERMARK``, compared over six bits. Both are registers, so the new term
-  is a comparator and one gate in front of the decide stage's accept.
+  barrier table offers a free row and ``OPEN_COUNT`` is below ``WATERMARK``,
+  compared over six bits. The compare is registered twice, against the kept
+  and against the written watermark. Each flop takes the compare of the
+  registered count as it is, one up or one down, chosen by the allocation
+  and the close of the cycle, and a registered write picks the flop that the
+  decide stage reads. Both then equal the compare of the two registers in
+  every cycle, and the decide stage's accept gains a select of two flops in
+  place of a six-bit compare. Compared after the registers, the compare put
+  five spare gates ahead of the pending matrix's issue fan-out and missed
+  setup by 263 ps at SS. Registered from the next values of both, it put the
+  write decode ahead of a 17-gate chain and missed by 216 ps.
 - ``OPEN_COUNT`` is a counter that adds an allocation and subtracts a close
   at the edge that ends their cycle. A barrier decided in the cycle after an
   allocation therefore already sees that row, and back-to-back barriers
@@ -946,7 +1020,8 @@ change  where      flops  gates       item
                                       0x05 decode
 2       slice      0      about 6     ``WATERMARK[5:0]`` in the read mux
 2       slice      2      0           ``cfg_wdata[5:4]`` at the pin register
-2       slice      0      about 20    six-bit compare and the decide stage's accept
+2       slice      1      about 20    six-bit compare of the next values, registered,
+                                      and the decide stage's accept
 ======  =========  =====  ==========  ==================================================
 
 - Change 1 adds 3 flops and about 17 gates to the slice, and about 35 gates
@@ -954,14 +1029,13 @@ change  where      flops  gates       item
   decode and buffers for its fan-out. It can take up to about 70 if the ECO
   script cannot reuse each entry's answered net and must gate the joined
   flops' inputs instead.
-- Change 2 adds 8 flops and about 40 gates to the slice, against the 6 flops
+- Change 2 adds 9 flops and about 40 gates to the slice, against the 6 flops
   of the requirements' estimate. Every slice port goes straight into a flop,
   so the write data must be registered at the pins, and the frozen pin
-  register keeps only bits 2:0. On its own, without change 1, the watermark
-  would need bit 3 as well, so 9 flops.
-- The slice gains 11 flops and about 57 gates in all. The eight chains keep
-  ten flops of room each, so they take the 11 flops, and both changes stay
-  far inside the cells that each may add.
+  register keeps only bits 2:0. The compare takes one more flop. On its own,
+  without change 1, the watermark would need bit 3 as well, so 10 flops.
+- The slice gains 12 flops and about 57 gates in all, all of them spare
+  cells, and both changes stay far inside the cells that each may use.
 
 Tests of the late revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,9 +1222,11 @@ run carries a case of its own that must fail.
 
 Flat timing links the top's routed netlist with the slice's netlist for all
 eight instances, reads the top's SPEF and the slice's SPEF once for each
-instance, and applies the top's constraints with propagated clocks, so the
-port budgets count from the mean clock arrival over every register of the
-design. A negative slack passes only while its key (for example
+instance, and applies the top's constraints with propagated clocks. Each
+corner and mode is timed in a session of its own, with that corner's
+libraries alone, and reads the top's constraints as the top's own session at
+that corner resolves them, so the port budgets count from the register that
+sign-off picks at that corner. A negative slack passes only while its key (for example
 ``flat:flat_timing:func_FF_hold``) is listed in ``signoff/pending``. The
 skew is the spread of the rising-edge arrival at the clock pin of every
 ``clk_core`` register, SRAMs included and clock gates left out, with the
