@@ -58,3 +58,7 @@ signoff_clean_2,2026-12-25,pou_slice,release,19.15,,7.34,,0,,42983,711,"clean ma
 signoff_clean_2,2026-12-25,pou_top,release,5.58,,7.24,1164,0,,38508,1914,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 29 passed, release true; IR 0.89% VDD 0.95% VSS; 205.42 mW; flat setup +4.86 SS hold +7.24 FF; skew 59.0 SS 59.5 FF; IR split 1.47% 1.54%; 10,127 s wall for all four levels"
 signoff_clean_2,2026-12-25,pou_slice_eco,release,19.13,,8.80,,0,,43113,,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 29 passed, release true, frozen included; 96 and 98 cells of 300"
 signoff_clean_2,2026-12-25,pou_top_eco,release,4.88,,7.24,,0,,38580,1914,"clean make signoff RELEASE=1 at 6bfacbc, whole run with --release; SIGNOFF PASS, 30 passed, release true, frozen 7/7; IR 0.89% VDD 0.95% VSS (split 1.47% 1.54%); 205.64 mW; flat setup +5.16 SS hold +7.24 FF (L14 fixed); 91 cells of 150"
+spare_base_1,2026-12-25,pou_slice,record,15.46,,9.53,,0,6638.6,44388,,"spare-cell base, whole run with --record; SIGNOFF PASS, 28 passed; 1,122 spares (1.85%); IR 0.59%; 24.42 mW; utilization at first placement 58.7%"
+spare_base_1,2026-12-25,pou_top,record,9.79,,7.53,838,0,6331.9,38705,1438,"spare-cell base, whole run with --record; SIGNOFF PASS, 29 passed; 972 spares (1.43%); IR 0.89% VDD 0.95% VSS; 205.71 mW; flat setup +6.81 SS hold +7.54 FF; skew 55.6 SS 44.5 FF; IR split 1.47% 1.54%"
+metal_eco_1,2026-12-25,pou_slice_eco,record,8.09,,9.60,,0,6653.4,44522,,"retry in metal only (30 spares), watermark placed (144 cells); whole run with --record; SIGNOFF PASS, 29 passed, frozen 7/7"
+metal_eco_1,2026-12-25,pou_top_eco,record,9.73,,7.53,,0,,38705,1438,"retry in metal only (60 spares), frozen 6/6 with base_layers; whole run with --record; SIGNOFF FAIL, 29 passed, slew 0.364 ns on one patch net; after the fanout repair (64 spares) electrical, slack and frozen pass in a partial run, slew 0.227 ns; flat setup +3.17 SS hold +7.54 FF"
