@@ -221,6 +221,137 @@ dict for {inst spare} $mapped {
 }
 puts "eco spare: [dict size $mapped] new cells on spares, [llength $retired] cells retired"
 
+# NEAREST COPY
+# A base signal that the base's repair buffered reaches its loads through copies: the root net, nets behind
+# buffers and nets behind pairs of inverters. Where the copies form a tree of more than eight, as a reset's or
+# a wide select's do, the root and the copies near it carry the repair's sizing for the loads they had, and a
+# reset's root net loaded with new inputs slowed every reset path by 30 to 50 ps: a spare's input then takes
+# the copy with the most setup slack less 0.5 ps for each um from the spare to its nearest pin (an x1 spare's
+# wire on M2 and M3 at SS). Where there are fewer, the new path matters more than the load: the input takes the
+# copy whose signal arrives first, with the same wire counted, which is mostly the root (one behind a pair of
+# inverters cost a new compare register's path 58 ps).
+set ::copy_wire_ps_per_um 0.5
+set ::copy_tree 8
+proc signal_copies {net} {
+  set copies [list [list $net 0 0]]
+  set queue [list [list $net 0 0]]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue] && [llength $copies] < 200} {
+    set queue [lassign $queue item]
+    lassign $item current polarity depth
+    if {$depth >= 12} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)x[0-9p]+f?_ASAP7} $master -> kind]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        set next [$out getNet]
+        if {[dict exists $seen [$next getName]] || [$next getSigType] eq "CLOCK"} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        set entry [list $next [expr {$polarity ^ ($kind eq "INV")}] [expr {$depth + 1}]]
+        lappend queue $entry
+        if {![lindex $entry 1]} {
+          lappend copies $entry
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc net_distance {net x y} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# The worst setup slack through a net, over its pins.
+proc net_slack {net} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [list [$net getName]]]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The latest arrival at a net's driver.
+proc net_arrival {net} {
+  set latest 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [list [$net getName]]]] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    foreach edge {arrival_max_rise arrival_max_fall} {
+      set arrival [get_property $pin $edge]
+      if {[string is double -strict $arrival] && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+set retapped 0
+dict for {inst spare} $mapped {
+  lassign [$spare getLocation] sx sy
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] >= 0
+        || ![dict exists $pins_before [$net getName]] || [string match spare_*_lo [$net getName]]} {
+      continue
+    }
+    $iterm disconnect
+    set copies [signal_copies $net]
+    set tree [expr {[llength $copies] > $::copy_tree}]
+    set best $net
+    set best_score {}
+    foreach copy $copies {
+      set candidate [lindex $copy 0]
+      set distance [net_distance $candidate $sx $sy]
+      if {$distance < 0} {
+        continue
+      }
+      set wire [expr {$::copy_wire_ps_per_um * double($distance) / $dbu}]
+      if {$tree} {
+        set score [expr {[net_slack $candidate] - $wire}]
+      } else {
+        set score [expr {-[net_arrival $candidate] - $wire}]
+      }
+      if {$best_score eq {} || $score > $best_score} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    $iterm connect $best
+    if {$best ne $net} {
+      incr retapped
+      puts "eco spare: [$spare getName]/[[$iterm getMTerm] getName] takes [$best getName], one of [llength $copies] copies of [$net getName]"
+    }
+  }
+}
+puts "eco spare: $retapped inputs moved to a nearer copy of their signal"
+
 # WIRES OF CHANGED NETS
 set touched 0
 foreach net [$block getNets] {

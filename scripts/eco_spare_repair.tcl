@@ -225,6 +225,83 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "spare repair: $swapped spares moved to SLVT spares for setup"
 
+# SIDE LOADS
+# Where a path still misses the margin after the swaps, a base net on it that drives new spare inputs off the
+# path hands those side loads to the free spare buffer nearest its driver, within 15 um, so that the base
+# driver sees one pin close by in place of the patch's wires.
+set shielded 0
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -for_timing
+  set misses [spare_endpoints max slow $::spare_setup_margin]
+  puts "spare repair: side-load round $round, [llength $misses] endpoints below $::spare_setup_margin ps of setup"
+  if {![llength $misses]} {
+    break
+  }
+  set on_path {}
+  set nets {}
+  foreach miss $misses {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -to [get_pins [lindex $miss 0]]] {
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        dict set on_path $pin_name 1
+        set iterm [spare_iterm $pin_name]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && ![string match spare_* [[$iterm getInst] getName]]
+            && [$iterm getNet] ne "NULL" && [lsearch -exact $nets [$iterm getNet]] < 0} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set buffers [free_buffers]
+  global_route -start_incremental
+  set changed 0
+  foreach net $nets {
+    set driver NULL
+    set side {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^spare_\d+_\d+$} [$inst getName]]
+                && ![dict exists $on_path "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        lappend side $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $side]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lassign [nearest_of $buffers $x $y] buffer distance
+    if {$buffer eq "NULL" || $distance > 15 * $dbu} {
+      puts "spare repair: no free spare buffer within 15 um of [[$driver getInst] getName]"
+      continue
+    }
+    set buffers [lsearch -all -inline -not -exact $buffers $buffer]
+    set branch [odb::dbNet_create $block "${::spare_report}_side_net_[incr shielded]"]
+    foreach iterm $side {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setDoNotTouch 0
+    untie_input [$buffer findITerm A]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setDoNotTouch 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "spare repair: %d side loads of %s behind %s, %.1f um from its driver" [llength $side] \
+      [$net getName] [$buffer getName] [expr {double($distance) / $dbu}]]
+    incr changed
+  }
+  global_route -end_incremental
+  if {!$changed} {
+    break
+  }
+  detailed_route -output_drc $::env(REPORT_DIR)/${::spare_report}_repair_drc.rpt -verbose 1
+}
+puts "spare repair: $shielded spare buffers for side loads"
+
 # HOLD ROUNDS
 # Each round puts the nearest free spare buffer ahead of every endpoint that misses the hold margin at the
 # fast or the slow corner, where the endpoint's setup slack at the slow corner can give 25 ps, and routes
