@@ -175,26 +175,26 @@ diff -ruN a/rtl/slice/pou_slice_regs.sv b/rtl/slice/pou_slice_regs.sv
    end
  
    logic register_write;
-@@ -83,6 +88,61 @@
+@@ -83,6 +88,54 @@
  
    assign status_bits = {commit_retry_sticky, bad_desc_sticky, commit_error_sticky, flush_error_sticky};
  
 +  // BARRIER WATERMARK
 +  // The value is stored as written, and the compare is six bits wide, so values from OPEN_BARRIERS to 63
 +  // leave the table's size as the only limit.
-+  // The compare is registered twice, against the kept and against the written watermark, each from the count
-+  // as it is and one step up or down, so that no decode comes ahead of a compare and the late allocation and
-+  // close only select. A registered write picks which one the decide stage reads.
++  // One register holds the compare for the next cycle: the count as it is and one step up or down, against
++  // the kept watermark or, in the cycle of a write, against the written one. Both compares are kept apart, so
++  // that synthesis shares no compare behind a select, and the write picks one after them, the late allocation and close only select, and the register drives the
++  // decide stage's accept with nothing between them.
 +  logic [WATERMARK_W-1:0] watermark;
 +  logic                   watermark_write;
-+  logic                   written_q;
-+  logic                   below_kept_q;
-+  logic                   below_written_q;
++  logic                   below_q;
 +  logic [WATERMARK_W:0]   count_wide;
 +  logic [WATERMARK_W:0]   kept_wide;
 +  logic [WATERMARK_W:0]   written_wide;
-+  logic [2:0]             below_kept;     // after a close, unchanged, after an allocation
-+  logic [2:0]             below_written;
++  (* keep *) logic [2:0]  below_kept;     // after a close, unchanged, after an allocation
++  (* keep *) logic [2:0]  below_written;
++  logic [2:0]             below_next;
 +
 +  assign watermark_write = register_write && cfg_addr_q == SLICE_REG_WATERMARK;
 +
@@ -211,33 +211,26 @@ diff -ruN a/rtl/slice/pou_slice_regs.sv b/rtl/slice/pou_slice_regs.sv
 +  assign written_wide  = (WATERMARK_W + 1)'(cfg_wdata_q[WATERMARK_W-1:0]);
 +  assign below_kept    = {count_wide + 1'b1 < kept_wide, count_wide < kept_wide, count_wide < kept_wide + 1'b1};
 +  assign below_written = {count_wide + 1'b1 < written_wide, count_wide < written_wide, count_wide < written_wide + 1'b1};
++  assign below_next    = ({3{watermark_write}} & below_written) | ({3{~watermark_write}} & below_kept);
 +
 +  always_ff @(posedge clk) begin
-+    written_q <= watermark_write & ~reset;
 +    if (reset) begin
-+      below_kept_q <= WATERMARK_W'(OPEN_BARRIERS) != '0;
++      below_q <= WATERMARK_W'(OPEN_BARRIERS) != '0;
 +    end else if (open_count_up) begin
-+      below_kept_q <= below_kept[2];
++      below_q <= below_next[2];
 +    end else if (open_count_down) begin
-+      below_kept_q <= below_kept[0];
++      below_q <= below_next[0];
 +    end else begin
-+      below_kept_q <= below_kept[1];
-+    end
-+    if (open_count_up) begin
-+      below_written_q <= below_written[2];
-+    end else if (open_count_down) begin
-+      below_written_q <= below_written[0];
-+    end else begin
-+      below_written_q <= below_written[1];
++      below_q <= below_next[1];
 +    end
 +  end
 +
-+  assign below_watermark = written_q ? below_written_q : below_kept_q;
++  assign below_watermark = below_q;
 +
    // DESCRIPTOR COUNT
    logic [CFG_DATA_W-1:0] desc_count;
  
-@@ -104,7 +164,7 @@
+@@ -104,7 +157,7 @@
        SLICE_REG_OPEN_COUNT: read_data = CFG_DATA_W'(open_count);
        SLICE_REG_HELD_COUNT: read_data = CFG_DATA_W'(held_count);
        SLICE_REG_DESC_COUNT: read_data = desc_count;
