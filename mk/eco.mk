@@ -64,19 +64,17 @@ $(ECO_DIR)/applied_retry.txt: $(ECO_DIR)/inputs_retry.sha
 	$(call eco_copy,$(ECO_RETRY_SRC),$(ECO_RETRY_ORDER),$@)
 
 # LATE LAYOUT COUNTS
-# Both retries are made in metal only: every base cell keeps its master, place and orientation, fill
-# included, and the supply wiring stays, and the count gives the spare cells that a change takes. The
-# watermark is placed, and the count gives the cells that it adds, resizes or moves. Either may take at
-# most 300 cells in a slice and 150 in the top, between the DEF that it starts from and the one that it
-# writes.
+# Every change is made in metal only: every base cell keeps its master, place and orientation, fill
+# included, and the supply wiring stays, and the count gives the spare cells that a change takes, at most
+# 300 in a slice and 150 in the top, between the DEF that it starts from and the one that it writes.
 ECO_COUNTS := pou_slice:retry:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/retry/pou_slice.def:300:--metal-only \
-              pou_slice:watermark:build/pou_slice_eco/retry/pou_slice.def:build/pou_slice_eco/eco/pou_slice.def:300: \
+              pou_slice:watermark:build/pou_slice_eco/retry/pou_slice.def:build/pou_slice_eco/eco/pou_slice.def:300:--metal-only \
               pou_top:retry:build/pou_top/eco/pou_top.def:build/pou_top_eco/eco/pou_top.def:150:--metal-only
 
 # The spares within 20 um of the cells that each metal-only change rewires must be at least twice what all
 # of the level's metal-only changes need, function by function.
 SPARE_REACH ?= 20
-SPARE_BUDGETS := pou_slice:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/patch/retry.tcl \
+SPARE_BUDGETS := pou_slice:build/pou_slice/eco/pou_slice.def:build/pou_slice_eco/patch/retry.tcl,build/pou_slice_eco/patch/watermark.tcl \
                  pou_top:build/pou_top/eco/pou_top.def:build/pou_top_eco/patch/retry.tcl
 
 .PHONY: count-eco count-eco-case

@@ -7,17 +7,11 @@ def = "build/pou_slice_eco/eco/pou_slice.def"
 gds = "build/pou_slice_eco/final/pou_slice.gds"
 
 # FROZEN LAYOUT
-# The commit retry is made in metal only on the routed base slice, on spare cells, and the barrier watermark
-# is placed on the slice that it leaves, so the outline, pins, cell places and clock tree of the base must
-# stand. The watermark's new flops join existing clock leaves, and its patch removes four base cells that
-# no longer drive anything. Added and resized cells need no entry.
+# Both late changes are made in metal only on the routed base slice: every base cell keeps its master, place
+# and orientation, fill included, and the new logic and flops take spare cells.
 [frozen]
 start = "build/pou_slice/eco/pou_slice.def"
-keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_slice_regs.below_kept_q*", "u_slice_regs.below_written_q*", "u_slice_regs.written_q*",
-          "u_slice_regs.cfg_wdata_q[4]*", "u_slice_regs.cfg_wdata_q[5]*", "u_slice_regs.watermark*",
-          "_42705_", "_42711_", "_42717_", "_42732_"]
-reason = "the watermark's eleven flops join existing clock leaves, and its patch removes four base cells that no longer drive anything; the retry before it is made in metal only"
+keep = ["ports", "outline", "pins", "pin_order", "base_layers", "clock_tree"]
 
 [[macro]]
 name = "fakeram7_256x32"
