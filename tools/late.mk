@@ -70,7 +70,7 @@ endef
 $(eval $(call late_patch,pou_slice,retry,build/pou_slice/eco/pou_slice.v,build/pou_slice_eco/synth_retry/pou_slice.v,,--metal-only))
 build/pou_slice_eco/patch/retry.tcl: build/pou_slice_eco/base.sha
 $(eval $(call late_patch,pou_slice,watermark,build/pou_slice_eco/retry/pou_slice.v,build/pou_slice_eco/synth/pou_slice.v,,--words 512 --seconds 300 --gate u_barrier_table.free_row_valid \
-  --registers build/pou_slice_eco/retry/pou_slice.registers))
+  --metal-only --registers build/pou_slice_eco/retry/pou_slice.registers))
 # The slice's pins are frozen, so the base view gives their directions.
 $(eval $(call late_patch,pou_top,retry,build/pou_top/eco/pou_top.v,build/pou_top_eco/synth/pou_top.v,build/pou_slice/views/pou_slice_SS.lib,--words 2048 --seconds 600 --selective --metal-only))
 build/pou_top_eco/patch/retry.tcl: build/pou_top_eco/base.sha
@@ -83,11 +83,11 @@ patch-pou_top_eco: build/pou_top_eco/patch/retry.tcl
 # late_layout(level, change, input database, output folder): the change's script on a routed database.
 LATE_THREADS ?= 4
 define late_layout
-build/$(1)_eco/$(4)/$(1).odb: $(filter build/$(1)_eco/%,$(3)) build/$(1)_eco/base.sha build/$(1)_eco/patch/$(2).tcl flow/$(1)/late_$(2).tcl scripts/eco_spare.tcl scripts/eco_spare_repair.tcl scripts/eco_apply.tcl $$(ECO_REPAIR) $$(SDC_$(1))
+build/$(1)_eco/$(4)/$(1).odb: $(filter build/$(1)_eco/%,$(3)) build/$(1)_eco/base.sha build/$(1)_eco/patch/$(2).tcl flow/$(1)/late_$(2).tcl scripts/eco_spare.tcl scripts/eco_spare_repair.tcl $$(SDC_$(1))
 	@mkdir -p $$(@D) build/$(1)_eco/reports
 	@echo "late $(2): $(1) on $$(LATE_THREADS) threads"
 	@$$(call layout_env,$(1),SS) REPORT_DIR=build/$(1)_eco/reports THREADS=$$(LATE_THREADS) \
-	FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" FILL_CELLS="$$(FILL_CELLS)" ECO_REPAIR=$$(ECO_REPAIR) \
+	FAST_LIB_FILES="$$(call corner_libs,$$(HOLD_CORNER))" FILL_CELLS="$$(FILL_CELLS)" \
 	INPUT_DB=$(3) PATCH=build/$(1)_eco/patch/$(2).tcl OUTPUT_DB=$$@.tmp OUTPUT_DEF=build/$(1)_eco/$(4)/$(1).def \
 	OUTPUT_NETLIST=build/$(1)_eco/$(4)/$(1).v OUTPUT_SPEF=build/$(1)_eco/$(4)/$(1).spef \
 	laypnr -exit -no_splash -threads $$(LATE_THREADS) flow/$(1)/late_$(2).tcl > build/$(1)_eco/$(4)/late_$(2).log 2>&1 \
@@ -142,7 +142,7 @@ build/pou_slice_eco/equivalence/retry.pass: build/pou_slice_eco/retry/pou_slice.
 	@touch $@
 
 build/pou_slice_eco/equivalence/route.pass: build/pou_slice_eco/eco/pou_slice.v scripts/rename_registers.py
-	$(call late_eqcheck,pou_slice,route,$<,$(call design_files,pou_slice_eco),synth,build/pou_slice_eco/retry/pou_slice.registers)
+	$(call late_eqcheck,pou_slice,route,$<,$(call design_files,pou_slice_eco),synth,build/pou_slice_eco/retry/pou_slice.registers build/pou_slice_eco/eco/pou_slice.registers)
 	@touch $@
 
 build/pou_top_eco/equivalence/route.pass: build/pou_top_eco/eco/pou_top.v scripts/rename_registers.py
