@@ -9,16 +9,16 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -density 0.65
 
 # SPARE CELLS
-# One group holds the cell types of the three late patches, a flop pair, the hold repair's buffers and SLVT
-# copies of the four types that the patches put on their fastest paths.
+# One group holds the cell types of the slice's two late patches as made in metal only, a flop pair, the
+# hold repair's buffers and SLVT copies of the four types that the patches put on their fastest paths.
 # Groups stand on a 30 um grid over the rows, every 25 um over the intake's decide stage, and every 13 um
 # over the slice registers and their south configuration pin registers, grown by 20 um, where both late
 # changes land.
 set spare_mix {
   INVx1_ASAP7_75t_R 5 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1
   AND2x2_ASAP7_75t_R 2 AND3x1_ASAP7_75t_R 1 AND4x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2 OR3x1_ASAP7_75t_R 1 OR4x1_ASAP7_75t_R 1
-  AO21x2_ASAP7_75t_R 1 AO221x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 AO33x2_ASAP7_75t_R 1 AO332x1_ASAP7_75t_R 2
-  OA21x2_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 OA331x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  AO21x2_ASAP7_75t_R 1 AO221x1_ASAP7_75t_R 2 AO32x1_ASAP7_75t_R 2 AO332x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 2 OA22x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
   INVx1_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 1 OR2x2_ASAP7_75t_SL 1 AO21x2_ASAP7_75t_SL 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
