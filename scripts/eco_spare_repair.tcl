@@ -52,8 +52,24 @@ proc nearest_of {insts x y} {
 }
 
 # FANOUT
-# A spare gate that drives more than 10 loads keeps the loads of its own group and the nearest ones, and each
-# further group of loads takes a free spare buffer of its own, so that no spare drives past the slew limit.
+# A spare gate that drives more than 10 loads hands them to free spare buffers, so that no spare drives past
+# the slew limit: the loads are split in halves across the longer side of their box until each part holds at
+# most 8, and each part takes the free spare buffer nearest the middle of its loads. The gate then drives
+# only the buffers. A rewired base net can have dozens of loads across the slice (49 on one decode).
+proc load_parts {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  return [concat [load_parts $low $limit] [load_parts $high $limit]]
+}
+
 set split 0
 global_route -start_incremental
 foreach net [$block getNets] {
@@ -72,27 +88,18 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [llength $loads] <= 10 || ![regexp {^spare_\d+_\d+$} [[$driver getInst] getName]]} {
     continue
   }
-  lassign [[$driver getInst] getLocation] dx dy
-  set clusters {}
-  foreach iterm $loads {
-    set name [[$iterm getInst] getName]
-    set key [expr {[regexp {^(spare_\d+)_} $name -> group] ? $group : $name}]
-    dict lappend clusters $key $iterm
-  }
-  set order [lsort -integer -index 1 [lmap key [dict keys $clusters] {
-    lassign [[[lindex [dict get $clusters $key] 0] getInst] getLocation] x y
-    list $key [expr {abs($x - $dx) + abs($y - $dy)}]
-  }]]
-  set kept 0
   set before $split
   set buffers [free_buffers]
-  foreach entry $order {
-    set members [dict get $clusters [lindex $entry 0]]
-    if {$kept + [llength $members] <= 10} {
-      incr kept [llength $members]
-      continue
+  foreach members [load_parts $loads 8] {
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr x $lx
+      incr y $ly
     }
-    lassign [[[lindex $members 0] getInst] getLocation] x y
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
     lassign [nearest_of $buffers $x $y] spare distance
     if {$spare eq "NULL"} {
       puts "spare repair: no free spare buffer for [llength $members] loads of [$net getName]"
@@ -112,7 +119,9 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    puts [format "spare repair: %d loads of %s behind %s" [llength $members] [$net getName] [$spare getName]]
+    $spare setDoNotTouch 1
+    puts [format "spare repair: %d loads of %s behind %s, %.1f um from their middle" [llength $members] \
+      [$net getName] [$spare getName] [expr {double($distance) / $dbu}]]
   }
   if {$split > $before && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
