@@ -55,7 +55,9 @@ proc nearest_of {insts x y} {
 # A spare gate that drives more than 10 loads hands them to free spare buffers, so that no spare drives past
 # the slew limit: the loads are split in halves across the longer side of their box until each part holds at
 # most 8, and each part takes the free spare buffer nearest the middle of its loads. The gate then drives
-# only the buffers. A rewired base net can have dozens of loads across the slice (49 on one decode).
+# only the buffers. A rewired base net can have dozens of loads across the slice (49 on one decode). A base
+# cell that the patch gave more than four spare gate loads hands those to spare buffers the same way and
+# keeps its own: the top's answered decode, an AOI21x1, took 18 spare AND4s and 192 ps at SS.
 proc load_parts {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -78,14 +80,27 @@ foreach net [$block getNets] {
   }
   set driver NULL
   set loads {}
+  set spare_loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } else {
       lappend loads $iterm
+      if {[regexp {^spare_\d+_\d+$} [[$iterm getInst] getName]] && [[$iterm getInst] findITerm CLK] eq "NULL"} {
+        lappend spare_loads $iterm
+      }
     }
   }
-  if {$driver eq "NULL" || [llength $loads] <= 10 || ![regexp {^spare_\d+_\d+$} [[$driver getInst] getName]]} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[regexp {^spare_\d+_\d+$} [[$driver getInst] getName]]} {
+    if {[llength $loads] <= 10} {
+      continue
+    }
+  } elseif {[llength $spare_loads] > 4} {
+    set loads $spare_loads
+  } else {
     continue
   }
   set before $split
@@ -288,8 +303,12 @@ for {set round 1} {$round <= 2} {incr round} {
     set buffers [lsearch -all -inline -not -exact $buffers $buffer]
     set branch [odb::dbNet_create $block "${::spare_report}_side_net_[incr shielded]"]
     foreach iterm $side {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $branch
+      $load setDoNotTouch $kept
     }
     $buffer setDoNotTouch 0
     untie_input [$buffer findITerm A]
