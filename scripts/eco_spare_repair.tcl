@@ -51,6 +51,92 @@ proc nearest_of {insts x y} {
   return [list $best $best_distance]
 }
 
+# INPUT PORTS
+# Every input port of the base meets a buffer first. A port that the base left unread and a change now reads
+# (the slice's ack_status[1] and cfg_wdata[5:3]) would drive a spare directly, so those spare loads take the
+# free spare buffer that adds the least wire between the port's pin and them, a BUFx4 if one adds at most
+# 10 um more, since the port's own budget leaves the buffer little time. Scan and clock pins of spare flops
+# stay as the base wired them.
+set port_buffers 0
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    expr {[regexp {^spare_\d+_\d+$} [[$iterm getInst] getName]] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]
+          && [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0 ? $iterm : [continue]}
+  }]
+  if {![llength $loads]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set lx 0
+  set ly 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr lx $x
+    incr ly $y
+  }
+  set lx [expr {$lx / [llength $loads]}]
+  set ly [expr {$ly / [llength $loads]}]
+  set spare NULL
+  set best -1
+  set wires {}
+  foreach buffer [free_buffers] {
+    lassign [$buffer getLocation] bx by
+    set wire [expr {abs($bx - $px) + abs($by - $py) + abs($bx - $lx) + abs($by - $ly)}]
+    lappend wires [list $buffer $wire]
+    if {$best < 0 || $wire < $best} {
+      set best $wire
+      set spare $buffer
+    }
+  }
+  foreach entry [lsort -integer -index 1 $wires] {
+    lassign $entry buffer wire
+    if {$wire > $best + 10 * $dbu} {
+      break
+    }
+    if {[string match BUFx4* [[$buffer getMaster] getName]]} {
+      set spare $buffer
+      break
+    }
+  }
+  if {$spare eq "NULL"} {
+    error "spare repair: no free spare buffer for input port [$bterm getName]"
+  }
+  lassign [$spare getLocation] bx by
+  set distance [expr {abs($bx - $px) + abs($by - $py)}]
+  set branch [odb::dbNet_create $block "${::spare_report}_port_net_[incr port_buffers]"]
+  $spare setDoNotTouch 0
+  set input [$spare findITerm A]
+  set tie [$input getNet]
+  $tie setDoNotTouch 0
+  $input disconnect
+  $tie setDoNotTouch 1
+  $input connect $net
+  [$spare findITerm Y] connect $branch
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $branch
+    $load setDoNotTouch $kept
+  }
+  $spare setDoNotTouch 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts [format "spare repair: input port %s meets %s, %.1f um away, ahead of %d loads" [$bterm getName] \
+    [$spare getName] [expr {double($distance) / $dbu}] [llength $loads]]
+}
+global_route -end_incremental
+puts "spare repair: $port_buffers spare buffers at input ports"
+
 # FANOUT
 # A spare gate that drives more than 10 loads hands them to free spare buffers, so that no spare drives past
 # the slew limit: the loads are split in halves across the longer side of their box until each part holds at
@@ -143,7 +229,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-if {$split} {
+if {$split || $port_buffers} {
   detailed_route -output_drc $::env(REPORT_DIR)/${::spare_report}_fanout_drc.rpt -verbose 1
 }
 puts "spare repair: $split spare buffers for fanout"
