@@ -138,8 +138,8 @@ global_route -end_incremental
 puts "spare repair: $port_buffers spare buffers at input ports"
 
 # FANOUT
-# A spare gate that drives more than 10 loads hands them to free spare buffers, so that no spare drives past
-# the slew limit: the loads are split in halves across the longer side of their box until each part holds at
+# A spare gate that drives more than 10 loads for each unit of its drive (an INVx1 at 26 loads gave 0.364 ns
+# of slew at SS, against 0.32) hands them to free spare buffers, so that no spare drives past the limit: the loads are split in halves across the longer side of their box until each part holds at
 # most 8, and each part takes the free spare buffer nearest the middle of its loads. The gate then drives
 # only the buffers. A rewired base net can have dozens of loads across the slice (49 on one decode). A base
 # cell that the patch gave more than four spare gate loads hands those to spare buffers the same way and
@@ -181,7 +181,9 @@ foreach net [$block getNets] {
     continue
   }
   if {[regexp {^spare_\d+_\d+$} [[$driver getInst] getName]]} {
-    if {[llength $loads] <= 10} {
+    set drive 1
+    regexp {x(\d+)f?_ASAP7} [[[$driver getInst] getMaster] getName] -> drive
+    if {[llength $loads] <= 10 * $drive} {
       continue
     }
   } elseif {[llength $spare_loads] > 4} {

@@ -1,9 +1,10 @@
 # LATE CHANGE MARGIN
 # The commit retry gates the acknowledgment decode with up to three spare gates ahead of the barrier rows'
-# completion logic. Made in metal only on spares they took 116 ps at SS there (an SLVT AO21, INV and AND2
-# from the acknowledgment register into the decode's buffer), with some 10 ps more of wire. The base stages
-# keep 130 ps more setup slack at the rows' registers than the clock's 25 ps of uncertainty, through an
-# uncertainty of their own, which the sign-off constraints do not hold.
+# completion logic. Made in metal only on spares they took 116 to 168 ps at SS there (an SLVT AO21, INV and
+# AND2 from the acknowledgment register into the decode's buffer, the AO21 driving up to 16 rewired nets),
+# as the patch, made again on each base, rewires more or fewer nets. The base stages keep 200 ps more setup
+# slack at the rows' registers than the clock's 25 ps of uncertainty, through an uncertainty of their own,
+# which the sign-off constraints do not hold.
 set margin_pins {}
 foreach cell [get_cells -quiet u_barrier_table.g_row*] {
   if {[regexp {\.(complete|failed)\$} [get_full_name $cell]]} {
@@ -17,4 +18,4 @@ foreach cell [get_cells -quiet u_barrier_table.g_row*] {
 if {![llength $margin_pins]} {
   error "change margin: no barrier row register found"
 }
-set_clock_uncertainty -setup 155 $margin_pins
+set_clock_uncertainty -setup 225 $margin_pins

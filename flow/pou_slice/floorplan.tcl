@@ -86,6 +86,11 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names clk_core -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
 set_io_pin_constraint -pin_names $scan_inputs -region left:0-[expr {$stack_bottom - $halo}]
 set_io_pin_constraint -pin_names $scan_outputs -region left:[expr {$stack_top + $halo}]-$die_height
+# The late changes read ports that the base leaves unread, ack_status[1] and cfg_wdata[5:3]. Left free, the
+# pin placer put them at the die's corners, up to 70 um from their buses' registers, and the late slice's
+# pin registers on spare flops missed setup from cfg_wdata[5]. Each bus stays together, in bit order.
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lsearch -all -inline -glob $all_ports cfg_wdata*]]
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lsearch -all -inline -glob $all_ports ack_status*]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -exclude right:*
 
 # SAVE

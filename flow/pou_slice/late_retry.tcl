@@ -13,9 +13,10 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/late_retry_drc.rpt -verbose 1
 
 # REPAIR WITH SPARES
-# Setup is mended with SLVT spares below 5 ps, and hold with spare buffers below 4 ps at both corners.
+# Setup is mended with SLVT spares below 10 ps, since sign-off read the late slice 3 ps below its own report
+# (metal_eco_1), and hold with spare buffers below 4 ps at both corners.
 set ::spare_hold_margin 4
-set ::spare_setup_margin 5
+set ::spare_setup_margin 10
 set ::spare_report late_retry
 source scripts/eco_spare_repair.tcl
 
