@@ -511,13 +511,13 @@ reference model's tests on the same copy.
      - It did. The routed slice has ``ack_status_q[0]`` only, keeps
        ``cfg_wdata[2:0]`` only and has no 0x05 decode. The cost table now
        counts them, and the read-mux terms for ``STATUS[3]`` and
-       ``WATERMARK``. On the spare-cell base the retry's patch takes 28
-       cells and 2 hold buffers (30 spares), and the watermark's 133
-       cells, where the table gives about 17 and 40 gates. The watermark's
-       compare, registered for timing, is most of the difference.
-     - ``make count-eco`` on the layouts of ``metal_eco_1`` (slice retry 30
-       spares, watermark 144 cells added, removed or resized, top retry 60
-       spares)
+       ``WATERMARK``. On the spare-cell base of ``spare_base_2`` the
+       retry's patch takes 27 spares and the watermark's 118, where the
+       table gives about 17 and 40 gates. The watermark's compare,
+       registered for timing and made of spare gates alone, is most of the
+       difference.
+     - ``make count-eco`` on the layouts of ``metal_eco_2`` (slice retry 27
+       spares, watermark 118, top retry 57)
    * - F5
      - minor
      - The watermark needs 8 or 9 flops, not 6. The cost was not split by
@@ -527,9 +527,9 @@ reference model's tests on the same copy.
        and 8 for the watermark, because every slice port goes straight into a
        flop. The retry patch applies first and owns ``cfg_wdata[3]``.
      - ``make eco-src`` (patches in that order, no fuzz); the late layouts
-       of ``metal_eco_1``: 3 spare flops for the retry, and 11 placed flops
-       for the watermark, whose registered compare takes three more than
-       the table's 8
+       of ``metal_eco_2``: 3 spare flops for the retry and 9 for the
+       watermark, whose registered compare takes one more than the
+       table's 8
    * - F6
      - minor
      - The room kept near the matrices and the sequencer does not cover
@@ -538,9 +538,8 @@ reference model's tests on the same copy.
      - The specification names those places, and the base now carries
        spare groups there, every 13 um over the slice registers and their
        south configuration pin registers grown by 20 um and every 25 um
-       over the decide stage. The retry takes its spares there. The
-       watermark is placed, and its cells were legalized there.
-     - ``spare_base_1`` (spares.rpt); the layouts of ``metal_eco_1``
+       over the decide stage. Both changes take their spares there.
+     - ``spare_base_2`` (spares.rpt); the layouts of ``metal_eco_2``
    * - A1
      - minor
      - A flush ERROR fails a barrier while its commit to another target is
@@ -661,11 +660,11 @@ the base record ``spare_base_1`` and the late record ``metal_eco_1``
        retry patch, made again, took 61 cells and missed by 62 ps, and the
        watermark still missed by 65 ps, with an SLVT select but RVT spare
        flops, which the base's repair had swapped because spare flops are
-       not dont_touch. It was not kept. A metal-only watermark needs more
-       setup room on the accept's fan-out to the pending matrix than this
-       base keeps.
-     - the late layouts' corner reports; ``metal_eco_1`` (setup at SS in
-       both late whole runs)
+       not dont_touch. It was not kept. The watermark is now made in
+       metal only, from one compare register (E13), and the room is 130 ps
+       at the barrier rows and 190 ps at the sequencer (E18).
+     - the late layouts' corner reports; ``metal_eco_1`` and
+       ``metal_eco_2`` (setup at SS in the late whole runs)
    * - E2
      - serious
      - Sign-off's frozen clock tree knows its sinks by name. A spare flop
@@ -674,8 +673,8 @@ the base record ``spare_base_1`` and the late record ``metal_eco_1``
      - The spares keep their names. Each change writes which spare holds
        which register, and the proofs against the RTL read a copy of the
        netlist with those names.
-     - frozen checks of ``metal_eco_1`` (slice 7 of 7 with the watermark's
-       exceptions, top 6 of 6 with none); ``make
+     - frozen checks of ``metal_eco_2`` (slice and top with base_layers
+       and no exception); ``make
        equivalence-retry-pou_slice_eco`` and ``equivalence-route-*`` of the
        late levels
    * - E3
@@ -763,4 +762,105 @@ the base record ``spare_base_1`` and the late record ``metal_eco_1``
        buffer. The patch's shared inverter is left, since the repair cannot
        add cells.
      - ``metal_eco_1`` (the late top's whole run, and the electrical, slack
-       and frozen checks on the mended layout)
+       and frozen checks on the mended layout); the split by halving of
+       E15 replaced the split by group
+   * - E13
+     - serious
+     - Made in metal only from one compare register with the write's select
+       ahead of it, the watermark's register input missed setup by 241 ps at
+       SS: synthesis shared one compare behind the select of the kept and
+       the written watermark, which put the write decode ahead of a 12-gate
+       spare chain.
+     - Both compares are kept apart in synthesis (a keep attribute on their
+       nets) and the write picks one after them. The register drives the
+       accept directly. The watermark then met setup on spares.
+     - the late slice's corner reports; ``metal_eco_2``
+   * - E14
+     - serious
+     - Spare inputs that take a reset or another signal that the base's
+       repair buffered were wired to its root net. Seven new inputs on the
+       reset's root slowed its flop's clock-to-output from 97 to 150 ps and
+       every reset path with it; the read data's registers missed by 65 ps.
+     - A spare's input takes a copy of its signal: in a tree of more than
+       eight copies the one with the most setup slack less 0.5 ps a um of
+       wire, otherwise the one whose signal arrives first.
+     - the late slice's corner reports; ``metal_eco_2``
+   * - E15
+     - serious
+     - On the new base the retry's decode was rewired onto a base net of 49
+       loads. The fanout split grouped loads by spare group, so each base
+       load took a buffer of its own (41), and the retry missed by 117 ps.
+     - Loads are split by halving their box until each part holds at most
+       eight, one buffer at each part's middle.
+     - the late slice's corner reports; ``metal_eco_2``
+   * - E16
+     - serious
+     - A base gate may take many new spare loads: the top's answered
+       decode, an AOI21x1, took 18 spare AND4s and 192 ps at SS, and the
+       late top missed by 139 ps. Its loads were all on failing paths, so
+       the side-load step did not move them.
+     - A base gate that gains more than four spare gate loads hands them to
+       spare buffers, split as a spare's fanout is.
+     - the late top's corner reports; ``metal_eco_2``
+   * - E17
+     - serious
+     - The slice's mix came from the placed watermark. Made in metal only
+       the watermark needs 14 AO221 and 9 OA21 with the retry, and within
+       20 um of it lay 19 and 16: ``make count-eco`` failed.
+     - The mix is taken from the metal-only patches: AO221, OA21 and AO32
+       two a group, AO33, OA331 and one AO332 left out. The base was laid
+       out again (``spare_base_2``).
+     - ``make count-eco`` on ``spare_base_2``
+   * - E18
+     - serious
+     - On the new bases the room of E1 was short: the retry's three spare
+       gates took 116 ps at the barrier rows against 80 ps kept (-19.5 ps),
+       and an entry's decode on the corridor's spares took 257 ps at the
+       sequencer against 60 kept (-85 ps). A tap on the response decode cost
+       a base path into ``ack_kind`` 10 ps (-3.3 ps).
+     - The layouts keep 200 ps above the clock's uncertainty at the barrier
+       rows (130 ps left -38.7 ps on a later base, where the patch rewired
+       16 nets and its decode took 168 ps), 190 ps at the sequencer's joined
+       and in-flight sets and 20 ps at its acknowledgment registers. Both
+       bases still close.
+     - ``spare_base_2`` and ``metal_eco_2`` (setup at SS)
+   * - E19
+     - moderate
+     - A late target never starts the base flow, and its patch's base
+       stamp is read when make starts the rule. In one ``make -j`` with the
+       base targets, a late patch was derived from the old routed slice and
+       its layout stopped on a cell that the new base had renamed.
+     - None in the makefiles: ``make signoff`` and CI run the base flow and
+       the late flow as separate steps in order, and a stale patch stops
+       the late layout rather than passing. Build the base first by hand.
+     - the stopped late layout (no cell ``rebuffer265``)
+   * - E20
+     - serious
+     - The late slice's whole run failed sign-off's port check: the base
+       left ``cfg_wdata[5]`` unread, so it had no input buffer, and the
+       watermark's spare pin register read it directly.
+     - An input port that a change newly reads meets a free spare buffer
+       before its spare loads, as every port of the base meets one.
+     - ``metal_eco_2`` (electrical check of the late slice)
+   * - E21
+     - serious
+     - With that buffer the late slice still missed setup at sign-off by
+       1.67 ps from ``cfg_wdata[5]``: the pin placer had put the unread pins
+       ``cfg_wdata[5:3]`` and ``ack_status[1]`` at the die's corners, 70 um
+       from their buses' registers, and the port budget leaves 175 ps for
+       the wire, buffer and flop. Seeding the pin registers at their pins
+       put them 56 um away and broke the retry's decode.
+     - The base keeps each of those buses' pins together in bit order, so
+       the new pin registers lie by their pins.
+     - ``spare_base_2`` (floorplan check, pin sides) and ``metal_eco_2``
+       (setup at SS)
+   * - E22
+     - serious
+     - With the pins moved, the watermark's rewired cells lie by the south
+       edge, which cuts the reach of the groups in half: within 20 um lay 12
+       AND3, 13 OR3 and 23 spare flops against 16, 16 and 24 needed, and
+       ``make count-eco`` failed.
+     - AND3 and OR3 two a group, a 10 um grid over the south configuration
+       pin registers grown by 5 um, and the slice's row grid at 35 um, not
+       30, to stay under 2% of the cell area (1.93%).
+     - ``make count-eco`` on ``spare_base_2``

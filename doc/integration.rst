@@ -73,8 +73,8 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-spare-cell base of ``spare_base_1`` and the late revision of ``metal_eco_1``
-on it, 56 files in 216 s.
+spare-cell base of ``spare_base_2`` and the late revision of ``metal_eco_2``
+on it, 56 files in 159 s.
 
 Pins
 ----
@@ -176,7 +176,10 @@ assumed. Both must run while either reset is asserted.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-spare-cell base of ``spare_base_1``. The flat skew check reads the arrival at
+first spare-cell base, ``spare_base_1``; on ``spare_base_2`` the flat skew
+check reads 55.2 ps at SS and 43.0 ps at FF over 80,612 clock pins, and the
+clock tree's matching puts the slices' registers 1.0 ps after the top's at SS
+and 11.9 ps after at FF. The flat skew check reads the arrival at
 every ``clk_core`` register of the macro (80,611 clock pins, SRAMs and spare
 flops included), with the derates removed.
 
@@ -274,14 +277,14 @@ scan bits      clock     flops             chains
 =============  ========  ================  ==========================================
 8k to 8k + 6   clk_core  1,116             slice k's chains 0 to 6, not inverting
 8k + 7         clk_core  1,109             slice k's chain 7, inverting
-64 to 67       clk_core  1,320 to 1,322    the top's core chains, not inverting
-68 to 70       clk_core  1,281 to 1,343    the top's core chains, inverting
+64 to 67       clk_core  1,320 to 1,325    the top's core chains, not inverting
+68 to 70       clk_core  1,287 to 1,327    the top's core chains, inverting
 71             clk_reg   90                the register side of the register port
 =============  ========  ================  ==========================================
 
-In the late revision the watermark's eleven placed flops join slice chain 0,
-which then holds 1,127 flops and inverts. Every other chain is as in the
-base revision.
+The counts include the spare flops, which stand in the chains in both
+revisions. The late changes' flops are spare flops, so every chain of the
+late revision is as in the base revision.
 
 The limit is 1,500 flops a chain. The reset synchronizers' flops have an
 asynchronous reset and no scan version, so they are outside the chains.
@@ -302,14 +305,14 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               spare_base_1
-top                2%          0.89%               0.95%               spare_base_1
-slice plus top     3%          1.47%               1.54%               spare_base_1
+slice              1%          0.58%               0.59%               spare_base_2
+top                2%          0.90%               0.95%               spare_base_2
+slice plus top     3%          1.48%               1.54%               spare_base_2
 =================  ==========  ==================  ==================  ======================
 
-A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
+A slice draws 24.5 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
 and the whole macro 205.7 mW, each slice counted at its own run's power
-(``spare_base_1``, spare cells included). The worst drop of both rails lies in slice 5, and the
+(``spare_base_2``, spare cells included). The worst drop of both rails lies in slice 5, and the
 split is the sum of the two levels' figures from the two whole runs on the
 same GDS.
 
@@ -333,10 +336,10 @@ re-sent commit at ``fab_reqc``      none                            at the earli
 top registers                       as specified                    unchanged
 ==================================  ==============================  ==============================================
 
-The commit retry is made in metal only at both levels, on the base's spare
-cells, and the watermark is placed in the slice. The late slice's cell
-places therefore differ from the base's where the watermark's cells were
-legalized, and the late top's do not differ at all.
+Both late changes are made in metal only, on the base's spare cells: the
+commit retry at both levels and the watermark in the slice. No cell of the
+late revision differs from the base's in master, place or orientation, fill
+included.
 
 Software tells the revisions apart by slice register 0x05 after a core
 reset, which reads 0 in the base revision and 0x18 in the late one. The
@@ -370,10 +373,18 @@ spares.rpt the count and reach of each function on the built layout.
   function. A base cell that the change leaves without loads keeps its place,
   with its inputs tied to the nearest group's tie net. A register is never
   retired, since its chain runs through it.
-- Repair is rewiring only: free spare buffers take the further loads of a
-  spare gate that drives more than ten, a spare moves to a free SLVT spare of
-  its function for setup, and a free spare buffer goes ahead of an endpoint
-  for hold.
+- A spare's input takes the copy of its base signal that the base's own
+  buffering offers nearest, by slack in a large tree such as the reset's,
+  never loading the root of such a tree with new inputs.
+- Repair is rewiring only: free spare buffers take the loads of a spare gate
+  that drives more than ten, and the new spare loads of a base gate that
+  gains more than four, a spare moves to a free SLVT spare of its function
+  for setup, a base net on a failing path hands its spare side loads to a
+  buffer, and a free spare buffer goes ahead of an endpoint for hold.
+- The base layouts keep extra setup room where the two late changes land
+  (doc/plan.rst, Spare cells). A later change that lands elsewhere should
+  expect up to about 250 ps more delay at SS on its path than a placed change
+  would take, and should be checked against the base's slack there first.
 - Sign-off's frozen table (``signoff/pou_slice_eco.toml`` and
   ``signoff/pou_top_eco.toml``) keeps ports, outline, pins, pin order, the
   base layers (every cell's master, place and orientation, fill included)
@@ -389,30 +400,30 @@ Sign-off
 --------
 
 A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
-four levels on the spare-cell base were judged by record runs, not yet by a
-clean ``make signoff RELEASE=1``, and the late top is not signed off: its
-slew miss is mended in the committed flow (runs/metal_eco_1.rst), but its
-whole run on the mended layout has not been made. Release 1.0 (``signoff_clean_2``, commit
-6bfacbc) is the last release, without spare cells.
+four levels on the spare-cell base of ``spare_base_2`` were judged by record
+runs (``--record``), not yet by a clean ``make signoff RELEASE=1``, so
+release 1.1 is not made. Release 1.0 (``signoff_clean_2``, commit 6bfacbc)
+is the last release, without spare cells.
 
 =========  =====  ==================  ===========================================
 revision   level  layout              result
 =========  =====  ==================  ===========================================
-base       slice  spare_base_1        SIGNOFF PASS, 28 passed,
-                                      setup +15.46 ps at SS, hold +9.53 ps at FF
-base       top    spare_base_1        SIGNOFF PASS, 29 passed,
-                                      setup +9.79 ps at SS, hold +7.53 ps at FF
-late       slice  metal_eco_1         SIGNOFF PASS, 29 passed,
-                                      setup +8.09 ps at SS, hold +9.60 ps at FF
-late       top    metal_eco_1         SIGNOFF FAIL, 29 passed, slew over its
-                                      limit on one patch net; setup +9.73 ps
-                                      at SS, hold +7.53 ps at FF
+base       slice  spare_base_2        SIGNOFF PASS, 28 passed,
+                                      setup +16.43 ps at SS, hold +7.93 ps at FF
+base       top    spare_base_2        SIGNOFF FAIL, 25 passed; the constraint
+                                      audit timed out (see the README);
+                                      setup +7.40 ps at SS, hold +7.26 ps at FF
+late       slice  metal_eco_2         SIGNOFF PASS, 29 passed,
+                                      setup +19.57 ps at SS, hold +6.19 ps at FF
+late       top    metal_eco_2         not finished at this stop: 22 passed,
+                                      the constraint audit timed out
 =========  =====  ==================  ===========================================
 
 The checks that span both levels ran on both revisions' layouts. Flat timing,
-one corner a session, gives +6.81 ps of setup at SS and +7.54 ps of hold at
-FF in func mode on the base, and +3.17 ps and +7.54 ps on the late revision, with
-+7.54 ps of hold at FF in shift mode on the base and +7.54 ps on the
-late revision. The flat skew is 55.6 ps at SS and 44.5 ps at FF on the base.
+one corner a session, gives -2.68 ps of setup at SS (listed in
+``signoff/pending``: one slice path that flat timing reads 19 ps below the
+slice alone) and +0.11 ps of hold at FF in func mode on the base, and
+-2.64 ps and +0.14 ps on the late revision, with +0.11 ps and +0.14 ps of
+hold at FF in shift mode. The flat skew is 55.2 ps at SS and 43.0 ps at FF.
 The scan flush and the four-state reset run pass on the netlists of both
 revisions.

@@ -832,10 +832,8 @@ metal-only change every base cell keeps its master, place and orientation,
 fill included, and so do the floorplan, slice pins, SRAM places, power grid
 and clock tree. New logic takes spare cells, new flops take spare flops, and
 each change may use at most 300 cells per slice and 150 in the top. The
-commit retry is made so at both levels. The watermark is still placed, with
-its new cells legalized among the locked base cells, because on spare cells
-its path into the decide stage's accept missed setup at SS (below). The
-frozen netlists keep less room than we planned:
+commit retry is made so at both levels, and the barrier watermark in the
+slice. The frozen netlists keep less room than we planned:
 
 - The top registers both status bits for every slice, and the sequencer keeps
   a joined set beside its in-flight set (Target sequencer), so the re-send
@@ -856,19 +854,23 @@ Spare outputs are left open, and the spares are kept out of every repair of
 the base (dont_touch). Spare flops are scan flops whose data input is tied.
 They are clocked from the clock port like any register, so the tree takes
 them as sinks of its existing leaves, and the scan stitch puts them in the
-chains. The mix comes from the three patches as first made on the base
-(slice retry 32 cells, watermark 56, top retry 48), with the repair's hold
-buffers (BUFx2 and BUFx4) and SLVT copies of the functions that the patches
-put on their fastest paths:
+chains. The slice's mix comes from its two patches as made in metal only
+(retry 27 spares, watermark 119), the top's from its retry patch as first
+made (48 cells), with the repair's hold, fanout and port buffers (BUFx2 and
+BUFx4) and SLVT copies of the functions that the patches put on their
+fastest paths. The first spare-cell base (runs/spare_base_1.rst) took the
+slice's mix from the placed watermark: it held AO33, OA331 and two AO332
+that no metal-only patch uses, and one AO221, OA21, AND3 and OR3 a group,
+fewer than twice what both changes on spares need within 20 um of the
+watermark's cells:
 
 ===========  ===================================================  =========
 level        one group                                            cells
 ===========  ===================================================  =========
-slice        INVx1 5, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2 2,   33
-             AND3x1, AND4x1, OR2x2 2, OR3x1, OR4x1, AO21x2,
-             AO221x1, AO32x1, AO33x2, AO332x1 2, OA21x2, OA22x2,
-             OA331x1, SDFHx1 2, and SLVT INVx1, AND2x2, OR2x2,
-             AO21x2
+slice        INVx1 5, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2 2,   35
+             AND3x1 2, AND4x1, OR2x2 2, OR3x1 2, OR4x1, AO21x2,
+             AO221x1 2, AO32x1 2, AO332x1, OA21x2 2, OA22x2,
+             SDFHx1 2, and SLVT INVx1, AND2x2, OR2x2, AO21x2
 top          INVx1 4, NAND2x1, BUFx2 2, BUFx4, AND2x2,             18
              AND4x1 2, OR2x2 2, OR4x1, SDFHx1, and SLVT INVx1,
              AND4x1, OR2x2
@@ -879,10 +881,16 @@ late change is synthesized without the functions that its level's group
 lacks, so that every cell of its patch has spares.
 
 Groups are placed by query after global placement, on a grid over the rows
-and more densely where the changes land. In the slice the grid is 30 um, the
-intake's decide stage takes a 25 um grid over the box of its registers, and
-the slice registers and the south configuration pin registers take a 13 um
-grid over their box grown by 20 um. In the top the grid is 70 um along the
+and more densely where the changes land. In the slice the grid is 35 um, the
+intake's decide stage takes a 25 um grid over the box of its registers, the
+slice registers and the south configuration pin registers take a 13 um grid
+over their box grown by 20 um, and the pin registers alone a 10 um grid over
+their box grown by 5 um, since the south edge cuts the reach of the others
+in half there. The buses whose unread bits the late changes read
+(``cfg_wdata`` and ``ack_status``) keep their pins together in bit order, so
+that the new pin registers lie by their pins; left free, the pin placer put
+the unread pins at the die's corners, 70 um from their buses' registers. In
+the top the grid is 70 um along the
 corridor and 25 um up the centre, the response path takes a 16 um grid over
 its box grown by 12 um, and the target sequencer and the fabric arbiter a
 40 um grid. The corridor is the top's tightest routing area, so it takes no
@@ -895,23 +903,34 @@ put the new cell, and its flavour is fixed, so a change costs more delay
 than a placed one, and no base cell may be sized or swapped to make up for
 it. We therefore shape the changes and the base for it:
 
-- The watermark's compare is registered (Barrier watermark), so the decide
-  stage's accept gains a select of two flops, not a six-bit compare. On spare
-  cells that select, the compare flops' RVT clock-to-output and the gate on
-  the accept still missed setup by 66 ps at SS, where the base leaves 64 ps
-  on that path, so the watermark is placed and repaired like a change before
-  the masks. Made in metal only, it needs more setup room on the accept's
-  fan-out to the pending matrix than this base keeps. SLVT spares for the
-  select alone left a miss of 65 ps on a trial base.
+- The watermark's compare is registered (Barrier watermark) in one
+  register, which drives the decide stage's accept with no gate between
+  them. On the first spare-cell base a select of two compare flops there
+  missed setup by 66 ps at SS, where the base leaves 64 ps on the accept's
+  fan-out, and the watermark was placed (runs/metal_eco_1.rst).
 - The base keeps more setup slack on the paths that a change lengthens. Its
-  layout stages add a setup uncertainty of their own, 80 ps above the clock's,
-  at the barrier rows' completion and failure registers in the slice and
-  60 ps at the target sequencer's joined and in-flight sets in the top. The
-  sign-off constraints do not hold it.
-- A late layout routes only the nets whose pins changed. A spare gate that
-  drives more than ten loads hands the loads of its further groups to free
-  spare buffers. Where a path then misses setup, its spares are moved to
-  free SLVT spares of the same function nearby. Where an endpoint misses hold
+  layout stages add a setup uncertainty of their own above the clock's
+  25 ps: 200 ps at the barrier rows' completion and failure registers in the
+  slice, where the retry's three spare gates took 116 to 168 ps at SS as the
+  patch, made again on each base, rewired 7 to 16 nets; 190 ps at
+  the target sequencer's joined and in-flight sets in the top, where an
+  entry's decode on the corridor's spares took 257 ps against the base's
+  60; and 20 ps at the sequencer's acknowledgment registers, whose response
+  decode the retry taps. The sign-off constraints do not hold it.
+- A late layout routes only the nets whose pins changed. A spare's input
+  takes a copy of its base signal where the base's repair buffered it: by
+  slack in a tree of more than eight copies, such as the reset's, whose root
+  net, loaded with new inputs, slowed every reset path by 30 to 50 ps, and
+  otherwise the copy whose signal arrives first. A spare gate that drives
+  more than ten loads for each unit of its drive, or a base gate that gains
+  more than four spare gate loads, hands them to free spare buffers, split
+  into parts of at most eight by halving their box. An input port that the
+  base left unread and a change reads meets a spare buffer before its
+  loads, as every port of the base meets one. Where a path then misses
+  setup (below 10 ps in the slice, whose sign-off read 3 ps below the
+  layout's own report, and 5 ps in the top), its spares are moved to free
+  SLVT spares of the same function nearby, and a base net on it hands its
+  spare side loads to a buffer by its driver. Where an endpoint misses hold
   at the slow or fast corner, a free spare buffer is put ahead of it. All of
   this is rewiring only.
 
@@ -977,16 +996,17 @@ interface note, section Barrier watermark.
   2:0, of which the retry patch already added bit 3.
 - The intake's decide stage accepts a barrier that needs a row only when the
   barrier table offers a free row and ``OPEN_COUNT`` is below ``WATERMARK``,
-  compared over six bits. The compare is registered twice, against the kept
-  and against the written watermark. Each flop takes the compare of the
-  registered count as it is, one up or one down, chosen by the allocation
-  and the close of the cycle, and a registered write picks the flop that the
-  decide stage reads. Both then equal the compare of the two registers in
-  every cycle, and the decide stage's accept gains a select of two flops in
-  place of a six-bit compare. Compared after the registers, the compare put
-  five spare gates ahead of the pending matrix's issue fan-out and missed
-  setup by 263 ps at SS. Registered from the next values of both, it put the
-  write decode ahead of a 17-gate chain and missed by 216 ps.
+  compared over six bits. The compare is registered in one flop. It takes
+  the compare of the registered count as it is, one up or one down, chosen
+  by the allocation and the close of the cycle, against the kept watermark
+  or, in the cycle of a write, against the written value. It then equals the
+  compare of the two registers in every cycle, and the decide stage's accept
+  gains that flop in place of a six-bit compare. Both compares are kept
+  apart in synthesis and the write picks one after them: shared behind the
+  write's select, the compare put the write decode ahead of a 12-gate spare
+  chain and missed by 241 ps at SS. Compared after the registers, it put
+  five spare gates ahead of the pending matrix's issue fan-out and missed by
+  263 ps; selected from two compare flops, it missed by 66 ps (above).
 - ``OPEN_COUNT`` is a counter that adds an allocation and subtracts a close
   at the edge that ends their cycle. A barrier decided in the cycle after an
   allocation therefore already sees that row, and back-to-back barriers

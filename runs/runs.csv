@@ -62,3 +62,7 @@ spare_base_1,2026-12-25,pou_slice,record,15.46,,9.53,,0,6638.6,44388,,"spare-cel
 spare_base_1,2026-12-25,pou_top,record,9.79,,7.53,838,0,6331.9,38705,1438,"spare-cell base, whole run with --record; SIGNOFF PASS, 29 passed; 972 spares (1.43%); IR 0.89% VDD 0.95% VSS; 205.71 mW; flat setup +6.81 SS hold +7.54 FF; skew 55.6 SS 44.5 FF; IR split 1.47% 1.54%"
 metal_eco_1,2026-12-25,pou_slice_eco,record,8.09,,9.60,,0,6653.4,44522,,"retry in metal only (30 spares), watermark placed (144 cells); whole run with --record; SIGNOFF PASS, 29 passed, frozen 7/7"
 metal_eco_1,2026-12-25,pou_top_eco,record,9.73,,7.53,,0,,38705,1438,"retry in metal only (60 spares), frozen 6/6 with base_layers; whole run with --record; SIGNOFF FAIL, 29 passed, slew 0.364 ns on one patch net; after the fanout repair (64 spares) electrical, slack and frozen pass in a partial run, slew 0.227 ns; flat setup +3.17 SS hold +7.54 FF"
+spare_base_2,2026-12-26,pou_slice,record,16.43,,7.93,,0,6659.7,,,"spare-cell base for both metal-only changes (commit 63597dc), whole run with --record; SIGNOFF PASS, 28 passed; 1,190 spares (1.89%); IR 0.59%; 24.49 mW; utilization at first placement 59.0%"
+spare_base_2,2026-12-26,pou_top,record,7.40,,7.26,1328,0,6311.3,38646,778,"whole run with --record beside the late top's; SIGNOFF FAIL, 25 passed, the constraint audit (sdc, exceptions, clocks, constrained) timed out at 60 min; 990 spares (1.46%); IR 0.90% VDD 0.95% VSS; 205.69 mW; flat setup -2.68 SS (open, pending) hold +0.11 FF; skew 55.2 SS 43.0 FF; IR split 1.48% 1.54%"
+metal_eco_2,2026-12-26,pou_slice_eco,record,19.57,,6.19,,0,6659.7,,,"retry (27 spares) and watermark (119 spares) in metal only; whole run with --record; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
+metal_eco_2,2026-12-26,pou_top_eco,record,7.4,,7.3,,,,,,"retry in metal only (58 spares); whole run with --record not finished: 22 passed incl. frozen 6/6, slack, electrical; constraint audit timed out at 60 min; drc and mutants still running at the stop; setup and hold from the run's timing reports; flat setup -2.64 SS (open) hold +0.14 FF"
