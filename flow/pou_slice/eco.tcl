@@ -7,10 +7,10 @@ remove_fillers
 
 # REPAIR ON EXTRACTED WIRES
 # Sign-off's extraction read setup 2.7 ps below the flow's on the first slice, and flat timing of the top
-# read a slice path 14.6 ps below the slice's own figure, so the repair aims at 15 ps of setup and 4 ps
-# of hold.
+# read a slice path up to 19.1 ps below the slice's own figure (the trunk's reconvergence and the slice's
+# clock entry), so the repair aims at 25 ps of setup and 4 ps of hold.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set ::eco_setup_margin 15
+set ::eco_setup_margin 25
 set ::eco_hold_margin 4
 source $::env(ECO_REPAIR)
 
