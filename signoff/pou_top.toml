@@ -1,5 +1,8 @@
 include = "signoff/pou_top.limits.toml"
 design = "designs/pou_top.json"
+# The constraint audit that the sdc, exceptions, clocks and constrained checks share runs on one thread
+# and took over an hour on the spare-cell base, past the default time-out.
+patience = 3
 
 [files]
 synth = "build/pou_top/synth/pou_top.v"
