@@ -864,3 +864,28 @@ the base record ``spare_base_1`` and the late record ``metal_eco_1``
        pin registers grown by 5 um, and the slice's row grid at 35 um, not
        30, to stay under 2% of the cell area (1.93%).
      - ``make count-eco`` on ``spare_base_2``
+   * - E23
+     - serious
+     - On ``spare_base_2`` flat timing at SS missed by 2.68 ps (late
+       revision 2.64 ps) at one register of slice 7, behind the walk's adder
+       (``walk_data_row`` to ``g_row[16].list_count[8]``): flat timing reads
+       that slice path 19 ps below the slice alone, through the trunk's
+       reconvergence and the slice's clock entry, and the slice's last
+       repair aimed at 15 ps.
+     - The slice's last repair aims at 25 ps of setup. Its worst path, an
+       input port's, then stands at +21.21 ps in the layout's own report,
+       and flat setup at SS at +4.96 ps (late revision +5.02 ps).
+     - ``make checks`` and ``make checks-late`` on ``spare_base_3``
+   * - E24
+     - moderate
+     - The whole runs of both tops on ``spare_base_2`` failed sign-off's
+       sdc, exceptions, clocks and constrained checks on a time-out: the
+       constraint audit that they share runs on one thread and had not
+       ended after 60 minutes. It was put down to the two top runs sharing
+       the machine, but the base top's run on ``spare_base_3``, alone on the
+       machine for its first hour, timed out the same way, about half way
+       through the audit's second census of the ports.
+     - The top configurations set patience 3, so that each tool's time-out
+       is three times the default. The design and its constraints are
+       unchanged.
+     - the top whole runs of ``spare_base_3`` and ``metal_eco_3``

@@ -895,8 +895,8 @@ corridor and 25 um up the centre, the response path takes a 16 um grid over
 its box grown by 12 um, and the target sequencer and the fabric arbiter a
 40 um grid. The corridor is the top's tightest routing area, so it takes no
 finer grid. The longest distance from a cell of those units to the nearest
-spare of each function is given in runs/spare_base_1.rst. The groups take at
-most 2% of each level's cell area.
+spare of each function is given in each base's record, runs/spare_base_3.rst
+for the delivered base. The groups take at most 2% of each level's cell area.
 
 A spare gate sits up to a few tens of microns from where a placer would have
 put the new cell, and its flavour is fixed, so a change costs more delay
