@@ -73,8 +73,8 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-spare-cell base of ``spare_base_2`` and the late revision of ``metal_eco_2``
-on it, 56 files in 159 s.
+spare-cell base of ``spare_base_3`` and the late revision of ``metal_eco_3``
+on it, 56 files in 157 s.
 
 Pins
 ----
@@ -176,21 +176,19 @@ assumed. Both must run while either reset is asserted.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-first spare-cell base, ``spare_base_1``; on ``spare_base_2`` the flat skew
-check reads 55.2 ps at SS and 43.0 ps at FF over 80,612 clock pins, and the
-clock tree's matching puts the slices' registers 1.0 ps after the top's at SS
-and 11.9 ps after at FF. The flat skew check reads the arrival at
-every ``clk_core`` register of the macro (80,611 clock pins, SRAMs and spare
-flops included), with the derates removed.
+spare-cell base ``spare_base_3``. The flat skew check reads the arrival at
+every ``clk_core`` register of the macro (80,613 clock pins, SRAMs and spare
+flops included), with the derates removed; the late revision reads 53.9 ps
+at SS and 38.4 ps at FF.
 
 ==============================================  ================  ================
 ``clk_core`` insertion delay                    SS                FF
 ==============================================  ================  ================
-slices' registers, flat skew check              480.4 to 502.2    294.0 to 312.1
-top's registers, flat skew check                456.8 to 512.4    280.1 to 324.6
-skew over every register (limit 120 ps)         55.6 ps           44.5 ps
-slices' mean at the clock tree's matching       476.9 ps          295.3 ps
-top's mean at the clock tree's matching         467.0 ps          288.2 ps
+slices' registers, flat skew check              476.9 to 507.8    290.0 to 316.6
+top's registers, flat skew check                466.0 to 519.8    279.1 to 317.4
+skew over every register (limit 120 ps)         53.8 ps           38.3 ps
+slices' mean at the clock tree's matching       477.9 ps          295.4 ps
+top's mean at the clock tree's matching         480.9 ps          287.3 ps
 ==============================================  ================  ================
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
@@ -267,8 +265,11 @@ Test
 In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
-below were traced on the routed netlists of the spare-cell base and of the
-late revision on it (``make gatesim`` and ``make gatesim-late``), and the scan
+below were traced on the routed netlists of the spare-cell base
+``spare_base_3`` and of the late revision on it (``make gatesim`` and ``make
+gatesim-late``); the stitching follows placement, so a new layout can change
+the top's lengths and inversions, and a chip's patterns must take them from
+the netlist that it receives. The scan
 flush passes on both levels of both revisions. The spare flops are chain
 members like any other.
 
@@ -277,8 +278,10 @@ scan bits      clock     flops             chains
 =============  ========  ================  ==========================================
 8k to 8k + 6   clk_core  1,116             slice k's chains 0 to 6, not inverting
 8k + 7         clk_core  1,109             slice k's chain 7, inverting
-64 to 67       clk_core  1,320 to 1,325    the top's core chains, not inverting
-68 to 70       clk_core  1,287 to 1,327    the top's core chains, inverting
+64 to 66       clk_core  1,319 to 1,325    the top's core chains, inverting
+67             clk_core  1,322             the top's core chain, not inverting
+68 and 69      clk_core  1,329 and 1,337   the top's core chains, inverting
+70             clk_core  1,274             the top's core chain, not inverting
 71             clk_reg   90                the register side of the register port
 =============  ========  ================  ==========================================
 
@@ -305,14 +308,14 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               spare_base_2
-top                2%          0.90%               0.95%               spare_base_2
-slice plus top     3%          1.48%               1.54%               spare_base_2
+slice              1%          0.58%               0.59%               spare_base_3
+top                2%          0.90%               0.95%               spare_base_3
+slice plus top     3%          1.48%               1.54%               spare_base_3
 =================  ==========  ==================  ==================  ======================
 
 A slice draws 24.5 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
-and the whole macro 205.7 mW, each slice counted at its own run's power
-(``spare_base_2``, spare cells included). The worst drop of both rails lies in slice 5, and the
+and the whole macro 205.6 mW, each slice counted at its own run's power
+(``spare_base_3``, spare cells included). The worst drop of both rails lies in slice 5, and the
 split is the sum of the two levels' figures from the two whole runs on the
 same GDS.
 
@@ -400,7 +403,7 @@ Sign-off
 --------
 
 A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
-four levels on the spare-cell base of ``spare_base_2`` were judged by record
+four levels on the spare-cell base of ``spare_base_3`` were judged by record
 runs (``--record``), not yet by a clean ``make signoff RELEASE=1``, so
 release 1.1 is not made. Release 1.0 (``signoff_clean_2``, commit 6bfacbc)
 is the last release, without spare cells.
@@ -408,22 +411,21 @@ is the last release, without spare cells.
 =========  =====  ==================  ===========================================
 revision   level  layout              result
 =========  =====  ==================  ===========================================
-base       slice  spare_base_2        SIGNOFF PASS, 28 passed,
-                                      setup +16.43 ps at SS, hold +7.93 ps at FF
-base       top    spare_base_2        SIGNOFF FAIL, 25 passed; the constraint
-                                      audit timed out (see the README);
-                                      setup +7.40 ps at SS, hold +7.26 ps at FF
-late       slice  metal_eco_2         SIGNOFF PASS, 29 passed,
-                                      setup +19.57 ps at SS, hold +6.19 ps at FF
-late       top    metal_eco_2         not finished at this stop: 22 passed,
-                                      the constraint audit timed out
+base       slice  spare_base_3        SIGNOFF PASS, 28 passed,
+                                      setup +19.16 ps at SS, hold +7.93 ps at FF
+base       top    spare_base_3        SIGNOFF PASS, 29 passed,
+                                      setup +9.79 ps at SS, hold +7.11 ps at FF
+late       slice  metal_eco_3         SIGNOFF PASS, 29 passed,
+                                      setup +19.62 ps at SS, hold +6.10 ps at FF
+late       top    metal_eco_3         SIGNOFF PASS, 30 passed,
+                                      setup +10.11 ps at SS, hold +7.11 ps at FF
 =========  =====  ==================  ===========================================
 
 The checks that span both levels ran on both revisions' layouts. Flat timing,
-one corner a session, gives -2.68 ps of setup at SS (listed in
-``signoff/pending``: one slice path that flat timing reads 19 ps below the
-slice alone) and +0.11 ps of hold at FF in func mode on the base, and
--2.64 ps and +0.14 ps on the late revision, with +0.11 ps and +0.14 ps of
-hold at FF in shift mode. The flat skew is 55.2 ps at SS and 43.0 ps at FF.
+one corner a session, gives +4.96 ps of setup at SS and +0.27 ps of hold at
+FF in func mode on the base, and +5.02 ps and +0.21 ps on the late revision,
+with the same hold at FF in shift mode. The slice's last repair aims at
+25 ps of setup, since flat timing reads a slice path up to 19 ps below the
+slice alone. The flat skew is 53.8 ps at SS and 38.3 ps at FF.
 The scan flush and the four-state reset run pass on the netlists of both
 revisions.

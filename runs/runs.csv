@@ -68,3 +68,5 @@ metal_eco_2,2026-12-26,pou_slice_eco,record,19.57,,6.19,,0,6659.7,,,"retry (27 s
 metal_eco_2,2026-12-26,pou_top_eco,record,7.4,,7.3,,,,,,"retry in metal only (58 spares); whole run with --record not finished: 22 passed incl. frozen 6/6, slack, electrical; constraint audit timed out at 60 min; drc and mutants still running at the stop; setup and hold from the run's timing reports; flat setup -2.64 SS (open) hold +0.14 FF"
 spare_base_3,2026-12-26,pou_slice,record,19.16,,7.93,,0,6659.7,,,"spare_base_2 with the slice's last repair aimed at 25 ps (commit d02e32b), whole run with --record; SIGNOFF PASS, 28 passed; 1,190 spares (1.89%); IR 0.59%; 24.50 mW; utilization at first placement 59.0%"
 spare_base_3,2026-12-26,pou_top,record,9.79,,7.11,682,0,6277.6,38102,919,"whole run with --record and patience 3 (commit 316f3e4); SIGNOFF PASS, 29 passed; 1,008 spares (1.50%); IR 0.90% VDD 0.95% VSS; 205.57 mW; flat setup +4.96 SS hold +0.27 FF; skew 53.8 SS 38.3 FF; IR split 1.48% 1.54%"
+metal_eco_3,2026-12-26,pou_slice_eco,record,19.62,,6.10,,0,6659.7,,,"retry (27 spares) and watermark (119 spares) in metal only on spare_base_3; whole run with --record; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
+metal_eco_3,2026-12-26,pou_top_eco,record,10.11,,7.11,,0,6277.6,38102,919,"retry in metal only (55 spares) on spare_base_3; whole run with --record and patience 3; SIGNOFF PASS, 30 passed, frozen 6/6 with base_layers; IR 0.95%; 205.61 mW; flat setup +5.02 SS hold +0.21 FF; IR split 1.48% 1.54%"

@@ -64,16 +64,16 @@ pou_top_eco,bench_held_store_rate,0.797
 pou_top_eco,bench_release_latency_cycles,8
 pou_top_eco,bench_walk_even_cycles,48
 pou_top_eco,bench_walk_odd_cycles,48
-pou_top_eco,cell_area_um2,6331.86
+pou_top_eco,cell_area_um2,6277.56
 pou_top_eco,core_area_um2,152169
 pou_top_eco,die_area_um2,154953
 pou_top_eco,excepted_endpoints,684
 pou_top_eco,exceptions,18
-pou_top_eco,hold_slack_ns,0.007527
+pou_top_eco,hold_slack_ns,0.007106
 pou_top_eco,max_delays_ns,10.847
 pou_top_eco,period_ns,0.847
-pou_top_eco,power_mw,205.892
-pou_top_eco,setup_slack_ns,0.009733
+pou_top_eco,power_mw,205.611
+pou_top_eco,setup_slack_ns,0.010106
 pou_top_eco,synth_cells,31548
-pou_top_eco,timed_endpoints,39698
-pou_top_eco,wire_length_um,625903
+pou_top_eco,timed_endpoints,39702
+pou_top_eco,wire_length_um,632776
