@@ -24,11 +24,15 @@ From ``build/signoff/summary.txt``::
     gatesim pass in 118 s
     check-floorplan pass in 16 s
     check-trunk pass in 8 s
-    eqcheck-route-pou_slice pass in 32 s
-    eqcheck-route-pou_top pass in 37 s
-    eqcheck-route-pou_slice_eco pass in 35 s
-    eqcheck-route-pou_top_eco pass in 26 s
+    equivalence-route-pou_slice pass in 32 s
+    equivalence-route-pou_top pass in 37 s
+    equivalence-route-pou_slice_eco pass in 35 s
+    equivalence-route-pou_top_eco pass in 26 s
     signoff: 16 passed, 1 failed
+
+The four proof steps above are quoted under their present names
+(``equivalence-route-<level>``); when this run was made they were named
+after the equivalence tool.
 
 ``lock`` is not applicable in the clone because no lock folder stands beside
 it; ``signoff lock`` passes in the project. ``record`` is not applicable in a

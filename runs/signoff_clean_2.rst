@@ -31,11 +31,15 @@ From ``build/signoff/summary.txt``::
     check-floorplan pass in 13 s
     check-trunk pass in 6 s
     count-eco pass in 37 s
-    eqcheck-route-pou_slice pass in 24 s
-    eqcheck-route-pou_top pass in 25 s
-    eqcheck-route-pou_slice_eco pass in 32 s
-    eqcheck-route-pou_top_eco pass in 30 s
+    equivalence-route-pou_slice pass in 24 s
+    equivalence-route-pou_top pass in 25 s
+    equivalence-route-pou_slice_eco pass in 32 s
+    equivalence-route-pou_top_eco pass in 30 s
     signoff: 19 passed, 0 failed
+
+The four proof steps above are quoted under their present names
+(``equivalence-route-<level>``); when this run was made they were named
+after the equivalence tool.
 
 ``lock`` is not applicable in the clone because no lock folder stands beside
 it; ``signoff lock`` passes in the project. Each report says ``release:

@@ -165,7 +165,8 @@ requests and 1 acknowledgment per cycle) belong to that state of it.
     SIGNOFF FAIL pou_slice (not signed off): 23 passed; failed: design, bench, coverage, gatesim
 
 The equivalence checker proved the routed netlist equal to the RTL
-(``make eqcheck-route-pou_slice``, 31 s), with ``scan_en`` held low and the
+(``make equivalence-route-pou_slice``, 31 s; the target was then named
+after the tool), with ``scan_en`` held low and the
 scan outputs left out of both sides.
 
 Not checked
