@@ -126,7 +126,11 @@ failing as they must, and the four-state reset run passed. Each routed
 netlist was proved equal to its RTL (``make equivalence-route-pou_slice``
 and ``equivalence-route-pou_top``: EQUIVALENT). ``make check-floorplan``,
 ``make check-trunk``, ``make check-tests`` and ``make count-eco`` passed,
-and ``make handoff`` built its 56 files in 157 s.
+and ``make handoff`` built its 56 files in 157 s. A fresh clone of commit
+6729de1 built both levels and both late layouts at four threads in 18
+minutes and gave the same routed DEFs and slice timing views byte for byte,
+and GDS files of the same geometry (compared with KLayout; only their
+dates differ).
 
 What was not run
 ----------------
