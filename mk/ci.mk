@@ -15,7 +15,7 @@ CI_FLOW_STEPS := place-pou_slice route-pou_slice eco-pou_slice views-pou_slice g
 CI_LAYOUT_STEPS := routed-pou_top routing-pou_top checks gatesim equivalence-route-pou_top check-tests check-floorplan early-pou_top \
                    routed-pou_slice equivalence-route-pou_slice early-pou_slice
 CI_RTL_STEPS := mutants-pou_top mutants-pou_slice coverage-pou_top coverage-pou_slice \
-                bench-pou_top bench-pou_slice model-tests
+                bench-pou_top bench-pou_slice model-tests mutant-104-equivalence
 
 # The late-change revision: its patched sources first, then its flow and proofs at both levels and the
 # bench, coverage and mutants of its two configurations.
