@@ -402,26 +402,29 @@ spares.rpt the count and reach of each function on the built layout.
 Sign-off
 --------
 
-A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
-four levels on the spare-cell base of ``spare_base_3`` were judged by record
-runs (``--record``), not yet by a clean ``make signoff RELEASE=1``, so
-release 1.1 is not made. Release 1.0 (``signoff_clean_2``, commit 6bfacbc)
-is the last release, without spare cells.
+A level is signed off when its whole sign-off run gives SIGNOFF PASS. Release
+1.1 (commit 2f1b8c8, runs/release_3.rst) signs off the four levels of the
+spare-cell base and its metal-only late revision: one clean ``make signoff
+RELEASE=1`` from a fresh clone beside the locked limits (``signoff_clean_3``)
+judged each level with the release bars, on the layouts of ``spare_base_3``
+and ``metal_eco_3``, which it rebuilt byte for byte. Release 1.0 (commit
+6bfacbc) is the one before, without spare cells.
 
 =========  =====  ==================  ===========================================
-revision   level  layout              result
+revision   level  layout              result (release true)
 =========  =====  ==================  ===========================================
-base       slice  spare_base_3        SIGNOFF PASS, 28 passed,
+base       slice  spare_base_3        SIGNOFF PASS, 29 passed,
                                       setup +19.16 ps at SS, hold +7.93 ps at FF
-base       top    spare_base_3        SIGNOFF PASS, 29 passed,
+base       top    spare_base_3        SIGNOFF PASS, 30 passed,
                                       setup +9.79 ps at SS, hold +7.11 ps at FF
-late       slice  metal_eco_3         SIGNOFF PASS, 29 passed,
+late       slice  metal_eco_3         SIGNOFF PASS, 30 passed,
                                       setup +19.62 ps at SS, hold +6.10 ps at FF
-late       top    metal_eco_3         SIGNOFF PASS, 30 passed,
+late       top    metal_eco_3         SIGNOFF PASS, 31 passed,
                                       setup +10.11 ps at SS, hold +7.11 ps at FF
 =========  =====  ==================  ===========================================
 
-The checks that span both levels ran on both revisions' layouts. Flat timing,
+The checks that span both levels ran on both revisions' layouts in
+``signoff_clean_3``. Flat timing,
 one corner a session, gives +4.96 ps of setup at SS and +0.27 ps of hold at
 FF in func mode on the base, and +5.02 ps and +0.21 ps on the late revision,
 with the same hold at FF in shift mode. The slice's last repair aims at

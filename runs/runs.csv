@@ -70,3 +70,7 @@ spare_base_3,2026-12-26,pou_slice,record,19.16,,7.93,,0,6659.7,,,"spare_base_2 w
 spare_base_3,2026-12-26,pou_top,record,9.79,,7.11,682,0,6277.6,38102,919,"whole run with --record and patience 3 (commit 316f3e4); SIGNOFF PASS, 29 passed; 1,008 spares (1.50%); IR 0.90% VDD 0.95% VSS; 205.57 mW; flat setup +4.96 SS hold +0.27 FF; skew 53.8 SS 38.3 FF; IR split 1.48% 1.54%"
 metal_eco_3,2026-12-26,pou_slice_eco,record,19.62,,6.10,,0,6659.7,,,"retry (27 spares) and watermark (119 spares) in metal only on spare_base_3; whole run with --record; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
 metal_eco_3,2026-12-26,pou_top_eco,record,10.11,,7.11,,0,6277.6,38102,919,"retry in metal only (55 spares) on spare_base_3; whole run with --record and patience 3; SIGNOFF PASS, 30 passed, frozen 6/6 with base_layers; IR 0.95%; 205.61 mW; flat setup +5.02 SS hold +0.21 FF; IR split 1.48% 1.54%"
+signoff_clean_3,2026-12-26,pou_slice,release,19.16,,7.93,,0,6659.7,44693,,"clean make signoff RELEASE=1 at 2f1b8c8 beside the locked limits, whole run with --release; SIGNOFF PASS, 29 passed, release true, lock passed; 1,190 spares; IR 0.59%; 24.50 mW; utilization at first placement 59.0%"
+signoff_clean_3,2026-12-26,pou_top,release,9.79,,7.11,682,0,6277.6,38102,919,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 30 passed, release true; 1,008 spares; IR 0.90% VDD 0.95% VSS; 205.57 mW; flat setup +4.96 SS hold +0.27 FF; skew 53.8 SS 38.3 FF; IR split 1.48% 1.54%; 15,012 s wall for all four levels"
+signoff_clean_3,2026-12-26,pou_slice_eco,release,19.62,,6.10,,0,6659.7,44693,,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 30 passed, release true, frozen 6/6 with base_layers; retry 27 and watermark 119 spares of 300, 0 base cells changed"
+signoff_clean_3,2026-12-26,pou_top_eco,release,10.11,,7.11,,0,6277.6,38102,919,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 31 passed, release true, frozen 6/6 with base_layers; retry 55 spares of 150; IR 0.95%; 205.61 mW; flat setup +5.02 SS hold +0.21 FF; IR split 1.48% 1.54%"
