@@ -41,6 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=held_stream",
       "+test=burst",
       "+test=walk_parity",
       "+test=ordering",

@@ -699,10 +699,12 @@ module pou_tb;
   logic [127:0] desc_queue [SLICES][$];
   bit   [7:0]   desc_pause;
   int           desc_gap_percent;
+  int           desc_spacing;                  // cycles from one accepted descriptor of a slice to its next
 
   initial begin
     desc_pause       = '0;
     desc_gap_percent = 0;
+    desc_spacing     = 1;
   end
 
   // RESET STATE
@@ -824,7 +826,7 @@ module pou_tb;
   end
 
   function automatic void present(int slice);
-    if (desc_queue[slice].size() > 0 && !desc_pause[slice] &&
+    if (desc_queue[slice].size() > 0 && !desc_pause[slice] && cycle - last_accept_cycle[slice] >= desc_spacing - 1 &&
         (desc_gap_percent == 0 || int'($urandom_range(99)) >= desc_gap_percent)) begin
       desc_valid[slice] <= 1;
       desc_data[slice]  <= desc_queue[slice][0];
@@ -1575,6 +1577,100 @@ module pou_tb;
       fail("walk: the walk ended before the held burst began, so it was not exercised");
     u_fabric.hold_flush[28] = 0;
     drain(1500, "walk");
+  endtask
+
+  // HELD STREAM
+  // The barrier's own stream keeps sending held stores at one per cycle while the commit answer that frees
+  // the barrier is accepted, so that its completed row takes an append in every cycle around the answer. The
+  // walk has the SRAMs first, so the first freed store must still leave within the release limit.
+  localparam int HELD_GATE          = 31;     // the barrier's target, whose commit answer frees the row
+  localparam int HELD_TARGET        = 10;
+  localparam int HELD_RUN           = 100;    // further stores of the stream, behind the same barrier
+  localparam int HELD_AHEAD         = 20;     // stores of the run taken before the answer is let go
+  localparam int HELD_WINDOW_BEFORE = 8;      // cycles around the answer in which the run must flow
+
+  // Only a few cycles after the answer are checked: once the walk has started, the appends wait and the
+  // intake may slow down.
+  localparam int HELD_WINDOW_AFTER  = 4;
+
+  // The slice took descriptors throughout cycles first .. last, exactly spacing cycles apart.
+  function automatic void expect_spacing(int slice, int first, int last, int spacing, string what);
+    int previous;
+    int taken;
+    bit steady;
+    previous = -1;
+    taken    = 0;
+    steady   = 1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < accept_log[slice].size(); index++) begin
+      if (accept_log[slice][index] >= first && accept_log[slice][index] <= last) begin
+        if (previous < 0 ? accept_log[slice][index] - first >= spacing : accept_log[slice][index] - previous != spacing)
+          steady = 0;
+        previous = accept_log[slice][index];
+        taken++;
+      end
+    end
+    if (previous < 0 || last - previous >= spacing)
+      steady = 0;
+    if (!steady)
+      fail($sformatf("%s: slice %0d took %0d descriptors in cycles %0d to %0d, not %s", what, slice, taken, first, last,
+                     spacing == 1 ? "one per cycle" : $sformatf("one every %0d cycles", spacing)));
+  endfunction
+
+  task automatic held_stream(int slice, int spacing, string name);
+    logic [15:0] stream;
+    int          held;
+    int          waited;
+    int          answer;
+
+    // a store, a barrier and a held store
+    stream = stream_for(slice, 1, 88);        // 0xb181 on slice 5
+    u_fabric.hold_commit[HELD_GATE] = 1;
+    void'(push_store(stream, HELD_GATE));
+    push_barrier(stream);
+    held = push_store(stream, HELD_TARGET);
+    wait_queues(100, name);
+    await(AWAIT_COMMITS_OPEN, int'(32'h1 << HELD_GATE), 300, name);
+
+    // the run, with the commit answer let go while it flows
+    clear_accept_log();
+    accept_logging = 1;
+    desc_spacing   = spacing;
+    /* verilator unroll_disable */
+    for (int count = 0; count < HELD_RUN; count++)
+      void'(push_store(stream, int'($urandom_range(TARGETS - 1))));
+    waited = 0;
+    while (accept_log[slice].size() < HELD_AHEAD && waited < HELD_AHEAD * spacing + 100) begin
+      waited++;
+      @(posedge clk_core);
+    end
+    u_fabric.hold_commit[HELD_GATE] = 0;
+    measure_release(held, name);
+    wait_queues(2 * HELD_RUN * spacing + 200, name);
+    accept_logging = 0;
+    desc_spacing   = 1;
+
+    // the run flowed around the answer
+    if (!answered(1, HELD_GATE)) begin
+      fail($sformatf("%s: the commit to target %0d was not answered", name, HELD_GATE));
+    end else begin
+      answer = commit_log[HELD_GATE][commit_log[HELD_GATE].size() - 1].response;
+      $display("held_stream: %s, commit answer at cycle %0d, run taken from cycle %0d to %0d", name, answer,
+               accept_log[slice][0], accept_log[slice][accept_log[slice].size() - 1]);
+      expect_spacing(slice, answer - HELD_WINDOW_BEFORE, answer + HELD_WINDOW_AFTER, spacing, name);
+    end
+    drain(1000, name);
+  endtask
+
+  task automatic test_held_stream();
+    worst_latency      = 0;
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 2;
+    held_stream(5, 1, "held stream, slice 5, every cycle");
+    held_stream(0, 1, "held stream, slice 0, every cycle");
+    held_stream(5, 2, "held stream, slice 5, every 2 cycles");
+    held_stream(0, 2, "held stream, slice 0, every 2 cycles");
+    $display("FIGURE held_stream_latency_cycles %0d", worst_latency);
   endtask
 
   // ONE-PARITY WALKS
@@ -2904,6 +3000,7 @@ module pou_tb;
     case (name)
       "workload":       test_workload();
       "latency":        test_latency();
+      "held_stream":    test_held_stream();
       "burst":          test_burst();
       "walk_parity":    test_walk_parity();
       "ordering":       test_ordering();
@@ -2933,6 +3030,7 @@ module pou_tb;
     u_reg.timing_checks = 1;
     desc_pause       = '0;
     desc_gap_percent = 0;
+    desc_spacing     = 1;
     test_mode        = 0;
     scan_en          = 0;
     scan_in          = '0;

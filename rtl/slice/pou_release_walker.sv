@@ -20,6 +20,9 @@ module pou_release_walker
   input  logic [1:0]                                credit_ok,
   input  logic                                      append_done_valid,
   input  logic [ROW_W-1:0]                          append_done_row,
+  input  logic [TARGET_W-1:0]                       append_done_target,
+  input  logic                                      append_done_first,
+  output logic                                      append_hold,
 
   // READ ISSUE
   output logic                                      walk_issue,
@@ -93,6 +96,27 @@ module pou_release_walker
     pick_valid = leaf_valid[0];
     pick       = leaf_choice[0];
   end
+
+  // HOLD THE NEXT APPEND
+  // A completed row is left out of the pick in the cycle after an append to it. The append queue then waits
+  // one cycle, so the walk takes the row in the next, or a stream that holds a store in every cycle would keep
+  // its own row from being walked. An empty list gets its head from that append.
+  logic                append_row_complete;
+  logic [TARGET_W-1:0] append_row_head_target;
+
+  always_comb begin
+    append_row_complete    = 1'b0;
+    append_row_head_target = '0;
+    for (int r = 0; r < OPEN_BARRIERS; r++) begin
+      if (append_done_row == ROW_W'(r)) begin
+        append_row_complete    = row_complete[r];
+        append_row_head_target = row_head_target[r];
+      end
+    end
+  end
+
+  assign append_hold = append_done_valid & append_row_complete
+                     & credit_ok[append_done_first ? append_done_target[0] : append_row_head_target[0]];
 
   // ISSUE
   logic                walk_last;

@@ -29,6 +29,7 @@ module pou_waiter_list
 
   // WALK
   input  logic                                      walk_issue,
+  input  logic                                      append_hold,
   input  logic [SRAM_IDX_W-1:0]                     walk_index,
   input  logic                                      walk_data_valid,
   input  logic [SRAM_IDX_W-1:0]                     walk_data_index,
@@ -222,7 +223,7 @@ module pou_waiter_list
   logic [SRAM_IDX_W-1:0] row_tail_of_head;
   logic                  row_nonempty_of_head;
 
-  assign append_valid   = queue_valid[queue_read_pointer] & ~walk_issue & free_valid;
+  assign append_valid   = queue_valid[queue_read_pointer] & ~walk_issue & ~append_hold & free_valid;
   assign append_index   = free_index;
   assign append_target  = queue_head.target;
   assign queue_pop      = append_valid;
