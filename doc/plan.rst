@@ -872,9 +872,9 @@ watermark's cells:
 ===========  ===================================================  =========
 level        one group                                            cells
 ===========  ===================================================  =========
-slice        INVx1 5, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2 2,   35
-             AND3x1 2, AND4x1, OR2x2 2, OR3x1 2, OR4x1, AO21x2,
-             AO221x1 2, AO32x1 2, AO332x1, OA21x2 2, OA22x2,
+slice        INVx1 4, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2,     35
+             AND3x1 2, AND4x1, OR2x2 5, OR3x1, OR4x1 2, AO21x2,
+             AO221x1 2, AO32x1 2, AO332x1, OA21x2, OA22x2,
              SDFHx1 2, and SLVT INVx1, AND2x2, OR2x2, AO21x2
 top          INVx1 4, NAND2x1, BUFx2 2, BUFx4, AND2x2,             18
              AND4x1 2, OR2x2 2, OR4x1, SDFHx1, and SLVT INVx1,
@@ -883,11 +883,17 @@ top          INVx1 4, NAND2x1, BUFx2 2, BUFx4, AND2x2,             18
 
 Cells are RVT unless named otherwise, and a single cell has no count. A
 late change is synthesized without the functions that its level's group
-lacks, so that every cell of its patch has spares.
+lacks, so that every cell of its patch has spares. A patch is made again on
+each base and may gate other shared decodes there. On the base that carries
+the walk's priority over appends (runs/spare_base_4.rst) the slice's retry
+took 56 spares, 18 of them OR2, so the slice's group holds five OR2 and one
+fewer INV, AND2, OR3 and OA21, and one more OR4, which keeps twice both
+changes' needs within 20 um of the watermark's cells, where about 14 groups
+lie.
 
 Groups are placed by query after global placement, on a grid over the rows
 and more densely where the changes land. In the slice the grid is 35 um, the
-intake's decide stage takes a 25 um grid over the box of its registers, the
+intake's decide stage takes a 30 um grid over the box of its registers, the
 slice registers and the south configuration pin registers take a 13 um grid
 over their box grown by 20 um, and the pin registers alone a 10 um grid over
 their box grown by 5 um, since the south edge cuts the reach of the others
@@ -900,8 +906,10 @@ corridor and 25 um up the centre, the response path takes a 16 um grid over
 its box grown by 12 um, and the target sequencer and the fabric arbiter a
 40 um grid. The corridor is the top's tightest routing area, so it takes no
 finer grid. The longest distance from a cell of those units to the nearest
-spare of each function is given in each base's record, runs/spare_base_3.rst
-for the delivered base. The groups take at most 2% of each level's cell area.
+spare of each function is given in each base's record, runs/spare_base_4.rst
+for the delivered base. A point of the slice's 35 um grid that falls inside one
+of its dense boxes is left out. The groups take at most 2% of each level's cell
+area.
 
 A spare gate sits up to a few tens of microns from where a placer would have
 put the new cell, and its flavour is fixed, so a change costs more delay

@@ -43,6 +43,7 @@ for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pi
   }
 }
 # DENSE GROUPS
+set dense_boxes {}
 # Where the late changes land, each unit's placed cells set a box, grown by a margin, and groups fill it at
 # a finer pitch.
 foreach {pattern dense_um margin_um} $::spare_dense {
@@ -63,6 +64,7 @@ foreach {pattern dense_um margin_um} $::spare_dense {
   set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
   set y0 [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys] - $margin)}]
   set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]
+  lappend dense_boxes [list $x0 $y0 $x1 $y1]
   set dense [expr {int($dense_um * $dbu)}]
   set columns [expr {max(1, int(ceil(double($x1 - $x0) / $dense)))}]
   set lines [expr {max(1, int(ceil(double($y1 - $y0) / $dense)))}]
@@ -80,6 +82,27 @@ foreach {pattern dense_um margin_um} $::spare_dense {
   puts [format "spare cells: %s spans %.1f x %.1f um, %d groups" $pattern \
     [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] $added]
 }
+
+# With spare_skip_covered set, a regular point inside a dense box is left out, since the dense grid there
+# is finer.
+set kept_points {}
+foreach point $points {
+  lassign $point x y origin
+  set covered 0
+  if {$origin eq "grid" && [info exists ::spare_skip_covered] && $::spare_skip_covered} {
+    foreach box $dense_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set covered 1
+      }
+    }
+  }
+  if {!$covered} {
+    lappend kept_points $point
+  }
+}
+puts [format "spare cells: %d regular points inside dense boxes left out" [expr {[llength $points] - [llength $kept_points]}]]
+set points $kept_points
 
 # GROUPS
 # Every input of a spare gate and the data input of a spare flop hang on the group's tie-low cell, and
