@@ -54,8 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=held_stream",
+      "+test=latency,held_stream",
       "+test=burst",
       "+test=walk_parity",
       "+test=ordering",
