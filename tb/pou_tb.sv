@@ -1586,6 +1586,8 @@ module pou_tb;
   localparam int HELD_GATE          = 31;     // the barrier's target, whose commit answer frees the row
   localparam int HELD_TARGET        = 10;
   localparam int HELD_RUN           = 100;    // further stores of the stream, behind the same barrier
+  localparam int HELD_ROW_RUN       = 40;     // the same in the sweep over the rows
+  localparam int HELD_OCCUPIED      = 20;     // target whose flush answers keep the lower rows open
   localparam int HELD_AHEAD         = 20;     // stores of the run taken before the answer is let go
   localparam int HELD_WINDOW_BEFORE = 8;      // cycles around the answer in which the run must flow
 
@@ -1617,11 +1619,24 @@ module pou_tb;
                      spacing == 1 ? "one per cycle" : $sformatf("one every %0d cycles", spacing)));
   endfunction
 
-  task automatic held_stream(int slice, int spacing, string name);
+  task automatic held_stream(int slice, int spacing, int run, int row, string name);
     logic [15:0] stream;
     int          held;
     int          waited;
     int          answer;
+
+    // Barriers whose flush answers are held keep row rows open, so the case's own barrier takes another row.
+    u_fabric.hold_flush[HELD_OCCUPIED] = 1;
+    /* verilator unroll_disable */
+    for (int occupant = 0; occupant < row; occupant++) begin
+      void'(push_store(stream_for(slice, 8 + occupant, 89), HELD_OCCUPIED));
+      push_barrier(stream_for(slice, 8 + occupant, 89));
+    end
+    if (row > 0) begin
+      wait_queues(100, name);
+      cycles(30);
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'(row), $sformatf("%s: OPEN_COUNT", name));
+    end
 
     // a store, a barrier and a held store
     stream = stream_for(slice, 1, 88);        // 0xb181 on slice 5
@@ -1637,8 +1652,13 @@ module pou_tb;
     accept_logging = 1;
     desc_spacing   = spacing;
     /* verilator unroll_disable */
-    for (int count = 0; count < HELD_RUN; count++)
-      void'(push_store(stream, int'($urandom_range(TARGETS - 1))));
+    for (int count = 0; count < run; count++) begin
+      int target;
+
+      // The run never writes the occupants' target, or its own barriers would wait for the held flushes.
+      target = int'($urandom_range(TARGETS - 2));
+      void'(push_store(stream, target >= HELD_OCCUPIED ? target + 1 : target));
+    end
     waited = 0;
     while (accept_log[slice].size() < HELD_AHEAD && waited < HELD_AHEAD * spacing + 100) begin
       waited++;
@@ -1646,7 +1666,7 @@ module pou_tb;
     end
     u_fabric.hold_commit[HELD_GATE] = 0;
     measure_release(held, name);
-    wait_queues(2 * HELD_RUN * spacing + 200, name);
+    wait_queues(2 * run * spacing + 200, name);
     accept_logging = 0;
     desc_spacing   = 1;
 
@@ -1659,6 +1679,7 @@ module pou_tb;
                accept_log[slice][0], accept_log[slice][accept_log[slice].size() - 1]);
       expect_spacing(slice, answer - HELD_WINDOW_BEFORE, answer + HELD_WINDOW_AFTER, spacing, name);
     end
+    u_fabric.hold_flush[HELD_OCCUPIED] = 0;
     drain(1000, name);
   endtask
 
@@ -1666,10 +1687,20 @@ module pou_tb;
     worst_latency      = 0;
     u_fabric.delay_min = 2;
     u_fabric.delay_max = 2;
-    held_stream(5, 1, "held stream, slice 5, every cycle");
-    held_stream(0, 1, "held stream, slice 0, every cycle");
-    held_stream(5, 2, "held stream, slice 5, every 2 cycles");
-    held_stream(0, 2, "held stream, slice 0, every 2 cycles");
+    held_stream(5, 1, HELD_RUN, 0, "held stream, slice 5, every cycle");
+    held_stream(0, 1, HELD_RUN, 0, "held stream, slice 0, every cycle");
+    held_stream(5, 2, HELD_RUN, 0, "held stream, slice 5, every 2 cycles");
+    held_stream(0, 2, HELD_RUN, 0, "held stream, slice 0, every 2 cycles");
+
+    // With k rows held open the case's barrier takes row k - 1, and row 0 with none, since the last occupant
+    // takes the row picked ahead. Rows 0 to 22 of each slice are covered, and row 23 is not.
+    read_params();
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      /* verilator unroll_disable */
+      for (int row = 0; row < open_barriers; row++)
+        held_stream(slice, 1, HELD_ROW_RUN, row, $sformatf("held stream, slice %0d, %0d rows open", slice, row));
+    end
     $display("FIGURE held_stream_latency_cycles %0d", worst_latency);
   endtask
 
