@@ -5,14 +5,15 @@ The plan of Betio-POU was reviewed before design work by working concrete
 cases through it: ordering, limits and mode changes, and the budgets. Rows R1
 to R17 come from the first review and S1 to S5 from the second. Each fault is
 fixed in the specification, and the last column names the testbench run, flow
-run or check that covers it. Testbench runs are workload, latency, burst,
+run or check that covers it. Testbench runs are workload, latency, held_stream, burst,
 walk_parity, ordering, ordering_rows, status, limits, resets,
 reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
 Rows L1 to L5 come from the first full pass through layout and sign-off, L6
-to L11 from the closure pass that followed it, and L12 to L14 from the clean
-``make signoff`` and the late top.
+to L11 from the closure pass that followed it, L12 to L14 from the clean
+``make signoff`` and the late top, and L15 from a held-store stream after
+release 1.1.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
 the RTL settles an order of events differently from the models, or has a
@@ -445,6 +446,21 @@ exercises it.
        the port-bound figures at FF and TT moved by 1 to 3 ps.
      - flat-timing, checks-late (make signoff); check-tests (a missing
        corner, a report of three corners)
+   * - L15
+     - serious
+     - A completed row's head and count take an append one cycle late, so
+       the walker leaves the row out of its pick in the cycle after an
+       append to it, and the append queue took the SRAMs in every cycle
+       without a walk read. A stream that holds a store in every cycle
+       behind its own completed barrier kept its row from being walked
+       until its stores stopped: the first held store left 88 cycles after
+       the commit answer that freed it, against the limit of 12.
+     - Fixed in the RTL: the append queue waits in the cycle after an
+       append to a completed row that has a credit for its head's parity,
+       so the walk takes the row in the next (doc/plan.rst, Waiter list).
+       The first held store now leaves after 9 cycles.
+     - held_stream (slices 5 and 0, one store a cycle and one every 2
+       cycles)
 
 Late changes
 ------------

@@ -3,8 +3,8 @@ Betio-POU integration notes
 
 Betio-POU is delivered to the chip as one hard macro, ``pou_top``, which
 holds eight placed copies of the hardened slice ``pou_slice`` and the shared
-centre between slices 3 and 4. The macro is a strip of 1,157.06 x 133.92 um
-(run ``signoff_clean_2``) with the queue engine abutting its north edge and the
+centre between slices 3 and 4. The macro is a strip of 1,156.63 x 133.92 um
+(run ``spare_base_4``) with the queue engine abutting its north edge and the
 fabric pipeline on its south edge. It uses M1 to M7, and its supply pins are
 M7 straps over the whole strip. Formats, handshakes and the outcome of every
 conflict at the ports are specified in *Betio-POU interfaces*, and these
@@ -73,13 +73,13 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-spare-cell base of ``spare_base_3`` and the late revision of ``metal_eco_3``
-on it, 56 files in 157 s.
+spare-cell base of ``spare_base_4`` and the late revision of ``metal_eco_4``
+on it, 56 files in 253 s.
 
 Pins
 ----
 
-All pins of the top were read from the routed layout of ``signoff_clean_2``,
+All pins of the top were read from the routed layout of ``spare_base_4``,
 and the pin-side check passes on it with 1,599 signal pins on their planned
 edges and layers. Coordinates are in um from the die's south-west corner.
 
@@ -87,11 +87,11 @@ edges and layers. Coordinates are in um from the die's south-west corner.
 pins                                                         edge      layer    place
 ===========================================================  ========  =======  =====================================
 ``desck_valid``, ``desck_ready``, ``desck_data[127:0]``      north     M5       over slice k, see the next table
-``fab_req0_*``, ``fab_req1_*``, ``fab_rsp_*``                south     M5       x 534.6 to 622.5, under the centre
+``fab_req0_*``, ``fab_req1_*``, ``fab_rsp_*``                south     M5       x 534.4 to 622.3, under the centre
 ``clk_core``                                                 south     M5       x 593.4
-``rst_core_n``                                               south     M5       x 534.5
-``reg_*``                                                    west      M4, M6   y 17.7 to 22.9
-``clk_reg``, ``rst_reg_n``                                   west      M4       y 19.2 and 16.6
+``rst_core_n``                                               south     M5       x 534.3
+``reg_*``                                                    west      M4, M6   y 18.4 to 23.3
+``clk_reg``, ``rst_reg_n``                                   west      M4       y 19.7 and 17.9
 ``scan_en``, ``test_mode``                                   west      M4       y 28.3 and 16.5
 ``scan_in``, ``scan_out`` bits 64 to 71 (the top's chains)   west      M4, M6   y 2.0 to 2.8
 ``scan_in`` bits 0 to 31 (slices 0 to 3)                     west      M4, M6   y 25.7 to 31.2
@@ -101,7 +101,7 @@ pins                                                         edge      layer    
 ``VDD``, ``VSS``                                             over die  M7       134 straps each, see Power
 ===========================================================  ========  =======  =====================================
 
-The centre spans x 533.5 to 623.5, so every south pin lies under it. The
+The centre spans x 533.3 to 623.3, so every south pin lies under it. The
 queue engine's wiring to slice k stays above slice k, because each
 descriptor pin sits over the slice pin that it feeds. Each descriptor pin
 drives one buffer in the top's port band, 2 to 3.5 um inside the north edge,
@@ -110,21 +110,21 @@ and that buffer drives the slice pin.
 =====  ==================  =======================  ===============  ===============
 slice  slice in x          ``desck_data`` in x      ``desck_valid``  ``desck_ready``
 =====  ==================  =======================  ===============  ===============
-0      9.1 to 132.7        10.2 to 131.6            57.8             59.2
-1      142.7 to 266.3      143.8 to 265.2           191.4            192.8
-2      276.3 to 399.9      277.4 to 398.8           325.0            326.5
-3      409.9 to 533.5      411.0 to 532.4           458.6            460.0
-4      623.5 to 747.1      624.6 to 746.1           698.5            697.0
-5      757.1 to 880.7      758.2 to 879.7           832.0            830.6
-6      890.8 to 1,014.4    891.9 to 1,013.3         965.7            964.2
-7      1,024.3 to 1,147.9  1,025.4 to 1,146.9       1,099.3          1,097.8
+0      9.1 to 132.7        10.2 to 131.5            55.2             56.3
+1      142.7 to 266.2      143.7 to 265.1           188.7            189.8
+2      276.2 to 399.7      277.3 to 398.6           322.3            323.3
+3      409.8 to 533.3      410.8 to 532.2           455.9            456.9
+4      623.3 to 746.9      624.4 to 745.8           700.8            699.7
+5      756.8 to 880.4      758.0 to 879.3           834.3            833.2
+6      890.4 to 1,014.0    891.6 to 1,012.9         967.9            966.8
+7      1,024.0 to 1,147.5  1,025.1 to 1,146.4       1,101.4          1,100.4
 =====  ==================  =======================  ===============  ===============
 
 Slices 4 to 7 are mirrored about their vertical axis, so their pin order runs
 the other way. The register master and the scan controller must reach the
 west edge, and the east edge carries only the scan ports of slices 4 to 7.
 
-The slice's own abstract (``slice_route_3``, 123.61 x 104.22 um) has its
+The slice's own abstract (``spare_base_4``, 123.55 x 104.22 um) has its
 descriptor pins on the north edge on M5, its centre-facing pins (release,
 acknowledgment, configuration, ``clk_core`` and ``rst_core_n``) on the south
 edge on M5, its scan pins on the west edge on M4, and its supply pins as 19
@@ -167,7 +167,7 @@ Clocks
 clock           func     shift    pin                      drives
 ==============  =======  =======  =======================  ==========================================
 ``clk_core``    847 ps   10 ns    south, M5, x 593.4       every slice and the top's core logic
-``clk_reg``     5 ns     10 ns    west, M4, y 19.2         the register side of the register port
+``clk_reg``     5 ns     10 ns    west, M4, y 19.7         the register side of the register port
 ==============  =======  =======  =======================  ==========================================
 
 The two clocks are asynchronous to each other, and no phase relation is
@@ -176,19 +176,19 @@ assumed. Both must run while either reset is asserted.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-spare-cell base ``spare_base_3``. The flat skew check reads the arrival at
-every ``clk_core`` register of the macro (80,613 clock pins, SRAMs and spare
-flops included), with the derates removed; the late revision reads 53.9 ps
-at SS and 38.4 ps at FF.
+spare-cell base ``spare_base_4``. The flat skew check reads the arrival at
+every ``clk_core`` register of the macro (80,594 clock pins, SRAMs and spare
+flops included), with the derates removed; the late revision reads the
+same.
 
 ==============================================  ================  ================
 ``clk_core`` insertion delay                    SS                FF
 ==============================================  ================  ================
-slices' registers, flat skew check              476.9 to 507.8    290.0 to 316.6
-top's registers, flat skew check                466.0 to 519.8    279.1 to 317.4
-skew over every register (limit 120 ps)         53.8 ps           38.3 ps
-slices' mean at the clock tree's matching       477.9 ps          295.4 ps
-top's mean at the clock tree's matching         480.9 ps          287.3 ps
+slices' registers, flat skew check              473.4 to 500.0    288.9 to 310.6
+top's registers, flat skew check                463.0 to 544.3    279.0 to 338.0
+skew over every register (limit 120 ps)         81.3 ps           58.9 ps
+slices' mean at the clock tree's matching       475.7 ps          294.3 ps
+top's mean at the clock tree's matching         486.5 ps          298.0 ps
 ==============================================  ================  ================
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
@@ -266,7 +266,7 @@ In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
 below were traced on the routed netlists of the spare-cell base
-``spare_base_3`` and of the late revision on it (``make gatesim`` and ``make
+``spare_base_4`` and of the late revision on it (``make gatesim`` and ``make
 gatesim-late``); the stitching follows placement, so a new layout can change
 the top's lengths and inversions, and a chip's patterns must take them from
 the netlist that it receives. The scan
@@ -276,12 +276,10 @@ members like any other.
 =============  ========  ================  ==========================================
 scan bits      clock     flops             chains
 =============  ========  ================  ==========================================
-8k to 8k + 6   clk_core  1,116             slice k's chains 0 to 6, not inverting
-8k + 7         clk_core  1,109             slice k's chain 7, inverting
-64 to 66       clk_core  1,319 to 1,325    the top's core chains, inverting
-67             clk_core  1,322             the top's core chain, not inverting
-68 and 69      clk_core  1,329 and 1,337   the top's core chains, inverting
-70             clk_core  1,274             the top's core chain, not inverting
+8k to 8k + 6   clk_core  1,115             slice k's chains 0 to 6, inverting
+8k + 7         clk_core  1,114             slice k's chain 7, not inverting
+64             clk_core  1,324             the top's core chain, not inverting
+65 to 70       clk_core  1,255 to 1,335    the top's core chains, inverting
 71             clk_reg   90                the register side of the register port
 =============  ========  ================  ==========================================
 
@@ -308,14 +306,14 @@ rest of the power comes from the workload run.
 =================  ==========  ==================  ==================  ======================
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
-slice              1%          0.58%               0.59%               spare_base_3
-top                2%          0.90%               0.95%               spare_base_3
-slice plus top     3%          1.48%               1.54%               spare_base_3
+slice              1%          0.58%               0.59%               spare_base_4
+top                2%          0.85%               0.93%               spare_base_4
+slice plus top     3%          1.43%               1.52%               spare_base_4
 =================  ==========  ==================  ==================  ======================
 
-A slice draws 24.5 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
-and the whole macro 205.6 mW, each slice counted at its own run's power
-(``spare_base_3``, spare cells included). The worst drop of both rails lies in slice 5, and the
+A slice draws 24.4 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
+and the whole macro 205.3 mW, each slice counted at its own run's power
+(``spare_base_4``, spare cells included). The worst drop of both rails lies in slice 5, and the
 split is the sum of the two levels' figures from the two whole runs on the
 same GDS.
 
@@ -402,33 +400,38 @@ spares.rpt the count and reach of each function on the built layout.
 Sign-off
 --------
 
-A level is signed off when its whole sign-off run gives SIGNOFF PASS. Release
-1.1 (commit 2f1b8c8, runs/release_3.rst) signs off the four levels of the
-spare-cell base and its metal-only late revision: one clean ``make signoff
-RELEASE=1`` from a fresh clone beside the locked limits (``signoff_clean_3``)
-judged each level with the release bars, on the layouts of ``spare_base_3``
-and ``metal_eco_3``, which it rebuilt byte for byte. Release 1.0 (commit
-6bfacbc) is the one before, without spare cells.
+A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
+layouts that these notes describe, the spare-cell base of ``spare_base_4``
+and the metal-only late revision of ``metal_eco_4``, carry the release
+walk's priority over appends to a completed row. Each level passed one
+whole run with ``--record`` beside the locked limits (runs/spare_base_4.rst,
+runs/metal_eco_4.rst); no release run has been made on them yet. Release
+1.1 (commit 2f1b8c8, runs/release_3.rst) signed off the layouts of
+``spare_base_3`` and ``metal_eco_3`` with the release bars, on the RTL before
+that change, and release 1.0 (commit 6bfacbc) the ones before, without spare
+cells.
 
 =========  =====  ==================  ===========================================
-revision   level  layout              result (release true)
+revision   level  layout              result (record runs)
 =========  =====  ==================  ===========================================
-base       slice  spare_base_3        SIGNOFF PASS, 29 passed,
-                                      setup +19.16 ps at SS, hold +7.93 ps at FF
-base       top    spare_base_3        SIGNOFF PASS, 30 passed,
-                                      setup +9.79 ps at SS, hold +7.11 ps at FF
-late       slice  metal_eco_3         SIGNOFF PASS, 30 passed,
-                                      setup +19.62 ps at SS, hold +6.10 ps at FF
-late       top    metal_eco_3         SIGNOFF PASS, 31 passed,
-                                      setup +10.11 ps at SS, hold +7.11 ps at FF
+base       slice  spare_base_4        SIGNOFF PASS, 28 passed,
+                                      setup +28.59 ps at SS, hold +8.13 ps at FF
+base       top    spare_base_4        SIGNOFF PASS, 29 passed,
+                                      setup +29.23 ps at SS, hold +2.63 ps at FF
+late       slice  metal_eco_4         SIGNOFF PASS, 29 passed,
+                                      setup +22.55 ps at SS, hold +6.02 ps at FF
+late       top    metal_eco_4         SIGNOFF PASS, 30 passed,
+                                      setup +28.94 ps at SS, hold +2.82 ps at FF
 =========  =====  ==================  ===========================================
 
-The checks that span both levels ran on both revisions' layouts in
-``signoff_clean_3``. Flat timing,
-one corner a session, gives +4.96 ps of setup at SS and +0.27 ps of hold at
-FF in func mode on the base, and +5.02 ps and +0.21 ps on the late revision,
-with the same hold at FF in shift mode. The slice's last repair aims at
-25 ps of setup, since flat timing reads a slice path up to 19 ps below the
-slice alone. The flat skew is 53.8 ps at SS and 38.3 ps at FF.
+The checks that span both levels ran on both revisions' layouts. Flat
+timing, one corner a session, gives +16.69 ps of setup at SS and +7.16 ps of
+hold at FF in func mode on the base, and +9.43 ps and +7.16 ps on the late
+revision, with +5.14 ps of hold at FF in shift mode on both. The slice's last
+repair aims at 25 ps of setup, since flat timing reads a slice path up to
+19 ps below the slice alone. The flat skew is 81.3 ps at SS and 58.9 ps at FF.
+The top's hold at FF is smallest from slice 3's release bus into its fabric
+arbiter entries, where sign-off reads the entries' clock later than the
+layout's own timing does.
 The scan flush and the four-state reset run pass on the netlists of both
 revisions.

@@ -74,3 +74,7 @@ signoff_clean_3,2026-12-26,pou_slice,release,19.16,,7.93,,0,6659.7,44693,,"clean
 signoff_clean_3,2026-12-26,pou_top,release,9.79,,7.11,682,0,6277.6,38102,919,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 30 passed, release true; 1,008 spares; IR 0.90% VDD 0.95% VSS; 205.57 mW; flat setup +4.96 SS hold +0.27 FF; skew 53.8 SS 38.3 FF; IR split 1.48% 1.54%; 15,012 s wall for all four levels"
 signoff_clean_3,2026-12-26,pou_slice_eco,release,19.62,,6.10,,0,6659.7,44693,,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 30 passed, release true, frozen 6/6 with base_layers; retry 27 and watermark 119 spares of 300, 0 base cells changed"
 signoff_clean_3,2026-12-26,pou_top_eco,release,10.11,,7.11,,0,6277.6,38102,919,"clean make signoff RELEASE=1 at 2f1b8c8, whole run with --release; SIGNOFF PASS, 31 passed, release true, frozen 6/6 with base_layers; retry 55 spares of 150; IR 0.95%; 205.61 mW; flat setup +5.02 SS hold +0.21 FF; IR split 1.48% 1.54%"
+spare_base_4,2026-12-27,pou_slice,record,28.59,,8.13,,0,6649.0,44817,,"walk ahead of appends (961c6b4) and slice spares of 41acc84, whole run with --record; SIGNOFF PASS, 28 passed; 1,155 spares (1.86%); IR 0.59%; 24.42 mW; utilization at first placement 58.7%"
+spare_base_4,2026-12-27,pou_top,record,29.23,,2.63,626,0,6300.2,38261,869,"top hold uncertainty at slice 3's arbiter entries (04ff6c6), second whole run with --record and patience 3; SIGNOFF PASS, 29 passed (first run failed hold at FF by 4.17 ps); 954 spares (1.41%); IR 0.85% VDD 0.93% VSS; 205.28 mW; flat setup +16.69 SS hold +7.16 FF; skew 81.3 SS 58.9 FF; IR split 1.43% 1.52%"
+metal_eco_4,2026-12-27,pou_slice_eco,record,22.55,,6.02,,0,6649.0,44817,,"retry (56 spares) and watermark (126 spares) in metal only on spare_base_4; second whole run with --record (first failed its design check with 13 bench runs); SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
+metal_eco_4,2026-12-27,pou_top_eco,record,28.94,,2.82,,0,6300.2,38261,869,"retry in metal only (56 spares) on spare_base_4; whole run with --record and patience 3 beside the base top's; SIGNOFF PASS, 30 passed, frozen 6/6 with base_layers; IR 0.93%; 205.34 mW; flat setup +9.43 SS hold +7.16 FF; IR split 1.43% 1.52%"
