@@ -56,3 +56,24 @@ $(addprefix poppy-,$(SIM_TESTS)): poppy-%: $(SIM_FILES)
 	poppy sim -f $(SIM_DIR)/poppy.f --top pou_tb --timescale 1ns/1ps -Irtl -Itb --seed $(SIM_SEED) \
 	  +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy.$*.log 2>&1; \
 	status=$$?; tail -n 3 $(SIM_DIR)/poppy.$*.log; exit $$status
+
+# RATE PROBE
+# make rate-probe   fabric request rate under barrier-heavy traffic (scripts/rate_probe.py), a
+#                   probe on a patched copy of the bench, outside the bench's runs
+PROBE_DIR   := $(SIM_DIR)/probe
+PROBE_BENCH := $(PROBE_DIR)/pou_tb.sv
+PROBE_BIN   := $(PROBE_DIR)/obj/Vpou_tb
+
+.PHONY: rate-probe
+
+$(PROBE_BENCH): tb/pou_tb.sv scripts/rate_probe.py
+	@mkdir -p $(PROBE_DIR)
+	python3 scripts/rate_probe.py patch tb/pou_tb.sv $@
+
+$(PROBE_BIN): $(SIM_RTL) $(SIM_MODELS) $(filter-out tb/pou_tb.sv,$(SIM_BENCH)) $(PROBE_BENCH)
+	verilator $(VERILATOR_FLAGS) -I$(PROBE_DIR) --Mdir $(PROBE_DIR)/obj $(SIM_RTL) $(SIM_MODELS) \
+	  $(filter-out tb/pou_tb.sv,$(SIM_BENCH)) $(PROBE_BENCH) > $(PROBE_DIR)/build.log 2>&1 || \
+	  { grep -m 5 '%Error' $(PROBE_DIR)/build.log; exit 1; }
+
+rate-probe: $(PROBE_BIN)
+	PROBE_JOBS=$(SIM_JOBS) python3 scripts/rate_probe.py run $(PROBE_BIN) $(PROBE_DIR)
