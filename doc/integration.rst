@@ -171,7 +171,11 @@ clock           func     shift    pin                      drives
 ==============  =======  =======  =======================  ==========================================
 
 The two clocks are asynchronous to each other, and no phase relation is
-assumed. Both must run while either reset is asserted.
+assumed. Both must run while either reset is asserted. The macro's crossings
+between them (the synchronizer inputs and the held request and read-data
+buses of the register port) carry 847 ps max delays; the chip keeps these max
+delays and applies no clock group between ``clk_core`` and ``clk_reg`` inside
+the macro, since a clock group overrides them.
 
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the

@@ -17,7 +17,8 @@ Conventions
 - A cycle is one period of ``clk_core`` (847 ps) unless the text says
   ``clk_reg``. Cycle *n* + 1 follows cycle *n*.
 - On a valid/ready port a transfer happens at a rising edge at which both
-  signals are 1.
+  signals are 1; valid may fall again before a transfer, and nothing is then
+  taken.
 - ``valid`` on the release, acknowledgment, fabric request and configuration
   buses marks one transfer in that cycle. These buses have no ready. Their
   flow control is by credit or by the rules stated with each bus.
@@ -68,7 +69,8 @@ Ports of the slice
 ------------------
 
 The slice has one clock, ``clk_core``. Its reset pin ``rst_core_n`` is driven
-by the top's reset distribution, already synchronized to ``clk_core``.
+by the top's reset distribution, already synchronized to ``clk_core``, and is
+low for at least 32 cycles.
 
 ===================  =====  =====  ============================================
 port                 width  dir    meaning
@@ -158,7 +160,9 @@ one acknowledgment per cycle to a slice. They are registered once at the
 centre, in one register set for each slice, and again at the slice pin. The
 slice takes an acknowledgment in every cycle, back to back, and never loses
 one. A slice receives an acknowledgment only for a (kind, target) on which it
-has a marker in flight; the status values are described under Statuses.
+has a marker in flight; the status values are described under Statuses. An
+acknowledgment may come in any cycle after the one in which its marker was
+valid on the release bus.
 
 Fabric request
 --------------
@@ -264,7 +268,9 @@ The top carries register accesses to the slices on a registered chain in the
 corridor, with one tap for each slice and one for the centre. The tap of slice
 k gives the slice ``cfg_valid`` for one cycle only for an access whose unit
 number is k, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in the
-same cycle. At most one access is in flight on the whole bus.
+same cycle. At most one access is in flight on the whole bus, so after
+``cfg_valid`` in cycle n the next ``cfg_valid`` comes in cycle n + 3 at the
+earliest.
 
 If ``cfg_valid`` is 1 at the slice pins in cycle n, the slice drives
 ``cfg_rvalid`` = 1 in cycle n + 2 and at no other time. ``cfg_rdata`` then
@@ -327,23 +333,24 @@ ordering rules in the specification.
 
 - A store of a stream with no open barrier passes to the fabric without
   waiting for any response.
-- A store that arrives while its stream has an open barrier is held. It
-  leaves only after every barrier of its stream that arrived before it has
-  completed, that is, after each target in each such barrier's mask has had
-  its flush and then its commit answered with OK (or RETRY, except on a
-  commit in the late revision). A barrier's mask is the set of targets of
-  every store of its stream since the previous barrier, held stores
-  included. Streams that share a stream-table entry count as one stream
-  here.
+- A store is held when its stream has an open barrier as the store is decided
+  at the head of the slice's intake; one that waits there until that barrier
+  has closed passes. A held store leaves only after every barrier of its
+  stream that arrived before it has completed, that is, after each target in
+  each such barrier's mask has had its flush and then its commit answered with
+  OK (or RETRY, except on a commit in the late revision). A barrier's mask is
+  the set of targets of every store of its stream since the previous barrier,
+  held stores included. Streams that share a stream-table entry count as one
+  stream here.
 - A barrier whose mask is empty has no effect.
 - The flush of target t for a barrier leaves on channel t[0] after every
   store to t that the barrier covers. Its commit leaves only after the
   flush's response.
 - Stores of one stream to one target leave the fabric in arrival order.
   Other stores are in no fixed order.
-- After a barrier completes, its held stores leave in arrival order, at most
-  one store per cycle for the slice. Held stores of two completed barriers
-  (always of different stream entries) may interleave.
+- After a barrier completes, its held stores leave in arrival order on each
+  channel, at most one store per cycle for the slice. Held stores of two
+  completed barriers (always of different stream entries) may interleave.
 - With no contention (credits held, empty queues, no walk in progress), the
   first held store of a completed barrier is valid at ``fab_reqc`` at most 12
   cycles after the freeing commit response was accepted (planned 8). The
@@ -529,17 +536,19 @@ cycles and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles, with both clocks
 running. The specification derives both figures.
 
 While the core domain is in reset, ``desck_ready`` and ``fab_rsp_ready`` are
-0, ``fab_reqc_valid`` is 0, and no transfer is accepted. Each ready flop falls
-with the logic behind it: ``fab_rsp_ready`` at the second rising edge after
-``rst_core_n`` falls and every ``desck_ready`` at the third. A transfer
-accepted before that is lost with the rest of the core state. After the
-release, ``fab_rsp_ready`` rises at the fourth rising edge after ``rst_core_n``
-rises and every ``desck_ready`` at the fifth, or one edge later each when the
-synchronizer takes one more. A core reset clears all held stores, barriers and
-queued entries, sets every fabric credit counter to 0 and every slice's
-release credits to their reset value (see Release bus), and resets every
-register of the maps above. The SRAM contents are not cleared and are never
-read before being written again.
+0, ``fab_reqc_valid`` is 0, and no transfer is accepted. Each of these flops
+falls with the logic behind it: ``fab_rsp_ready`` at the second rising edge
+after ``rst_core_n`` falls, and every ``desck_ready`` and ``fab_reqc_valid``
+at the third. A transfer accepted before that is lost with the rest of the
+core state. The request register takes the top units' reset stage, so a
+request can still go out at the first two edges; it is lost with the fabric
+link. After the release, ``fab_rsp_ready`` rises at the fourth rising edge
+after ``rst_core_n`` rises and every ``desck_ready`` at the fifth, or one edge
+later each when the synchronizer takes one more. A core reset clears all held
+stores, barriers and queued entries, sets every fabric credit counter to 0 and
+every slice's release credits to their reset value (see Release bus), and
+resets every register of the maps above. The SRAM contents are not cleared and
+are never read before being written again.
 
 A core reset in the middle of a register access:
 

@@ -52,10 +52,10 @@ We keep these ordering rules. The RTL, the reference model and the testbench
 all follow them, and the message and pipeline models check them.
 
 #. A store of a stream with no open barrier passes straight to the slice's
-   release port. A store that arrives while its stream has an open barrier is
-   held. Its record and target go through the append queue into the SRAMs and
-   are linked behind the stream's newest open barrier. Either way its target
-   joins the stream's mask.
+   release port. A store whose stream has an open barrier when the store is
+   decided at the head of the intake is held. Its record and target go through
+   the append queue into the SRAMs and are linked behind the stream's newest
+   open barrier. Either way its target joins the stream's mask.
 #. A barrier with a non-empty mask takes a barrier-table row. Its flush and
    commit rows get the mask, the stream's mask restarts from empty, and the
    row becomes the stream's newest open barrier. A barrier with an empty mask
@@ -145,6 +145,23 @@ Rates and release latency
 - The block reaches two fabric requests per cycle only with traffic to both
   even and odd targets. Two slices streaming to one hot target, or traffic to
   even targets only, get at most one per cycle.
+- The two per cycle (2.000, 3,000 requests in 1,500 cycles) come from the
+  bench's workload run at the top (the top's bench check at commit 46ef9fa).
+  Each slice gets 700 descriptors over 16 streams; each is a barrier with a
+  chance of one in ten and otherwise a store, on a random stream. The stores
+  visit all 32 targets in a shuffled rotation, so a barrier's mask holds the
+  targets of its stream's stores since its previous barrier, about nine by the
+  mix. The fabric answers each request 4 to 20 cycles after taking it. The
+  count runs from cycle 219 while every slice still has descriptors waiting.
+- The barriers of one stream complete one after another, so denser barriers
+  give less. ``make rate-probe`` (scripts/rate_probe.py, run at commit
+  c153640, seeds 1 to 3) gives each slice 1,500 descriptors over four
+  streams, stores to random targets and answers 1 to 3 cycles after each
+  request. A barrier every 12 descriptors, in turn over the four streams,
+  gave 1.996 to 2.000 per cycle; a barrier with a chance of one in 17 gave
+  2.000, one in 9 gave 1.951 to 2.000, and one in 5 gave 1.906 to 1.929.
+  Every request short of two was a cycle in which a channel held a credit
+  and had nothing to send.
 - The unit absorbs one response, and so one acknowledgment, per cycle.
 
 The release latency runs from the cycle in which the freeing commit response
@@ -239,8 +256,7 @@ older-open bits, list head with the head store's target, list tail, held
 count, and the row that follows it in its stream. The two lowest free rows
 are kept in registers ahead of need, so back-to-back barriers take rows
 without a wait. A row freed by a close can be taken from the second cycle
-after the close. The pipeline model offers it in the next cycle, and either
-timing is allowed.
+after the close. The pipeline model offers it in the next cycle.
 
 Each row's completion bit is registered. A row is closable when it is
 complete, its list is empty, the append queue holds none of its stores and no
@@ -556,7 +572,12 @@ design at SS, measured flat by our own skew script.
 ``clk_reg`` (5 ns) drives only the register side of the register port, which
 sits at the west end next to its pins, and has its own small tree. In shift
 mode both clocks run at 10 ns. The two clocks are asynchronous, and the only
-paths between them are the ``pou_sync`` inputs.
+paths between them are the ``pou_sync`` inputs and two buses that are held
+while a synchronized level crosses: the register port's captured request
+(direction, address, write data), read in ``clk_core`` by the configuration
+master, and the core's read data, loaded into ``reg_rdata`` on ``clk_reg``.
+The constraints bound both buses and the synchronizer inputs with 847 ps max
+delays.
 
 Clock gates through ``pou_clock_gate`` cover the barrier-table rows, the
 stream-table entries and the centre queues. ``scan_en`` drives their test
