@@ -20,9 +20,9 @@ module pou_release_walker
   input  logic [1:0]                                credit_ok,
   input  logic                                      append_done_valid,
   input  logic [ROW_W-1:0]                          append_done_row,
+  input  logic [SRAM_IDX_W-1:0]                     append_done_index,
   input  logic [TARGET_W-1:0]                       append_done_target,
   input  logic                                      append_done_first,
-  output logic                                      append_hold,
 
   // READ ISSUE
   output logic                                      walk_issue,
@@ -51,7 +51,7 @@ module pou_release_walker
 
   // CONTINUE THE CURRENT LIST
   // The link read in this cycle names the next entry. The row's head and count catch up only at the end of
-  // this cycle, so a row with a read in flight or an append of the cycle before is kept out of the pick below.
+  // this cycle, so a row with a read in flight is kept out of the pick below.
   logic continue_possible;
   logic continue_go;
   logic continue_last;
@@ -69,23 +69,30 @@ module pou_release_walker
   end
 
   // PICK A COMPLETED ROW
+  // A row's head and count take an append only at the end of the cycle after it, so that append is forwarded
+  // here. It never meets a read in flight, since the walk has the SRAMs first. An append to an empty list gives
+  // the head, and after one to a list that holds stores the head is not the last.
   // A tree of two-way choices favours the lower row and keeps the pick shallow on its way to the macros.
-  logic    [LEAVES-1:0] leaf_valid;
-  choice_t [LEAVES-1:0] leaf_choice;
-  logic                 pick_valid;
-  choice_t              pick;
+  logic    [LEAVES-1:0]        leaf_valid;
+  choice_t [LEAVES-1:0]        leaf_choice;
+  logic                        pick_valid;
+  choice_t                     pick;
+  logic    [OPEN_BARRIERS-1:0] append_hit;
+  logic    [OPEN_BARRIERS-1:0] head_forward;
 
   always_comb begin
     leaf_valid  = '0;
     leaf_choice = '0;
     for (int r = 0; r < OPEN_BARRIERS; r++) begin
-      leaf_valid[r]         = row_complete[r] & row_list_nonzero[r] & credit_ok[row_head_target[r][0]]
-                            & ~(walk_data_valid & (walk_data_row == ROW_W'(r)))
-                            & ~(append_done_valid & (append_done_row == ROW_W'(r)));
+      append_hit[r]         = append_done_valid & (append_done_row == ROW_W'(r));
+      head_forward[r]       = append_hit[r] & append_done_first;
       leaf_choice[r].row    = ROW_W'(r);
-      leaf_choice[r].index  = row_head[r];
-      leaf_choice[r].target = row_head_target[r];
-      leaf_choice[r].last   = row_list_single[r];
+      leaf_choice[r].index  = head_forward[r] ? append_done_index : row_head[r];
+      leaf_choice[r].target = head_forward[r] ? append_done_target : row_head_target[r];
+      leaf_choice[r].last   = append_hit[r] ? append_done_first : row_list_single[r];
+      leaf_valid[r]         = row_complete[r] & (row_list_nonzero[r] | append_hit[r])
+                            & credit_ok[leaf_choice[r].target[0]]
+                            & ~(walk_data_valid & (walk_data_row == ROW_W'(r)));
     end
     for (int level = 0; level < LEVELS; level++) begin
       for (int node = 0; node < (LEAVES >> (level + 1)); node++) begin
@@ -96,27 +103,6 @@ module pou_release_walker
     pick_valid = leaf_valid[0];
     pick       = leaf_choice[0];
   end
-
-  // HOLD THE NEXT APPEND
-  // A completed row is left out of the pick in the cycle after an append to it. The append queue then waits
-  // one cycle, so the walk takes the row in the next, or a stream that holds a store in every cycle would keep
-  // its own row from being walked. An empty list gets its head from that append.
-  logic                append_row_complete;
-  logic [TARGET_W-1:0] append_row_head_target;
-
-  always_comb begin
-    append_row_complete    = 1'b0;
-    append_row_head_target = '0;
-    for (int r = 0; r < OPEN_BARRIERS; r++) begin
-      if (append_done_row == ROW_W'(r)) begin
-        append_row_complete    = row_complete[r];
-        append_row_head_target = row_head_target[r];
-      end
-    end
-  end
-
-  assign append_hold = append_done_valid & append_row_complete
-                     & credit_ok[append_done_first ? append_done_target[0] : append_row_head_target[0]];
 
   // ISSUE
   logic                walk_last;

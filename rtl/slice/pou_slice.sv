@@ -118,7 +118,6 @@ module pou_slice
   logic                                     append_done_first;
 
   logic                                     walk_issue;
-  logic                                     append_hold;
   logic [SRAM_IDX_W-1:0]                    walk_index;
   logic                                     walk_parity;
   logic                                     walk_data_valid;
@@ -262,7 +261,6 @@ module pou_slice
     .append_done_target (append_done_target),
     .append_done_first  (append_done_first),
     .walk_issue       (walk_issue),
-    .append_hold      (append_hold),
     .walk_index       (walk_index),
     .walk_data_valid  (walk_data_valid),
     .walk_data_index  (walk_data_index),
@@ -287,9 +285,9 @@ module pou_slice
     .credit_ok        (walk_credit_ok),
     .append_done_valid (append_done_valid),
     .append_done_row  (append_done_row),
+    .append_done_index (append_done_index),
     .append_done_target (append_done_target),
     .append_done_first (append_done_first),
-    .append_hold      (append_hold),
     .walk_issue       (walk_issue),
     .walk_index       (walk_index),
     .walk_parity      (walk_parity),

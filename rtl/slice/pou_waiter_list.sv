@@ -29,7 +29,6 @@ module pou_waiter_list
 
   // WALK
   input  logic                                      walk_issue,
-  input  logic                                      append_hold,
   input  logic [SRAM_IDX_W-1:0]                     walk_index,
   input  logic                                      walk_data_valid,
   input  logic [SRAM_IDX_W-1:0]                     walk_data_index,
@@ -223,7 +222,7 @@ module pou_waiter_list
   logic [SRAM_IDX_W-1:0] row_tail_of_head;
   logic                  row_nonempty_of_head;
 
-  assign append_valid   = queue_valid[queue_read_pointer] & ~walk_issue & ~append_hold & free_valid;
+  assign append_valid   = queue_valid[queue_read_pointer] & ~walk_issue & free_valid;
   assign append_index   = free_index;
   assign append_target  = queue_head.target;
   assign queue_pop      = append_valid;
@@ -303,7 +302,7 @@ module pou_waiter_list
     if (!reset) begin
       assert (!(hold_valid && !hold_ready))
         else $error("store held without queue or memory space");
-      assert (!(walk_issue && free_map[walk_index]))
+      assert (!(walk_issue && free_map[walk_index] && !(append_done_valid && walk_index == append_done_index)))
         else $error("walk of a free memory entry");
       assert (!(walk_issue && walk_data_valid && walk_index == walk_data_index))
         else $error("walk of the entry read in the cycle before");
