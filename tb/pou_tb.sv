@@ -1704,6 +1704,112 @@ module pou_tb;
     $display("FIGURE held_stream_latency_cycles %0d", worst_latency);
   endtask
 
+  // HELD RATE
+  // A stream keeps sending stores behind its own barrier after the barrier completes, so the barrier stays
+  // open and every store of the run takes an SRAM write and a walk read. Once the walk has caught up with
+  // the list, the slice must take the run at half a descriptor per cycle.
+  localparam int  RATE_GATE   = 3;        // the barrier's target, whose commit answer frees the row
+  localparam int  RATE_RUN    = 1800;     // stores behind the barrier, offered back to back
+  localparam int  RATE_AHEAD  = 20;       // stores of the run held before the answer is let go
+  localparam int  RATE_SETTLE = 200;      // cycles from the answer to the window, for the first list's walk
+  localparam int  RATE_WINDOW = 2000;
+  localparam real RATE_LIMIT  = 0.49;
+
+  task automatic held_rate(int slice, string name, output real rate);
+    logic [15:0] stream;
+    int          held;
+    int          waited;
+    int          answer;
+    int          first;
+    int          last;
+    int          taken;
+    int          early;
+
+    // a store, a barrier and the run behind it
+    rate   = 0.0;
+    stream = stream_for(slice, 16, 90);
+    u_fabric.hold_commit[RATE_GATE] = 1;
+    clear_accept_log();
+    accept_logging = 1;
+    void'(push_store(stream, RATE_GATE));
+    push_barrier(stream);
+    held = push_store(stream, int'($urandom_range(TARGETS - 1)));
+    /* verilator unroll_disable */
+    for (int count = 1; count < RATE_RUN; count++)
+      void'(push_store(stream, int'($urandom_range(TARGETS - 1))));
+
+    // the commit answer let go once part of the run is held
+    await(AWAIT_COMMITS_OPEN, int'(32'h1 << RATE_GATE), 300, name);
+    waited = 0;
+    while (accept_log[slice].size() < RATE_AHEAD + 2 && waited < RATE_AHEAD + 100) begin
+      waited++;
+      @(posedge clk_core);
+    end
+    u_fabric.hold_commit[RATE_GATE] = 0;
+    measure_release(held, name);
+    if (!answered(1, RATE_GATE)) begin
+      fail($sformatf("%s: the commit to target %0d was not answered", name, RATE_GATE));
+      accept_logging = 0;
+      drain(4 * RATE_RUN, name);
+      return;
+    end
+    answer = commit_log[RATE_GATE][commit_log[RATE_GATE].size() - 1].response;
+
+    // the window, after the first list has left and before the run runs dry
+    first = answer + RATE_SETTLE;
+    last  = first + RATE_WINDOW - 1;
+    while (cycle <= last + 1)
+      @(posedge clk_core);
+    if (desc_queue[slice].size() == 0)
+      fail($sformatf("%s: the run ran dry before cycle %0d, so the window did not see it flow", name, last));
+    early = 0;
+    /* verilator unroll_disable */
+    for (int serial = held; serial < held + RATE_RUN; serial++)
+      if (store_accepted[serial] >= 0 && store_accepted[serial] <= answer &&
+          (store_state[serial] != SENT || store_sent[serial] >= first))
+        early++;
+    if (early > 0)
+      fail($sformatf("%s: %0d stores held before the answer had not left by cycle %0d", name, early, first));
+    taken = 0;
+    /* verilator unroll_disable */
+    foreach (accept_log[slice][index])
+      if (accept_log[slice][index] >= first && accept_log[slice][index] <= last)
+        taken++;
+    rate = real'(taken) / real'(RATE_WINDOW);
+    $display("held_rate: %s, stream %04h, commit answer at cycle %0d, %0d descriptors in %0d cycles from cycle %0d, %0.3f per cycle",
+             name, stream, answer, taken, RATE_WINDOW, first, rate);
+
+    // the rest of the run
+    wait_queues(4 * RATE_RUN, name);
+    accept_logging = 0;
+    drain(1000, name);
+  endtask
+
+  // Both slices run before the rates are judged, so that a failing run still reports its figures.
+  task automatic test_held_rate();
+    int  rate_slices [2] = '{5, 0};
+    real rates [2];
+    real worst_rate;
+
+    worst_latency      = 0;
+    worst_rate         = 1.0;
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 2;
+    /* verilator unroll_disable */
+    foreach (rate_slices[index]) begin
+      held_rate(rate_slices[index], $sformatf("held rate, slice %0d", rate_slices[index]), rates[index]);
+      if (rates[index] < worst_rate)
+        worst_rate = rates[index];
+    end
+    $display("FIGURE held_rate_descriptors_per_cycle %0.3f", worst_rate);
+    $display("FIGURE held_rate_latency_cycles %0d", worst_latency);
+    /* verilator unroll_disable */
+    foreach (rate_slices[index])
+      if (rates[index] < RATE_LIMIT)
+        fail($sformatf("held rate: slice %0d took held stores at %0.3f per cycle, at least %0.2f expected",
+                       rate_slices[index], rates[index], RATE_LIMIT));
+  endtask
+
   // ONE-PARITY WALKS
   // A walk is timed from its first to its last store request on the fabric, as in the burst run.
   // The first store's release latency falls outside that count, and every later store passes the
@@ -3032,6 +3138,7 @@ module pou_tb;
       "workload":       test_workload();
       "latency":        test_latency();
       "held_stream":    test_held_stream();
+      "held_rate":      test_held_rate();
       "burst":          test_burst();
       "walk_parity":    test_walk_parity();
       "ordering":       test_ordering();
