@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=held_stream",
+      "+test=held_stream,held_rate",
       "+test=burst",
       "+test=walk_parity",
       "+test=ordering",

@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,held_stream",
+      "+test=latency,held_stream,held_rate",
       "+test=burst",
       "+test=walk_parity",
       "+test=ordering",
