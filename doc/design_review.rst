@@ -5,15 +5,15 @@ The plan of Betio-POU was reviewed before design work by working concrete
 cases through it: ordering, limits and mode changes, and the budgets. Rows R1
 to R17 come from the first review and S1 to S5 from the second. Each fault is
 fixed in the specification, and the last column names the testbench run, flow
-run or check that covers it. Testbench runs are workload, latency, held_stream, burst,
-walk_parity, ordering, ordering_rows, status, limits, resets,
-reset_transfer and registers. Counterexamples found by the message and
+run or check that covers it. Testbench runs are workload, latency,
+held_stream, held_rate, burst, walk_parity, ordering, ordering_rows, status,
+limits, resets, reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
 Rows L1 to L5 come from the first full pass through layout and sign-off, L6
 to L11 from the closure pass that followed it, L12 to L14 from the clean
-``make signoff`` and the late top, and L15 from a held-store stream after
-release 1.1.
+``make signoff`` and the late top, and L15 and L16 from held-store streams
+after release 1.1.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
 the RTL settles an order of events differently from the models, or has a
@@ -455,12 +455,27 @@ exercises it.
        behind its own completed barrier kept its row from being walked
        until its stores stopped: the first held store left 88 cycles after
        the commit answer that freed it, against the limit of 12.
-     - Fixed in the RTL: the append queue waits in the cycle after an
-       append to a completed row that has a credit for its head's parity,
-       so the walk takes the row in the next (doc/plan.rst, Waiter list).
-       The first held store now leaves after 9 cycles.
+     - Fixed in the RTL: the walk has the SRAMs ahead of the append queue,
+       and the walker takes the append of the cycle before forwarded, so a
+       row that takes an append in every cycle is still picked
+       (doc/plan.rst, Waiter list). The first held store now leaves after 8
+       cycles.
      - held_stream (slices 5 and 0, one store a cycle and one every 2
        cycles)
+   * - L16
+     - serious
+     - A stream that keeps sending stores behind its completed barrier is
+       walked one store at a time once the walk has caught up with it. The
+       walker could not read a row in the cycle after an append to it, and
+       the append queue then waited a cycle for it, so every store took an
+       append, an idle SRAM cycle and a read: 0.333 descriptors per cycle,
+       against 0.5 sustained when every store is held.
+     - Fixed in the RTL: the walker reads an append to an empty list in the
+       cycle after it, from the forwarded append, and the append queue never
+       waits (doc/plan.rst, Waiter list). Reads and appends then alternate,
+       at 0.500 descriptors per cycle.
+     - held_rate (slices 5 and 0, 1,800 stores of one stream behind its
+       barrier, rate over 2,000 cycles and the first store's latency)
 
 Late changes
 ------------

@@ -305,13 +305,15 @@ It holds both SRAMs, the free list of their 256 entries in flops, and the
 record is written to the record SRAM and its link and target to the
 waiter-list SRAM at the same index. Each cycle the SRAMs serve either one walk
 read of both macros at one index or one append write of both at another. The
-walk has priority. A completed row's head and count take an append one cycle
-late, so the walker leaves that row out of its pick in the cycle after an
-append to it. The append queue waits in that cycle when the row has a credit
-for its head's parity, and the walk takes the row in the next. A stream that
-holds a store in every cycle behind its completed barrier thus cannot keep its
-own row from being walked. The free list is in flops so that a reset needs no pass
-over the SRAMs, whose contents are never read before being written. The
+walk has priority. A row's head and count take an append one cycle late, so
+the waiter list forwards each append to the walker in the cycle after it. An
+append to an empty list gives the row's head and its target, and the walker
+may read that store in the same cycle. A stream that holds a store in every
+cycle behind its completed barrier thus cannot keep its own row from being
+walked, and once the walk has caught up with it, reads and appends alternate
+and its stores are taken at 0.5 per cycle. The free list is in flops so that a
+reset needs no pass over the SRAMs, whose contents are never read before being
+written. The
 kit's memory model ORs a write into the old word, whereas the real macro and
 our design do a plain write.
 
