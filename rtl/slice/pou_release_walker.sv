@@ -22,7 +22,6 @@ module pou_release_walker
   input  logic [ROW_W-1:0]                          append_done_row,
   input  logic [SRAM_IDX_W-1:0]                     append_done_index,
   input  logic [TARGET_W-1:0]                       append_done_target,
-  input  logic                                      append_done_first,
 
   // READ ISSUE
   output logic                                      walk_issue,
@@ -85,11 +84,11 @@ module pou_release_walker
     leaf_choice = '0;
     for (int r = 0; r < OPEN_BARRIERS; r++) begin
       append_hit[r]         = append_done_valid & (append_done_row == ROW_W'(r));
-      head_forward[r]       = append_hit[r] & append_done_first;
+      head_forward[r]       = append_hit[r] & ~row_list_nonzero[r];
       leaf_choice[r].row    = ROW_W'(r);
       leaf_choice[r].index  = head_forward[r] ? append_done_index : row_head[r];
       leaf_choice[r].target = head_forward[r] ? append_done_target : row_head_target[r];
-      leaf_choice[r].last   = append_hit[r] ? append_done_first : row_list_single[r];
+      leaf_choice[r].last   = append_hit[r] ? ~row_list_nonzero[r] : row_list_single[r];
       leaf_valid[r]         = row_complete[r] & (row_list_nonzero[r] | append_hit[r])
                             & credit_ok[leaf_choice[r].target[0]]
                             & ~(walk_data_valid & (walk_data_row == ROW_W'(r)));

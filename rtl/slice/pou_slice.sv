@@ -287,7 +287,6 @@ module pou_slice
     .append_done_row  (append_done_row),
     .append_done_index (append_done_index),
     .append_done_target (append_done_target),
-    .append_done_first (append_done_first),
     .walk_issue       (walk_issue),
     .walk_index       (walk_index),
     .walk_parity      (walk_parity),
