@@ -724,6 +724,13 @@ and the die outline then follow from the formulas above at 57%, keeping 9:1,
 and the outline becomes a target at RTL freeze. The right-hand column is
 filled from that run's reports and from nothing else.
 
+Since then the slice keeps the outline and the signal pins of the layout
+``spare_base_4`` (flow/pou_slice/outline.tcl and flow/pou_slice/pins.tcl,
+which scripts/freeze_outline.py writes from a placed DEF). The formulas follow
+the synthesized area, and the pin placer moves most pins on any change of the
+netlist, whereas the top's floorplan and routes are laid out against both.
+The pin placer still places a new port that the file lacks.
+
 Corridor
 ~~~~~~~~
 

@@ -4,44 +4,30 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SIZE
-# The core holds the cells at 57% after every flop becomes its scan twin, beside the SRAMs and their halos.
-set utilization 0.57
+# The outline and every signal pin are kept from an earlier layout (outline.tcl and pins.tcl below), since
+# the top is laid out against them. The outline was sized for the cells at 57% after every flop becomes its
+# scan twin, beside the SRAMs and their halos, as a 9:1 strip of eight slices (w x h) plus 180 um of channels,
+# centre and ends along it, and 26 um of corridor and pin margin across it: 8w + 180 = 9 (h + 26).
+source flow/pou_slice/outline.tcl
 set halo 2.0
+set row_height 0.27
+set margin 1.08
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
     continue
   }
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
   set scan [scan_master_of $master]
   if {$scan ne ""} {
     set width [expr {double([$scan getWidth]) / $dbu}]
   }
   set cell_area [expr {$cell_area + $width * $height}]
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+puts [format "floorplan: cells %.0f um2 with scan, die %.3f x %.3f um" $cell_area $die_width $die_height]
 
-# OUTLINE
-# The die is a 9:1 strip of eight slices (w x h) plus 180 um of channels, centre and ends along it,
-# and 26 um of corridor and pin margin across it: 8w + 180 = 9 (h + 26) sets the slice's aspect.
-set site_width 0.054
-set row_height 0.27
-set margin 1.08
-set die_area [expr {$core_area + 2 * $margin * sqrt(4 * $core_area)}]
-set height [expr {(-54.0 + sqrt(54.0 * 54.0 + 288.0 * $die_area)) / 18.0}]
-set aspect [expr {$height / ((9.0 * $height + 54.0) / 8.0)}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set die_width [expr {$sites * $site_width + 2 * $margin}]
-set die_height [expr {$rows * $row_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2 with halos, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -91,6 +77,9 @@ set_io_pin_constraint -pin_names $scan_outputs -region left:[expr {$stack_top + 
 # pin registers on spare flops missed setup from cfg_wdata[5]. Each bus stays together, in bit order.
 set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lsearch -all -inline -glob $all_ports cfg_wdata*]]
 set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lsearch -all -inline -glob $all_ports ack_status*]]
+
+# The pin placer moves most pins on any change of the netlist, so it places only a pin that pins.tcl lacks.
+source flow/pou_slice/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -exclude right:*
 
 # SAVE
