@@ -1810,6 +1810,193 @@ module pou_tb;
                        rate_slices[index], rates[index], RATE_LIMIT));
   endtask
 
+  // HELD STALL
+  // Behind a completed barrier whose stream keeps sending, the walk reads the row's last store while the next
+  // one is appended, and the walker takes the new store from the forwarded append in the cycle after. Here one
+  // channel gets its fabric credits back only one per run store of that channel, each as the store reaches the
+  // list. A store that meets an empty list then finds its parity's release credits spent, the forwarded pick
+  // is refused, and the walk must find the store through the row's head. The other channel returns its
+  // credits at once. Each case puts the barrier in another row, on rotating slices and both channels, until
+  // every row of the table has been taken.
+  localparam int STALL_GATE      = 29;    // the barrier's target, whose commit answer frees the row
+  localparam int STALL_OCCUPIED  = 20;    // target whose flush answers keep the lower rows open
+  localparam int STALL_RUN       = 240;   // stores behind the barrier, offered back to back
+  localparam int STALL_AHEAD     = 20;    // stores of the run held before the answer is let go
+  localparam int STALL_CREDITS   = 2;     // fabric credits per channel
+  localparam int RELEASE_CREDITS = 6;     // per slice and parity, the depth of a centre queue
+  localparam int STALL_QUIET     = 40;    // cycles without a request once the walk has stopped
+
+  // The starved channel lets this many of the run's stores through before it needs a granted credit: its
+  // fabric credits, then a centre queue full.
+  localparam int STALL_ABSORBED  = STALL_CREDITS + RELEASE_CREDITS;
+
+  // A store's credit is granted once the store this many places behind it in the run has been taken. While
+  // the walk keeps up, a store is appended as about the eleventh behind it is taken, and a granted credit
+  // needs some seven cycles to reach the walker. Leads of 8 to 13 bring the credit in the first cycles after
+  // the refused pick, so each wait stays short, and the spread keeps some of them there if the intake's depth
+  // changes.
+  localparam int STALL_LEAD_MIN  = 8;
+  localparam int STALL_LEAD_MAX  = 13;
+
+  bit stall_running;
+  int stall_channel;
+  int stall_serials [$];                  // the run's stores on the starved channel, in list order
+  int stall_last;                         // the run's last store
+  int stall_granted;
+  int stall_lead;
+
+  initial begin
+    stall_running = 0;
+    stall_channel = 0;
+    stall_last    = 0;
+    stall_granted = 0;
+    stall_lead    = STALL_LEAD_MIN;
+  end
+
+  // CREDIT GRANTS
+  // Decided between clock edges, so that the fabric returns exactly the credit granted here at its next edge.
+  always @(negedge clk_core) begin
+    if (stall_running) begin
+      int next;
+      int trigger;
+      next    = STALL_ABSORBED + stall_granted;
+      trigger = next < stall_serials.size() ? stall_serials[next] + stall_lead : 0;
+      if (trigger > stall_last)
+        trigger = stall_last;
+      if (next < stall_serials.size() && store_accepted[trigger] >= 0 && u_fabric.to_return[stall_channel] > 0) begin
+        u_fabric.credit_hold[stall_channel] = 0;
+        stall_granted++;
+        stall_lead = int'($urandom_range(STALL_LEAD_MAX, STALL_LEAD_MIN));
+      end else begin
+        u_fabric.credit_hold[stall_channel] = 1;
+      end
+    end
+  end
+
+  function automatic int stall_target();
+    int target;
+    target = int'($urandom_range(TARGETS - 2));
+    return target >= STALL_OCCUPIED ? target + 1 : target;
+  endfunction
+
+  task automatic held_stall(int slice, int row, int channel, string name);
+    logic [15:0] stream;
+    int          serial;
+    int          target;
+    int          held;
+    int          waited;
+    int          first;
+    int          waiting;
+    int          expected;
+
+    // A core reset starts the free-row pick again at row 0, so the occupants take rows 0 to row - 1 and the
+    // case's barrier takes row row. The reset also gives the fabric its smaller credit count.
+    core_reset(CORE_RESET_MIN);
+    wait_credits(200);
+    u_fabric.hold_flush[STALL_OCCUPIED] = 1;
+    /* verilator unroll_disable */
+    for (int occupant = 0; occupant < row; occupant++) begin
+      void'(push_store(stream_for(slice, 8 + occupant, 92), STALL_OCCUPIED));
+      push_barrier(stream_for(slice, 8 + occupant, 92));
+    end
+    if (row > 0) begin
+      wait_queues(100 + 4 * row, name);
+      cycles(30);
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'(row), $sformatf("%s: OPEN_COUNT", name));
+    end
+
+    // a store, a barrier and the run behind it, never to the occupants' target
+    stream = stream_for(slice, 2, 92);
+    u_fabric.hold_commit[STALL_GATE] = 1;
+    clear_accept_log();
+    accept_logging = 1;
+    void'(push_store(stream, STALL_GATE));
+    push_barrier(stream);
+    stall_serials.delete();
+    held = next_store;
+    /* verilator unroll_disable */
+    for (int count = 0; count < STALL_RUN; count++) begin
+      target = stall_target();
+      serial = push_store(stream, target);
+      if (target % 2 == channel)
+        stall_serials.push_back(serial);
+    end
+    stall_last = next_store - 1;
+    await(AWAIT_COMMITS_OPEN, int'(32'h1 << STALL_GATE), 300, name);
+
+    // The channel is starved from a quiet point, when the unit holds all its fabric credits and no entry of
+    // that parity is under way, so that every credit after the absorbed stores is one granted above.
+    waited = 0;
+    while ((u_fabric.unit_credits[channel] != STALL_CREDITS || u_fabric.to_return[channel] != 0 ||
+            u_fabric.buffered[channel] != 0) && waited < 100) begin
+      waited++;
+      @(posedge clk_core);
+    end
+    if (waited >= 100)
+      fail($sformatf("%s: the unit never held all %0d credits of channel %0d", name, STALL_CREDITS, channel));
+    stall_channel = channel;
+    stall_granted = 0;
+    stall_lead    = int'($urandom_range(STALL_LEAD_MAX, STALL_LEAD_MIN));
+    stall_running = 1;
+
+    // the commit answer let go once part of the run is held
+    waited = 0;
+    while (accept_log[slice].size() < STALL_AHEAD + 2 && waited < STALL_AHEAD + 100) begin
+      waited++;
+      @(posedge clk_core);
+    end
+    u_fabric.hold_commit[STALL_GATE] = 0;
+    first = cycle;
+    wait_queues(20 * STALL_RUN, name);
+    accept_logging = 0;
+
+    // With every credit granted, the walk has taken the whole run and a centre queue of the starved channel's
+    // stores is left waiting for the fabric.
+    waited = 0;
+    while ((STALL_ABSORBED + stall_granted < stall_serials.size() || cycle - last_request_cycle < STALL_QUIET) &&
+           waited < 20 * STALL_RUN) begin
+      waited++;
+      @(posedge clk_core);
+    end
+    waiting = 0;
+    /* verilator unroll_disable */
+    for (serial = held; serial <= stall_last; serial++)
+      if (store_state[serial] == ACCEPTED)
+        waiting++;
+    expected = stall_serials.size() - STALL_CREDITS;
+    if (expected > RELEASE_CREDITS)
+      expected = RELEASE_CREDITS;
+    if (expected < 0)
+      expected = 0;
+    $display("held_stall: %s, channel %0d starved, run from cycle %0d to %0d, %0d credits granted for %0d stores, %0d left waiting",
+             name, channel, first, cycle, stall_granted, stall_serials.size(), waiting);
+    if (waiting != expected)
+      fail($sformatf("%s: %0d stores of the run still held once every credit was granted, %0d expected", name, waiting,
+                     expected));
+
+    stall_running                       = 0;
+    u_fabric.credit_hold[channel]       = 0;
+    u_fabric.hold_flush[STALL_OCCUPIED] = 0;
+    drain(2000, name);
+  endtask
+
+  task automatic test_held_stall();
+    int slice;
+    int channel;
+
+    read_params();
+    u_fabric.delay_min    = 2;
+    u_fabric.delay_max    = 2;
+    u_fabric.credit_total = '{STALL_CREDITS, STALL_CREDITS};
+    /* verilator unroll_disable */
+    for (int row = 0; row < open_barriers; row++) begin
+      slice   = row % SLICES;
+      channel = row / SLICES % 2;
+      held_stall(slice, row, channel, $sformatf("held stall, slice %0d, row %0d", slice, row));
+    end
+    u_fabric.credit_total = '{FABRIC_CREDITS, FABRIC_CREDITS};
+  endtask
+
   // ONE-PARITY WALKS
   // A walk is timed from its first to its last store request on the fabric, as in the burst run.
   // The first store's release latency falls outside that count, and every later store passes the
@@ -3139,6 +3326,7 @@ module pou_tb;
       "latency":        test_latency();
       "held_stream":    test_held_stream();
       "held_rate":      test_held_rate();
+      "held_stall":     test_held_stall();
       "burst":          test_burst();
       "walk_parity":    test_walk_parity();
       "ordering":       test_ordering();
