@@ -42,7 +42,7 @@
       "+test=latency",
       "+test=held_stream,held_rate",
       "+test=burst",
-      "+test=walk_parity",
+      "+test=walk_parity,held_stall",
       "+test=ordering",
       "+test=ordering_rows",
       "+test=status",

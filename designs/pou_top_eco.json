@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=latency,held_stream,held_rate",
       "+test=burst",
-      "+test=walk_parity",
+      "+test=walk_parity,held_stall",
       "+test=ordering",
       "+test=ordering_rows",
       "+test=status",
