@@ -373,6 +373,14 @@ def fanout(netlist, simulation, cells, net):
     return order, reached
 
 
+def reaches_endpoint(netlist, simulation, cells, instance):
+    """Whether the cone of a logic cell reaches an endpoint. One that reaches none, such as the base's hold
+    buffers ahead of a scan input, must keep its net when a patch moves loads."""
+    master, pins = netlist.instances[instance]
+    return any(fanout(netlist, simulation, cells, netlist.net(pins[name]))[1]
+               for name in cells[master]["outputs"] if name in pins)
+
+
 def evaluate(netlist, simulation, cells, order, overrides):
     """Values of the cone's nets with some nets overridden, leaving the simulation as it was."""
     values = dict(overrides)
@@ -438,6 +446,8 @@ def gate(patch, base, late, base_simulation, late_simulation, cells, register, b
                       if base_simulation.kind(base.instances[entry[0]][0]) == "logic"]
         else:
             loads.append(((instance, pin), base_output, inverted))
+    # A load whose cone reaches no endpoint, such as a hold buffer ahead of a scan input, keeps the output.
+    loads = [entry for entry in loads if reaches_endpoint(base, base_simulation, cells, entry[0][0])]
     if len(loads) > 10:
         raise SystemExit(f"eco_patch: {register} has {len(loads)} loads to gate, too many to try each set")
     nets = set()
@@ -622,6 +632,12 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
                 master, pins = base.instances[driver[0]]
                 stack.extend(base.net(pins[pin]) for pin in cells[master]["inputs"] if pin in pins)
 
+    def driving_loads(net):
+        """The loads of a net but logic whose cone reaches no endpoint."""
+        return [(instance, pin) for instance, pin in base_simulation.loads.get(net, [])
+                if base_simulation.kind(base.instances[instance][0]) != "logic"
+                or reaches_endpoint(base, base_simulation, cells, instance)]
+
     def changed_loads(net):
         """The loads of a net whose reached endpoints all change, if some but not all of its loads are."""
         loads = list(base_simulation.loads.get(net, []))
@@ -631,7 +647,8 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
             if base_simulation.kind(master) != "logic":
                 if endpoint_of(base, base_simulation, cells, instance, pin) in changed:
                     selected.append((instance, pin))
-            elif not any(base.net(pins[name]) in feeds_kept for name in cells[master]["outputs"] if name in pins):
+            elif not any(base.net(pins[name]) in feeds_kept for name in cells[master]["outputs"] if name in pins) \
+                    and reaches_endpoint(base, base_simulation, cells, instance):
                 selected.append((instance, pin))
         return selected if len(selected) < len(loads) else []
 
@@ -724,7 +741,7 @@ def rewire(patch, base, late, base_simulation, late_simulation, cells, changed, 
             if found is None and not (zeros & present).any():
                 found = find(ones & ~present, zeros, net, depth)
                 found = (("or", net, found[0]), present | found[1]) if found else None
-        if found and accept(net, found[0], found[1], list(base_simulation.loads.get(net, []))):
+        if found and accept(net, found[0], found[1], driving_loads(net)):
             continue
 
         # A net that also feeds endpoints that keep their function (one decode read by a changed register
