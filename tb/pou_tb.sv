@@ -2391,6 +2391,136 @@ module pou_tb;
     end
   endtask
 
+  // CLOSE BLOCK
+  // A store that is to be held for its stream's newest row keeps the row from closing while the store sits at
+  // the decide stage, so that it never enters the append queue for a row that has just closed. Each case
+  // frees a row that holds one store, on every slice at once, and sends the stream's next store a given
+  // number of cycles after the slice's own freeing commit answer. Delays 0 to BLOCK_SWEEP - 1 bring that
+  // store to the decide stage before, in and after the cycle in which the row would close.
+  localparam int BLOCK_SWEEP   = 32;
+  localparam int BLOCK_VARIANT = 93;
+
+  // Slice k frees its rows through target 4k + k mod 2, so that the walks use both channels, and keeps the rows
+  // below them open with flushes to 4k + 3 whose answers are held.
+  function automatic logic [15:0] block_stream(int slice);
+    return stream_for(slice, 1, BLOCK_VARIANT);
+  endfunction
+
+  function automatic int block_gate(int slice);
+    return close_target(slice, slice % 2);
+  endfunction
+
+  task automatic close_block(int delay, int occupied);
+    logic [31:0]       freeing;
+    int                probe [SLICES];
+    int                answer;
+    bit   [SLICES-1:0] sent;
+    string             name;
+
+    name    = $sformatf("close block, %0d rows open below, delay %0d", occupied, delay);
+    freeing = '0;
+
+    // a row with one held store
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      freeing[block_gate(slice)] = 1'b1;
+      u_fabric.hold_commit[block_gate(slice)] = 1;
+      void'(push_store(block_stream(slice), block_gate(slice)));
+      push_barrier(block_stream(slice));
+      void'(push_store(block_stream(slice), block_gate(slice)));
+    end
+    wait_queues(200, name);
+    await(AWAIT_COMMITS_OPEN, int'(freeing), 300, name);
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      u_fabric.hold_commit[block_gate(slice)] = 0;
+
+    // the next store, timed per slice
+    sent = '0;
+    /* verilator unroll_disable */
+    for (int waited = 0; sent != '1; waited++) begin
+      if (waited > BLOCK_SWEEP + 200) begin
+        fail($sformatf("%s: no commit answer for slices %08b", name, ~sent));
+        break;
+      end
+      @(posedge clk_core);
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!sent[slice] && answered(1, block_gate(slice))) begin
+          answer = commit_log[block_gate(slice)][commit_log[block_gate(slice)].size() - 1].response;
+          if (cycle - answer >= delay) begin
+            probe[slice] = push_store(block_stream(slice), block_gate(slice));
+            sent[slice]  = 1'b1;
+          end
+        end
+      end
+    end
+
+    // the next store leaves
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      if (sent[slice])
+        wait_sent(probe[slice], 200, $sformatf("%s, slice %0d", name, slice));
+
+    // The row closes within a cycle or two of its last store's walk. The next barrier must find it closed,
+    // or it takes a row out of turn.
+    cycles(4);
+  endtask
+
+  // With k rows held open below it, the case's barrier takes row k and row k + 1 by turns, since the row
+  // picked ahead of need is the lowest free row other than the one just taken. Each delay runs twice for
+  // every even k, so that every row of every slice meets every delay.
+  task automatic test_close_block();
+    logic [15:0] occupant;
+    int          placed;
+
+    read_params();
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 1;
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      u_fabric.hold_flush[close_target(slice, 3)] = 1;
+
+    placed = 0;
+    /* verilator unroll_disable */
+    for (int occupied = 0; occupied < open_barriers; occupied += 2) begin
+      // occupants below the case's rows
+      /* verilator unroll_disable */
+      for (; placed < occupied; placed++) begin
+        /* verilator unroll_disable */
+        for (int slice = 0; slice < SLICES; slice++) begin
+          occupant = stream_for(slice, 8 + placed, BLOCK_VARIANT);
+          void'(push_store(occupant, close_target(slice, 3)));
+          push_barrier(occupant);
+        end
+      end
+      // OPEN_COUNT of one slice a step, in turn
+      if (occupied > 0) begin
+        wait_queues(100, "close block occupants");
+        cycles(10);
+        expect_register(slice_address((occupied / 2) % SLICES, SLICE_OPEN_COUNT), 32'(occupied),
+                        $sformatf("close block: OPEN_COUNT with %0d occupants", occupied));
+      end
+
+      /* verilator unroll_disable */
+      for (int delay = 0; delay < BLOCK_SWEEP; delay++) begin
+        close_block(delay, occupied);
+        close_block(delay, occupied);
+      end
+    end
+
+    // no row or held store is left behind
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++)
+      u_fabric.hold_flush[close_target(slice, 3)] = 0;
+    drain(1000, "close block");
+    /* verilator unroll_disable */
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_register(slice_address(slice, SLICE_OPEN_COUNT), 32'h0, "OPEN_COUNT after the close block sweep");
+      expect_register(slice_address(slice, SLICE_HELD_COUNT), 32'h0, "HELD_COUNT after the close block sweep");
+    end
+  endtask
+
   // STATUSES
   function automatic void keep_after_first_barrier(logic [15:0] stream);
     kept_after[entry_key(stream)] = 0;
@@ -3340,6 +3470,7 @@ module pou_tb;
       "row_sweep":      test_row_sweep();
       "matrix_sweep":   test_matrix_sweep();
       "close_rate":     test_close_rate();
+      "close_block":    test_close_block();
       default:          $fatal(1, "unknown test %s", name);
     endcase
   endtask
