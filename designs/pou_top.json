@@ -63,7 +63,7 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_transfer",
       "+test=registers",
-      "+test=close_rate"
+      "+test=close_rate,close_block"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,7 +62,7 @@
       "+test=status",
       "+test=limits",
       "+test=resets +verilator+rand+reset+2",
-      "+test=reset_transfer,registers,close_rate",
+      "+test=reset_transfer,registers,close_rate,close_block",
       "+test=retry",
       "+test=watermark"
     ]
