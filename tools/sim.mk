@@ -7,7 +7,7 @@ SIM_DIR     ?= build/sim
 SIM_PERIOD  ?= 0.847
 SIM_SEED    ?= 1
 SIM_JOBS    ?= 4
-SIM_TESTS   := workload latency held_stream held_rate burst walk_parity held_stall ordering ordering_rows status limits resets reset_transfer registers
+SIM_TESTS   := workload latency held_stream held_rate burst walk_parity held_stall ordering ordering_rows status limits resets reset_transfer registers close_block
 
 SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pou_top.json"))["files"]))')
 SIM_BENCH   := tb/pou_tb_pkg.sv tb/pou_tb_fabric.sv tb/pou_tb_reg_master.sv tb/pou_tb.sv
