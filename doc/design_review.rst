@@ -6,13 +6,13 @@ cases through it: ordering, limits and mode changes, and the budgets. Rows R1
 to R17 come from the first review and S1 to S5 from the second. Each fault is
 fixed in the specification, and the last column names the testbench run, flow
 run or check that covers it. Testbench runs are workload, latency,
-held_stream, held_rate, burst, walk_parity, ordering, ordering_rows, status,
-limits, resets, reset_transfer and registers. Counterexamples found by the message and
+held_stream, held_rate, burst, walk_parity, held_stall, ordering,
+ordering_rows, status, limits, resets, reset_transfer and registers. Counterexamples found by the message and
 pipeline models become ordering cases.
 
 Rows L1 to L5 come from the first full pass through layout and sign-off, L6
 to L11 from the closure pass that followed it, L12 to L14 from the clean
-``make signoff`` and the late top, and L15 and L16 from held-store streams
+``make signoff`` and the late top, and L15 to L17 from held-store streams
 after release 1.1.
 
 Row C1 is the pipeline model's counterexample. Rows M1 to M6 are places where
@@ -468,7 +468,7 @@ exercises it.
        walked one store at a time once the walk has caught up with it. The
        walker could not read a row in the cycle after an append to it, and
        the append queue then waited a cycle for it, so every store took an
-       append, an idle SRAM cycle and a read: 0.333 descriptors per cycle,
+       append, an idle SRAM cycle and a read: 0.334 descriptors per cycle,
        against 0.5 sustained when every store is held.
      - Fixed in the RTL: the walker reads an append to an empty list in the
        cycle after it, from the forwarded append, and the append queue never
@@ -476,6 +476,19 @@ exercises it.
        at 0.500 descriptors per cycle.
      - held_rate (slices 5 and 0, 1,800 stores of one stream behind its
        barrier, rate over 2,000 cycles and the first store's latency)
+   * - L17
+     - moderate
+     - The slice's whole run on the forwarded append left a control mutant
+       alive: the last read's term of row 17's ``list_empty`` stuck at 0.
+       An append in the cycle of the row's last read is then taken as one
+       to a list that holds stores, and the row's head keeps the entry just
+       read. The walker's forwarded pick reads the new store directly, so
+       no test refused that pick.
+     - No design change. The bench starves one fabric channel's credits so
+       that a store which meets an empty list finds its release credits
+       spent and the forwarded pick is refused, with the case's barrier in
+       each of the 24 rows. The mutant then fails in row 17's case.
+     - held_stall (rows 0 to 23, slices row mod 8, both channels in turn)
 
 Late changes
 ------------
@@ -653,9 +666,10 @@ The spare plan and the metal-only method were reviewed by reading while the
 first metal-only layouts were made, not before: the mix against the three
 patches, the reach against the timing of the changed paths at SS, hold at FF
 with no room to add cells, the scan chain limit and the frozen table. Rows E1 to E12 are
-its findings and those of the first metal-only layouts. The runs named are
-the base record ``spare_base_1`` and the late record ``metal_eco_1``
-(runs/spare_base_1.rst, runs/metal_eco_1.rst).
+its findings and those of the first metal-only layouts, whose records are
+``spare_base_1`` and ``metal_eco_1`` (runs/spare_base_1.rst,
+runs/metal_eco_1.rst). Rows E13 to E29 come from the later bases and name
+their runs.
 
 .. list-table::
    :header-rows: 1
@@ -920,3 +934,61 @@ the base record ``spare_base_1`` and the late record ``metal_eco_1``
        is three times the default. The design and its constraints are
        unchanged.
      - the top whole runs of ``spare_base_3`` and ``metal_eco_3``
+   * - E25
+     - serious
+     - The slice's die followed its synthesized area, and the pin placer
+       moved 273 of 307 signal pins, by up to 110 um, on the netlist of the
+       forwarded append, whereas the top's floorplan and routes are laid
+       out against both. The top on those views read 2,620 gcell edges over
+       the adjusted capacity at its first global route, against 626.
+     - The slice keeps the outline and the signal pins of ``spare_base_4``
+       (flow/pou_slice/outline.tcl and pins.tcl, written by
+       scripts/freeze_outline.py). The pin placer places only a port that
+       the file lacks.
+     - ``make check-floorplan`` and the pin sides check of ``make checks``
+       on ``spare_base_5``
+   * - E26
+     - serious
+     - On the first base with the kept pins the slice's retry patch took
+       four spare gates and a spare buffer, one of them across 35 um, from
+       the acknowledgment register into a barrier row's completion register,
+       about 265 ps, where the base kept 200 ps: -40.76 ps at SS in the late
+       layout's own report.
+     - The slice's layout stages keep 275 ps above the clock's uncertainty
+       at the barrier rows' registers.
+     - the late slice layouts and whole run of ``metal_eco_5``
+   * - E27
+     - serious
+     - The spare grid over the slice registers follows their placed box in
+       whole pitches. On the next base the box came out at 51.5 x 37.3 um
+       against 52.6 x 43.4 um, and its 13 um grid gave 12 groups where it
+       had given 20, so twice both changes' needs were no longer within
+       20 um (OA21 11 for 20 at the watermark, AO21 25 for 34).
+     - An 11 um grid over that box, and two OA21 and three INVx1 a group,
+       since the retry now takes three OA21 (32 groups, 1,120 spares, 1.89%
+       of the cell area).
+     - ``make count-eco`` on ``spare_base_5``
+   * - E28
+     - serious
+     - The late top's retry patch moved the loads of a buffered decode onto
+       a spare OR2, and among them a base hold buffer whose cone reaches
+       only a scan input. A load that reaches no endpoint looks right on
+       either net, so the scan chain then ran through the OR2, and the late
+       top's scan trace failed with 1,263 flops on no chain.
+     - The patch keeps every load whose cone reaches no endpoint on its own
+       net. The slice's two patches on the same base came out byte for byte
+       as before.
+     - ``make gatesim-late`` (scan trace and flush) on ``metal_eco_5``
+   * - E29
+     - serious
+     - The top's whole run on the base of ``spare_base_5`` failed slack
+       where the routed repair read +5.98 ps of setup at SS and +3.94 ps of
+       hold at FF: setup -6.0 ps from slice 3's arbiter read pointer into a
+       channel's request register (four endpoints), and hold -0.85 ps from
+       slice 2's release bus into its arbiter entries. Sign-off reads both
+       about 12 ps below the repair, as it read slice 3's entries on
+       ``spare_base_4``.
+     - The top's ECO stage gives the arbiter entries of slices 2 and 3
+       12 ps more hold uncertainty, and the channels' request registers
+       12 ps more setup uncertainty. The sign-off constraints are unchanged.
+     - the top whole runs of ``spare_base_5`` and ``metal_eco_5``

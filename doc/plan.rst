@@ -902,9 +902,9 @@ watermark's cells:
 ===========  ===================================================  =========
 level        one group                                            cells
 ===========  ===================================================  =========
-slice        INVx1 4, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2,     35
+slice        INVx1 3, INVx2, NAND2x1, BUFx2 2, BUFx4, AND2x2,     35
              AND3x1 2, AND4x1, OR2x2 5, OR3x1, OR4x1 2, AO21x2,
-             AO221x1 2, AO32x1 2, AO332x1, OA21x2, OA22x2,
+             AO221x1 2, AO32x1 2, AO332x1, OA21x2 2, OA22x2,
              SDFHx1 2, and SLVT INVx1, AND2x2, OR2x2, AO21x2
 top          INVx1 4, NAND2x1, BUFx2 2, BUFx4, AND2x2,             18
              AND4x1 2, OR2x2 2, OR4x1, SDFHx1, and SLVT INVx1,
@@ -917,14 +917,15 @@ lacks, so that every cell of its patch has spares. A patch is made again on
 each base and may gate other shared decodes there. On the base that carries
 the walk's priority over appends (runs/spare_base_4.rst) the slice's retry
 took 56 spares, 18 of them OR2, so the slice's group holds five OR2 and one
-fewer INV, AND2, OR3 and OA21, and one more OR4, which keeps twice both
-changes' needs within 20 um of the watermark's cells, where about 14 groups
-lie.
+more OR4. On the base of the forwarded append (runs/spare_base_5.rst) the
+retry took 19 spares, three of them OA21, and both changes together need 10
+OA21, so the group holds two OA21 and one INVx1 fewer. That keeps twice both
+changes' needs within 20 um of the cells that each change rewires.
 
 Groups are placed by query after global placement, on a grid over the rows
 and more densely where the changes land. In the slice the grid is 35 um, the
 intake's decide stage takes a 30 um grid over the box of its registers, the
-slice registers and the south configuration pin registers take a 13 um grid
+slice registers and the south configuration pin registers take an 11 um grid
 over their box grown by 20 um, and the pin registers alone a 10 um grid over
 their box grown by 5 um, since the south edge cuts the reach of the others
 in half there. The buses whose unread bits the late changes read
@@ -936,7 +937,7 @@ corridor and 25 um up the centre, the response path takes a 16 um grid over
 its box grown by 12 um, and the target sequencer and the fabric arbiter a
 40 um grid. The corridor is the top's tightest routing area, so it takes no
 finer grid. The longest distance from a cell of those units to the nearest
-spare of each function is given in each base's record, runs/spare_base_4.rst
+spare of each function is given in each base's record, runs/spare_base_5.rst
 for the delivered base. A point of the slice's 35 um grid that falls inside one
 of its dense boxes is left out. The groups take at most 2% of each level's cell
 area.
@@ -953,9 +954,10 @@ it. We therefore shape the changes and the base for it:
   fan-out, and the watermark was placed (runs/metal_eco_1.rst).
 - The base keeps more setup slack on the paths that a change lengthens. Its
   layout stages add a setup uncertainty of their own above the clock's
-  25 ps: 200 ps at the barrier rows' completion and failure registers in the
+  25 ps: 275 ps at the barrier rows' completion and failure registers in the
   slice, where the retry's three spare gates took 116 to 168 ps at SS as the
-  patch, made again on each base, rewired 7 to 16 nets; 190 ps at
+  patch, made again on each base, rewired 7 to 16 nets, and four spare
+  gates and a spare buffer about 265 ps on one base; 190 ps at
   the target sequencer's joined and in-flight sets in the top, where an
   entry's decode on the corridor's spares took 257 ps against the base's
   60; and 20 ps at the sequencer's acknowledgment registers, whose response

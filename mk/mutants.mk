@@ -18,9 +18,10 @@
 # equivalent"). Anything else fails: a difference, a limit reached or no answer. Without the invariant,
 # PDR had no answer on the same product after 1,500 s, and on the two copies side by side after 1,200 s.
 #
-# mutant-104-equivalence     mutant 104: '~walk_data_last' stuck at 1 where a row's head follows the link
-#                            of a walk read (barrier table, row 7). The head then also takes the link of
-#                            the list's last entry, while the list is empty.
+# mutant-104-equivalence     the top's control mutant 102 (104 in the draws before the forwarded append):
+#                            '~walk_data_last' stuck at 1 where a row's head follows the link of a walk
+#                            read (barrier table, row 7). The head then also takes the link of the list's
+#                            last entry, while the list is empty. The target keeps its first number.
 # mutant-104-equivalence-bad the same term stuck at 0 in row 0, so that the head never follows a link
 #                            there. That loses the list's second entry. The product is the same as for
 #                            mutant 104 (row 7's head free while its count is zero), and the target passes

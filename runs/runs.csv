@@ -78,3 +78,6 @@ spare_base_4,2026-12-27,pou_slice,record,28.59,,8.13,,0,6649.0,44817,,"walk ahea
 spare_base_4,2026-12-27,pou_top,record,29.23,,2.63,626,0,6300.2,38261,869,"top hold uncertainty at slice 3's arbiter entries (04ff6c6), second whole run with --record and patience 3; SIGNOFF PASS, 29 passed (first run failed hold at FF by 4.17 ps); 954 spares (1.41%); IR 0.85% VDD 0.93% VSS; 205.28 mW; flat setup +16.69 SS hold +7.16 FF; skew 81.3 SS 58.9 FF; IR split 1.43% 1.52%"
 metal_eco_4,2026-12-27,pou_slice_eco,record,22.55,,6.02,,0,6649.0,44817,,"retry (56 spares) and watermark (126 spares) in metal only on spare_base_4; second whole run with --record (first failed its design check with 13 bench runs); SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
 metal_eco_4,2026-12-27,pou_top_eco,record,28.94,,2.82,,0,6300.2,38261,869,"retry in metal only (56 spares) on spare_base_4; whole run with --record and patience 3 beside the base top's; SIGNOFF PASS, 30 passed, frozen 6/6 with base_layers; IR 0.93%; 205.34 mW; flat setup +9.43 SS hold +7.16 FF; IR split 1.43% 1.52%"
+spare_base_5,2026-12-27,pou_slice,record,18.63,,6.51,,0,6637.9,44711,,"forwarded append (f5ec82e d2ba86e), outline and pins of spare_base_4 (29a01bc), 275 ps at the barrier rows (3d9d111), 11 um spare grid over the slice registers (ec3ec27); whole run with --record at baa9219; SIGNOFF PASS, 28 passed; 1,120 spares (1.83%); IR 0.99571% VDD; 24.52 mW; utilization at first placement 58.5%"
+spare_base_5,2026-12-27,pou_top,record,-6.02,-11.43,-0.85,1466,0,6379.2,39184,1335,"first whole run at a8310e2, patience 3; SIGNOFF FAIL, 27 passed, slack (setup at SS into the channels' request registers, hold at FF into slice 2's arbiter entries) and levels (testbench changed after the slices' runs); led to 92d2e0e"
+metal_eco_5,2026-12-27,pou_slice_eco,record,19.01,,6.51,,0,6637.9,44711,,"retry (19 spares) and watermark (126 spares) in metal only on spare_base_5; whole run with --record at baa9219; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
