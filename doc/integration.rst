@@ -426,7 +426,7 @@ base       top    spare_base_5        whole run not finished,
                                       slack check setup +8.3 ps at SS, hold +7.5 ps at FF
 late       slice  metal_eco_5         SIGNOFF PASS, 29 passed,
                                       setup +19.01 ps at SS, hold +6.51 ps at FF
-late       top    metal_eco_5         whole run not finished,
+late       top    metal_eco_5         FAIL: power, ir, levels without report,
                                       slack check setup +8.5 ps at SS, hold +7.5 ps at FF
 =========  =====  ==================  ===========================================
 

@@ -59,7 +59,13 @@ Verdicts
 ::
 
     run-pou_slice_eco  SIGNOFF PASS pou_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    run-pou_top_eco    (92d2e0e) 25 checks passed so far, slack 42 of 42, frozen, mutants; still running
+    run-pou_top_eco    SIGNOFF FAIL pou_top_eco (not signed off): 27 passed; failed: power, ir, levels; not applicable: antenna, rebuilt, faults, record
+
+Power, IR and levels failed with "macro.report: there is no file
+build/signoff/pou_slice_eco/report.json": the late slice's whole run had
+been stopped when the machine's memory ran short and was run again, and
+its report was not there when the late top's power check ran at 1,172 s.
+The three checks have no verdict on the design and must run again.
 
 Figures
 -------
@@ -72,7 +78,7 @@ hold at FF                          +6.51 ps           +7.5 ps (slack)
 IR drop, worst rail                 1.00% (0.99571%)   not yet run
 power                               24.52 mW           not yet run
 lines / branches covered            100% / 100%        passed
-mutants caught (all / control)      100% / 100%        passed, survivor 102
+mutants caught (all / control)      100% / 100%        passed, survivor 102 only
 cells synthesized                   45,085             31,548
 frozen layout                       pass (6 of 6)      pass
 ==================================  =================  =================

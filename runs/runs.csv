@@ -81,3 +81,4 @@ metal_eco_4,2026-12-27,pou_top_eco,record,28.94,,2.82,,0,6300.2,38261,869,"retry
 spare_base_5,2026-12-27,pou_slice,record,18.63,,6.51,,0,6637.9,44711,,"forwarded append (f5ec82e d2ba86e), outline and pins of spare_base_4 (29a01bc), 275 ps at the barrier rows (3d9d111), 11 um spare grid over the slice registers (ec3ec27); whole run with --record at baa9219; SIGNOFF PASS, 28 passed; 1,120 spares (1.83%); IR 0.99571% VDD; 24.52 mW; utilization at first placement 58.5%"
 spare_base_5,2026-12-27,pou_top,record,-6.02,-11.43,-0.85,1466,0,6379.2,39184,1335,"first whole run at a8310e2, patience 3; SIGNOFF FAIL, 27 passed, slack (setup at SS into the channels' request registers, hold at FF into slice 2's arbiter entries) and levels (testbench changed after the slices' runs); led to 92d2e0e"
 metal_eco_5,2026-12-27,pou_slice_eco,record,19.01,,6.51,,0,6637.9,44711,,"retry (19 spares) and watermark (126 spares) in metal only on spare_base_5; whole run with --record at baa9219; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
+metal_eco_5,2026-12-27,pou_top_eco,record,8.5,,7.5,,0,,,1857,"retry in metal only (60 spares) on spare_base_5 at 92d2e0e, whole run with --record and patience 3 beside the base top's; SIGNOFF FAIL, 27 passed (slack 42 of 42, frozen, drc, mutants with only control mutant 102 alive); power, ir and levels failed for want of the late slice's report, whose run had been stopped and run again"
