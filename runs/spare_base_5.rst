@@ -162,8 +162,8 @@ Verdicts
     run-pou_top    (first run, a8310e2) SIGNOFF FAIL pou_top (not signed off): 27 passed; failed: slack, levels
     run-pou_top    (92d2e0e) killed by the machine's memory at its 93rd minute, 21 checks passed, slack 42 of 42
 
-The base top's whole run on the final layout has not finished at the time
-of this record; it was started again.
+The base top's whole run on the final layout has not finished: a second
+run was started and stopped unfinished.
 
 Figures
 -------
