@@ -4,7 +4,11 @@ source flow/pou_top/change_margin.tcl
 # GLOBAL PLACEMENT
 # The top is short of lengthwise tracks near the centre, not of rows: its cells take about 13% of the
 # rows. A low target density and the placer's routability mode spread the centre's logic over the
-# centre's rows instead of packing it against the corridor where the buses converge.
+# centre's rows instead of packing it against the corridor where the buses converge. The placer judges
+# congestion by global routes on the layers and with the capacity that the global route stage keeps
+# (25% back), so that it makes room where that stage would be short of tracks.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -routability_driven -density 0.45
 
 # SPARE CELLS
