@@ -389,8 +389,10 @@ exercises it.
        With the spare groups, 838 edges and 103%. Builds of the top with
        other spare mixes read 1,086 to 2,549, so the figure follows small
        changes of the placement more than the spares' sites.
+       The placer now judges routes with the global route stage's layers
+       and adjustment (E30): 320 edges on ``spare_base_6``.
      - open: signoff_clean_1 and signoff_clean_2; spare_base_1 (0 router
-       violations)
+       violations); spare_base_6 (the top's global route log)
    * - L11
      - low
      - A walk of one parity could not leave at one store per cycle with
@@ -668,7 +670,7 @@ patches, the reach against the timing of the changed paths at SS, hold at FF
 with no room to add cells, the scan chain limit and the frozen table. Rows E1 to E12 are
 its findings and those of the first metal-only layouts, whose records are
 ``spare_base_1`` and ``metal_eco_1`` (runs/spare_base_1.rst,
-runs/metal_eco_1.rst). Rows E13 to E29 come from the later bases and name
+runs/metal_eco_1.rst). Rows E13 to E30 come from the later bases and name
 their runs.
 
 .. list-table::
@@ -992,3 +994,19 @@ their runs.
        12 ps more hold uncertainty, and the channels' request registers
        12 ps more setup uncertainty. The sign-off constraints are unchanged.
      - the top whole runs of ``spare_base_5`` and ``metal_eco_5``
+   * - E30
+     - moderate
+     - On the base of ``spare_base_5`` the top's first global route listed
+       1,466 gcell edges over the adjusted capacity, against 626 on
+       ``spare_base_4``, from the same netlist, outline and pins: the
+       slice's new timing views had moved the top's timing-driven
+       placement. The placer's routability mode judged its own global
+       routes on the layers' full capacity, while the target counts edges
+       over the capacity that the global route stage keeps (25% back), so
+       it made no room where that stage ran short.
+     - The top's placement script sets the global route stage's layers and
+       adjustment before global placement: 320 edges, and sign-off's setup
+       at SS 6.3 ps better. Placement without net weights by timing gave
+       216 edges and missed setup by 11.4 ps at sign-off.
+     - the top's global route log and whole runs of ``spare_base_6`` and
+       ``metal_eco_6``

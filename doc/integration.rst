@@ -4,7 +4,7 @@ Betio-POU integration notes
 Betio-POU is delivered to the chip as one hard macro, ``pou_top``, which
 holds eight placed copies of the hardened slice ``pou_slice`` and the shared
 centre between slices 3 and 4. The macro is a strip of 1,156.63 x 133.92 um
-(run ``spare_base_5``) with the queue engine abutting its north edge and the
+(run ``spare_base_6``) with the queue engine abutting its north edge and the
 fabric pipeline on its south edge. It uses M1 to M7, and its supply pins are
 M7 straps over the whole strip. Formats, handshakes and the outcome of every
 conflict at the ports are specified in *Betio-POU interfaces*, and these
@@ -73,13 +73,13 @@ Some properties of the views matter when they are read:
   the chip loads one revision at a time.
 
 The four sets were built from the layouts that these notes describe, the
-spare-cell base of ``spare_base_5`` and the late revision of ``metal_eco_5``
-on it, 56 files in 95 s.
+spare-cell base of ``spare_base_6`` and the late revision of ``metal_eco_6``
+on it, 56 files in 100 s.
 
 Pins
 ----
 
-All pins of the top were read from the routed layout of ``spare_base_5``,
+All pins of the top were read from the routed layout of ``spare_base_6``,
 whose outline and 1,601 pins are those of ``spare_base_4``, and the pin-side
 check passes on it with 1,599 signal pins on their planned edges and layers. Coordinates are in um from the die's south-west corner.
 
@@ -124,7 +124,7 @@ Slices 4 to 7 are mirrored about their vertical axis, so their pin order runs
 the other way. The register master and the scan controller must reach the
 west edge, and the east edge carries only the scan ports of slices 4 to 7.
 
-The slice's own abstract (``spare_base_5``, 123.55 x 104.22 um, outline and
+The slice's own abstract (``spare_base_6``, 123.55 x 104.22 um, outline and
 pins kept from ``spare_base_4``) has its
 descriptor pins on the north edge on M5, its centre-facing pins (release,
 acknowledgment, configuration, ``clk_core`` and ``rst_core_n``) on the south
@@ -181,19 +181,19 @@ the macro, since a clock group overrides them.
 ``clk_core`` reaches the slices through a balanced trunk along the south
 corridor, and the top's own registers hang on branches matched to the
 trunk plus the slice's insertion delay. The figures below come from the
-spare-cell base ``spare_base_5``. The flat skew check reads the arrival at
-every ``clk_core`` register of the macro (80,581 clock pins, SRAMs and spare
+spare-cell base ``spare_base_6``. The flat skew check reads the arrival at
+every ``clk_core`` register of the macro (80,587 clock pins, SRAMs and spare
 flops included), with the derates removed; the late revision reads
 the same.
 
 ==============================================  ================  ================
 ``clk_core`` insertion delay                    SS                FF
 ==============================================  ================  ================
-slices' registers, flat skew check              480.0 to 518.3    295.6 to 324.1
-top's registers, flat skew check                494.8 to 558.9    302.4 to 364.9
-skew over every register (limit 120 ps)         78.8 ps           69.4 ps
-slices' mean at the clock tree's matching       487.7 ps          302.7 ps
-top's mean at the clock tree's matching         499.2 ps          306.3 ps
+slices' registers, flat skew check              479.1 to 518.6    295.0 to 324.5
+top's registers, flat skew check                489.7 to 536.0    297.7 to 336.8
+skew over every register (limit 120 ps)         56.8 ps           41.7 ps
+slices' mean at the clock tree's matching       487.9 ps          303.0 ps
+top's mean at the clock tree's matching         493.1 ps          299.5 ps
 ==============================================  ================  ================
 
 The flat skew has not been measured at TT. The slice alone adds 174.9 ps at
@@ -271,22 +271,22 @@ In func mode ``scan_en`` and ``test_mode`` are 0. In scan, ``test_mode`` is 1
 for the whole test, ``scan_en`` is 1 while shifting, and both clocks run at
 10 ns. The macro has 72 chains, and none mixes clocks. The chain lengths
 below were traced on the routed netlists of the spare-cell base
-``spare_base_5`` and of the late revision on it (``make gatesim`` and ``make
+``spare_base_6`` and of the late revision on it (``make gatesim`` and ``make
 gatesim-late``); the stitching follows placement, so a new layout can change
 the top's lengths and inversions, and a chip's patterns must take them from
 the netlist that it receives. The scan
 flush passes on both levels of both revisions. The spare flops are chain
 members like any other.
 
-=============  ========  ================  ==========================================
-scan bits      clock     flops             chains
-=============  ========  ================  ==========================================
-8k to 8k + 6   clk_core  1,115             slice k's chains 0 to 6, inverting
-8k + 7         clk_core  1,112             slice k's chain 7, not inverting
-64, 69         clk_core  1,332 and 1,326   the top's core chains, not inverting
-65 to 68, 70   clk_core  1,263 to 1,337    the top's core chains, inverting
-71             clk_reg   90                the register side of the register port
-=============  ========  ================  ==========================================
+==============  ========  ================  ==========================================
+scan bits       clock     flops             chains
+==============  ========  ================  ==========================================
+8k to 8k + 6    clk_core  1,115             slice k's chains 0 to 6, inverting
+8k + 7          clk_core  1,112             slice k's chain 7, not inverting
+64, 67, 68, 70  clk_core  1,300 to 1,326    the top's core chains, not inverting
+65, 66, 69      clk_core  1,319 to 1,327    the top's core chains, inverting
+71              clk_reg   90                the register side of the register port
+==============  ========  ================  ==========================================
 
 The counts include the spare flops, which stand in the chains in both
 revisions. The late changes' flops are spare flops, so every chain of the
@@ -312,15 +312,15 @@ rest of the power comes from the workload run.
 level              limit       VDD                 VSS                 run
 =================  ==========  ==================  ==================  ======================
 slice              1%          1.00%               0.89%               spare_base_5
-top                2%          not yet run         not yet run         spare_base_5
-slice plus top     3%          not yet run         not yet run         spare_base_5
+top                2%          0.85%               0.93%               spare_base_6
+slice plus top     3%          1.85%               1.83%               spare_base_6
 =================  ==========  ==================  ==================  ======================
 
 A slice draws 24.5 mW at SS in the workload run, 14.6 mW of it in its SRAMs,
-and the whole macro's power waits for the top's whole run, each slice counted at its own run's power
-(``spare_base_5``, spare cells included). The slice's worst drop, 0.99571% on
+and the whole macro 206.5 mW, each slice counted at its own run's power
+(``spare_base_6``, spare cells included). The slice's worst drop, 0.99571% on
 VDD against its 1% share, lies at a clock leaf buffer beside the SRAMs' halo
-(x 20.4 um, y 50.0 um). The split is the sum of the two
+(x 20.4 um, y 50.0 um), and the top's, 0.93% on VSS, inside slice 5. The split is the sum of the two
 levels' figures from the two whole runs on the same GDS.
 
 Revisions
@@ -407,12 +407,13 @@ Sign-off
 --------
 
 A level is signed off when its whole sign-off run gives SIGNOFF PASS. The
-layouts that these notes describe, the spare-cell base of ``spare_base_5``
-and the metal-only late revision of ``metal_eco_5``, carry the release
-walker's forwarded append. Each level passed one whole run with
-``--record`` beside the locked limits (runs/spare_base_5.rst,
-runs/metal_eco_5.rst); no release run has been made on them yet. Release
-1.1 (commit 2f1b8c8, runs/release_3.rst) signed off the layouts of
+layouts that these notes describe, the spare-cell base of ``spare_base_6``
+and the metal-only late revision of ``metal_eco_6``, carry the release
+walker's forwarded append. Each level's whole run with ``--record`` beside
+the locked limits gave the result below (runs/spare_base_6.rst,
+runs/metal_eco_6.rst; the slice's run is that of ``spare_base_5``, whose
+slice layout this base keeps); no release run has been made on them yet.
+Release 1.1 (commit 2f1b8c8, runs/release_3.rst) signed off the layouts of
 ``spare_base_3`` and ``metal_eco_3`` with the release bars, on the RTL before
 that change, and release 1.0 (commit 6bfacbc) the ones before, without spare
 cells.
@@ -422,25 +423,24 @@ revision   level  layout              result (record runs)
 =========  =====  ==================  ===========================================
 base       slice  spare_base_5        SIGNOFF PASS, 28 passed,
                                       setup +18.63 ps at SS, hold +6.51 ps at FF
-base       top    spare_base_5        whole run not finished,
-                                      slack check setup +8.3 ps at SS, hold +7.5 ps at FF
-late       slice  metal_eco_5         SIGNOFF PASS, 29 passed,
+base       top    spare_base_6        SIGNOFF PASS, 29 passed,
+                                      setup +14.60 ps at SS, hold +6.71 ps at FF
+late       slice  metal_eco_6         SIGNOFF PASS, 29 passed,
                                       setup +19.01 ps at SS, hold +6.51 ps at FF
-late       top    metal_eco_5         FAIL: power, ir, levels without report,
-                                      slack check setup +8.5 ps at SS, hold +7.5 ps at FF
+late       top    metal_eco_6         SIGNOFF PASS, 30 passed,
+                                      setup +14.88 ps at SS, hold +6.71 ps at FF
 =========  =====  ==================  ===========================================
 
 The checks that span both levels ran on both revisions' layouts. Flat
-timing, one corner a session, gives +6.40 ps of setup at SS and +6.59 ps of
-hold at FF in func mode on the base, and +6.07 ps and +6.59 ps on the late revision,
+timing, one corner a session, gives +20.06 ps of setup at SS and +6.59 ps of
+hold at FF in func mode on the base, and +6.06 ps and +6.59 ps on the late revision,
 with +6.59 ps of hold at FF in shift mode on the base and +6.59 ps on the
 late revision. The slice's last
 repair aims at 25 ps of setup, since flat timing reads a slice path up to
-19 ps below the slice alone. The flat skew is 78.8 ps at SS and 69.4 ps at FF
+19 ps below the slice alone. The flat skew is 56.8 ps at SS and 41.7 ps at FF
 on the base, and the same on the late revision.
-The top's hold at FF is smallest from the release buses of slices 2 and 3
-into their fabric arbiter entries, where sign-off reads the entries' clock
-later than the layout's own timing does, and its setup at SS from the
-entries' read pointers into the channels' request registers.
+In the base top's whole run, hold at FF is smallest on a scan path between
+two registers of one fabric arbiter entry of slice 6, and setup at SS from
+an arbiter entry of slice 3 into a channel's request register.
 The scan flush and the four-state reset run pass on the netlists of both
 revisions.

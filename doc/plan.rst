@@ -937,7 +937,7 @@ corridor and 25 um up the centre, the response path takes a 16 um grid over
 its box grown by 12 um, and the target sequencer and the fabric arbiter a
 40 um grid. The corridor is the top's tightest routing area, so it takes no
 finer grid. The longest distance from a cell of those units to the nearest
-spare of each function is given in each base's record, runs/spare_base_5.rst
+spare of each function is given in each base's record, runs/spare_base_6.rst
 for the delivered base. A point of the slice's 35 um grid that falls inside one
 of its dense boxes is left out. The groups take at most 2% of each level's cell
 area.

@@ -82,3 +82,6 @@ spare_base_5,2026-12-27,pou_slice,record,18.63,,6.51,,0,6637.9,44711,,"forwarded
 spare_base_5,2026-12-27,pou_top,record,-6.02,-11.43,-0.85,1466,0,6379.2,39184,1335,"first whole run at a8310e2, patience 3; SIGNOFF FAIL, 27 passed, slack (setup at SS into the channels' request registers, hold at FF into slice 2's arbiter entries) and levels (testbench changed after the slices' runs); led to 92d2e0e"
 metal_eco_5,2026-12-27,pou_slice_eco,record,19.01,,6.51,,0,6637.9,44711,,"retry (19 spares) and watermark (126 spares) in metal only on spare_base_5; whole run with --record at baa9219; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
 metal_eco_5,2026-12-27,pou_top_eco,record,8.5,,7.5,,0,,,1857,"retry in metal only (60 spares) on spare_base_5 at 92d2e0e, whole run with --record and patience 3 beside the base top's; SIGNOFF FAIL, 27 passed (slack 42 of 42, frozen, drc, mutants with only control mutant 102 alive); power, ir and levels failed for want of the late slice's report, whose run had been stopped and run again"
+spare_base_6,2026-12-27,pou_top,record,14.60,,6.71,320,0,6413.2,39776,1724,"placer judges congestion on the global route stage's layers with its 0.25 adjustment (539830c); first global route 320 edges over the adjusted capacity by 321 tracks (1,466 on spare_base_5); whole run with --record and patience 3 at 539830c; SIGNOFF PASS, 29 passed; 206.5 mW; IR 0.93% VSS, split 1.85% VDD; 1,116 spares (1.62%); slice of spare_base_5"
+metal_eco_6,2026-12-27,pou_slice_eco,record,19.01,,6.51,,0,6637.9,44711,,"retry (19 spares) and watermark (126 spares) in metal only, the late slice of metal_eco_5 byte for byte (DEF 91d9fa3e...) streamed again; whole run with --record at 539830c; SIGNOFF PASS, 29 passed, frozen 6/6 with base_layers"
+metal_eco_6,2026-12-27,pou_top_eco,record,14.88,,6.71,,0,6413.2,,1724,"retry in metal only (55 spares) on spare_base_6; whole run with --record and patience 3 at 539830c, beside the base top's from its 28th minute; SIGNOFF PASS, 30 passed, frozen 6/6; 206.6 mW; IR 0.93% VSS; control mutant 102 alive (equivalent)"

@@ -53,19 +53,19 @@ pou_top,bench_held_stream_latency_cycles,8
 pou_top,bench_release_latency_cycles,8
 pou_top,bench_walk_even_cycles,48
 pou_top,bench_walk_odd_cycles,48
-pou_top,cell_area_um2,6379.2
+pou_top,cell_area_um2,6413.16
 pou_top,core_area_um2,152112
 pou_top,die_area_um2,154895
 pou_top,excepted_endpoints,684
 pou_top,exceptions,18
-pou_top,hold_slack_ns,-0.000847
+pou_top,hold_slack_ns,0.006712
 pou_top,max_delays_ns,10.847
 pou_top,period_ns,0.847
-pou_top,power_mw,10.1911
-pou_top,setup_slack_ns,-0.006015
+pou_top,power_mw,206.528
+pou_top,setup_slack_ns,0.014596
 pou_top,synth_cells,20125
-pou_top,timed_endpoints,39638
-pou_top,wire_length_um,645858
+pou_top,timed_endpoints,39650
+pou_top,wire_length_um,637659
 pou_top_eco,bench_acks_per_cycle,1
 pou_top_eco,bench_cycles,3672
 pou_top_eco,bench_fabric_requests_per_cycle,2
@@ -76,15 +76,16 @@ pou_top_eco,bench_held_stream_latency_cycles,8
 pou_top_eco,bench_release_latency_cycles,8
 pou_top_eco,bench_walk_even_cycles,48
 pou_top_eco,bench_walk_odd_cycles,48
-pou_top_eco,cell_area_um2,6429.74
+pou_top_eco,cell_area_um2,6413.16
 pou_top_eco,core_area_um2,152112
 pou_top_eco,die_area_um2,154895
 pou_top_eco,excepted_endpoints,684
 pou_top_eco,exceptions,18
-pou_top_eco,hold_slack_ns,0.007527
+pou_top_eco,hold_slack_ns,0.006709
 pou_top_eco,max_delays_ns,10.847
 pou_top_eco,period_ns,0.847
-pou_top_eco,setup_slack_ns,0.008526
+pou_top_eco,power_mw,206.566
+pou_top_eco,setup_slack_ns,0.014876
 pou_top_eco,synth_cells,31548
-pou_top_eco,timed_endpoints,39702
-pou_top_eco,wire_length_um,647983
+pou_top_eco,timed_endpoints,39714
+pou_top_eco,wire_length_um,638869
